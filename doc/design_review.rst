@@ -1,0 +1,211 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst    Architecture review findings and their fixes
+.. ----------------------------------------------------------------------
+
+=========================
+Gujrato-OBA Design Review
+=========================
+
+1 Findings
+==========
+
+The architecture was reviewed independently against the requirements before
+design work began, and only faults that could be shown with a failing case
+were reported. Rows O, L and B come from that review and cover ordinary
+operation, limits and mode changes, and budgets. Rows R come from a second
+review of the architecture after those fixes. Each finding below was found
+real, and the architecture was changed. A serious finding gives wrong output,
+a hang or a missed target.
+
+The findings, their fixes and the tests or runs that cover them are listed
+below. Bench runs are named as top or slice test=NAME.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1, L1
+     - Frames overlap at the output. Frame N's last key misses (31 cycles)
+       while frame N+1's first key hits in the same slice (15 cycles) and
+       passes it in the result queue. The merge either packs it into frame N
+       or waits and deadlocks. A count that reaches zero in mid-frame closes
+       the frame early, and an empty frame never closes.
+     - serious
+     - End-of-frame marker from the front end. Dispatch holds a frame's first
+       key until the previous frame has closed, which happens when its marker
+       has been dispatched and its count is zero. An empty frame closes with
+       one beat with vis_tkeep zero.
+     - top test=frames, message model
+   * - O2, B2
+     - The bitmap test-and-set reads a stale word. IDs 0 and 1 return in
+       consecutive cycles, both read the word as zero, the second write clears
+       bit 0, and brick 0 is listed twice in the frame. Serializing instead
+       limits the output to 0.33 results a cycle.
+     - serious
+     - Two word registers with address compare in front of each bitmap macro,
+       so no write is based on a stale read. Two accesses per 32 IDs in order,
+       0.5 results a cycle for scattered first visits.
+     - top test=bitmap, top test=workload (keys_per_kcycle)
+   * - O3
+     - Root table race. Two keys of one new root are looked up in consecutive
+       cycles, both read null, and the root is allocated twice. Sibling roots
+       2k and 2k+1 written from stale reads erase each other, because the
+       table has no write mask.
+     - serious
+     - Register table of pending and recently written roots, compared with
+       every lookup in the macro pipeline. Root words written by
+       read-modify-write with a fresh sibling half.
+     - top test=roots, message model
+   * - O4, B3
+     - A brick grant for each allocation over the registered link takes 6 to
+       7 cycles at the leaf level (4 allowed) and gives 0.25 IDs a cycle
+       against 0.5 needed. With the free list empty a slice waits forever.
+     - serious
+     - Three-entry brick buffer in each slice, refilled by credit. brick_empty
+       level from the top.
+     - slice test=latency, slice test=exhaust_ids, top test=exhaust
+   * - O5, L4D
+     - IDs returned over APB may still be held by their leaf slot. ID 5 of
+       key k1 is returned and granted to k2, and both keys report ID 5.
+     - serious
+     - IDs return only by eviction of a brick key, which clears the leaf slot
+       under a claim before the ID is freed.
+     - top test=evict, slice test=evict
+   * - L2
+     - Configuration copied at a frame start mixes old and new pose, and a
+       reset of one domain alone creates or loses a toggle edge.
+     - serious
+     - Staging set, commit and acknowledged toggle handshake, active at the
+       next frame start. Each end of a toggle pair also reset by the far
+       domain's synchronized reset.
+     - top test=config, top test=resets
+   * - L3
+     - Core reset alone in mid-traffic. After initialization the front end
+       takes mid-frame beats as row 0, the open visible packet has no TLAST,
+       and APB writes complete during the reset.
+     - serious
+     - Beats discarded until depth_tuser. depth_tready low until
+       initialization and a commit. core_ready level to APB, with
+       apb_pslverr while low. Sticky map_cleared bit. The packet cut is
+       stated in the interface specification.
+     - top test=resets, slice test=resets
+   * - L4
+     - Pool exhaustion hangs or corrupts the map. The last ID leaves a context
+       waiting. A dropped alloc-root key leaves its root pending forever. A
+       descent that links new nodes and then finds no ID leaves a reachable
+       node that still holds a free-list link.
+     - serious
+     - A descent reserves every node and ID it needs before its first write,
+       or writes nothing and returns a drop. root_fail on the root link.
+     - slice test=exhaust_nodes, slice test=exhaust_ids, slice
+       test=alloc_root, top test=exhaust, pipeline model, message model
+   * - L5
+     - BIST or scan leaves macros and pointers out of step. March C- leaves
+       every word zero while the free-list heads keep their values, and
+       shift makes random writes into the macros.
+     - serious
+     - BIST only when idle, with initialization after it or its abort. BIST
+       start as a toggle. Macro enables held low by scan_en in shift, and a
+       reset after shift.
+     - top test=bist, slice test=bist, scan shift simulation of the final
+       netlists
+   * - B1
+     - One node taken ahead per bank refills one node every three cycles, so
+       four banks give 1.33 nodes a cycle against the 2 needed at one fully
+       allocating descent every two cycles.
+     - serious
+     - Two free lists per bank and refills first in bank arbitration (2.67
+       nodes a cycle). Replaced by the grouped free lists of R6.
+     - slice test=workload (descents_per_kcycle), pipeline model
+   * - B4
+     - The virus load cannot be sustained for long, because a slice's 1,024
+       nodes last about 256 fully allocating descents. Activity measured after
+       exhaustion understates the IR load.
+     - serious
+     - The measured and power window is the burst before any pool falls below
+       a tenth, bursts may repeat after a map clear, and SRAM power is the
+       estimate at one access a cycle on every macro.
+     - top and slice test=workload, power and IR checks of sign-off
+   * - B5
+     - Slice test pins on the south edge cannot be reached, because the
+       slices stand on the top's south core edge and the top cannot route
+       across them.
+     - serious
+     - Every slice port on the north edge.
+     - floorplan check script in CI (pin sides), global route of the top
+   * - R1
+     - An evicted ID reused in the same frame hides the new brick. With the
+       free list empty, brick A (ID 7) is listed in frame N and then evicted.
+       ID 7 is granted at once to new brick B, whose result the bitmap drops
+       as a repeat. In frame N+1 B is listed with new = 0, so the change of
+       owner is never reported.
+     - serious
+     - Evicted IDs wait in an eight-entry quarantine until the frame open
+       when they reached the top has closed. evict_busy while it is full.
+     - top test=evict, message model
+   * - R2
+     - With TCK stopped, a core reset starts BIST. A BIST run leaves the TCK
+       end of the start toggle at 1, and a core reset clears the core end,
+       which then sees a change. The next TCK edge applies the pending TCK
+       reset, and the second change starts a run that erases the live map.
+       trst_n cannot reset the TAP without TCK.
+     - serious
+     - TAP flops and the TCK end of the handshake reset asynchronously from
+       trst_n and left out of the scan chains. The core end follows the
+       synchronized toggle while the core reset or trst_n is active.
+     - top test=resets, top test=bist
+   * - R3
+     - One lost depth row hangs the block. 479 of 480 rows arrive and then a
+       beat with depth_tuser. The frame never gets its marker, dispatch holds
+       the next frame forever, and only a core reset, which clears the map,
+       recovers. Counting rows instead loses frame alignment.
+     - serious
+     - depth_tuser before the last row closes the open frame with an
+       inserted marker. Beats after the last row are discarded until
+       depth_tuser. Both set the sticky frame_error bit.
+     - top test=short_frame
+   * - R4
+     - Map clear and BIST leave granted IDs in the brick buffers. Slice 0
+       holds IDs 100 to 102, the free list is refilled with 0 to 6,143, and
+       ID 100 later goes to a second brick in slice 1. Up to 12 IDs are held
+       twice.
+     - serious
+     - Map clear and the end of BIST reset every slice through its
+       core_rst_n and restore the credit counters to three before the free
+       list is refilled.
+     - top test=clear, top test=bist
+   * - R5
+     - Under output backpressure a repeat overtakes the allocating result.
+       Context A allocates brick K, releases its claim and waits at a full
+       result queue. Context B, with the same key beyond the filter, finds K
+       and enters the queue first. The top lists K with new = 0 and drops A's
+       result as a repeat.
+     - serious
+     - An allocating descent releases its claims only after its result has
+       entered the result queue. The pipeline model checks that a brick's
+       first result carries the new-brick flag.
+     - slice test=hazard, slice test=backpressure, pipeline model
+   * - R6
+     - The slice's throughput minimum equals the banks' peak. A fully
+       allocating descent needs eight accesses, so 500 descents a kcycle needs
+       every access slot. In the measured window (about 230 descents) the
+       first key's entry and the unfinished descents at the end give about
+       484.
+     - serious
+     - One free list per bank of groups of eight rows. A refill read supplies
+       eight nodes, so the descent needs about four and a half accesses. The
+       figure counts finished descents.
+     - slice test=workload, pipeline model
+   * - none
+     - Checked without a fault: macro areas, the slice and top outlines
+       (92.6 x 185.2 um and 528 x 264 um at 0.15 um2 a cell), the IR split
+       (1.25 x 2.4% = 3.0%), the SRAM read cycle at SS with 5% OCV (about
+       600 ps of slack) and the port timing of the registered slice links.
+     - none
+     - none
+     - floorplan check script in CI, timing and IR checks of sign-off

@@ -1,0 +1,813 @@
+.. ----------------------------------------------------------------------
+.. specification.rst    Block specification, floorplan and clocking
+.. ----------------------------------------------------------------------
+
+==========================
+Gujrato-OBA Specification
+==========================
+
+1 Overview
+==========
+
+Gujrato-OBA is the octree brick allocator of the mapping SoC. It takes depth
+frames from the sensor, walks each pixel's truncation band through a sparse
+map of bricks, allocates the bricks that are missing, and sends out a list of
+the leaf bricks visited in each frame. The map covers a 4 m cube as
+128 x 128 x 128 bricks with an edge of 31.25 mm, each brick holding 8 x 8 x 8
+voxels. At most 6,144 bricks are allocated at a time, and the voxel store
+outside the block is indexed by their brick IDs.
+
+The block runs on one core clock at 864 MHz, eight times the sensor's pixel
+clock of 108 MHz. Configuration comes over APB on its own clock, and memory
+test is started through an IEEE 1149.1 TAP on TCK. The block is built as the
+top level ``oba_top``, which contains four copies of one hardened partition,
+``oba_slice``. The top computes keys, finds each key's subtree and sends the
+key to one of the four slices. Each slice holds a quarter of the subtrees and
+walks them from root to leaf.
+
+The main figures of the block are listed below.
+
+=========================  ====================================================
+Item                       Value
+=========================  ====================================================
+Map                        128^3 bricks in 512 subtrees of 16^3 bricks
+Bricks held                6,144 (brick IDs 0 to 6,143)
+Tree nodes                 1,024 per slice, 4,096 in all
+Depth input                64-bit AXI4-Stream, four 16-bit pixels a beat
+Visible list               64-bit AXI4-Stream, four 16-bit entries a beat
+Average load               one pixel per 8 core cycles, at most four keys each
+Macros                     20 (16 node banks, root table, brick free list,
+                           two bitmaps)
+Cells (estimate)           22,000 per slice, 16,000 in the top's own logic
+=========================  ====================================================
+
+Ports, link protocols, formats and registers are specified in the interface
+specification. The abstracts and the rules for placing the block in the chip
+are in the integration notes.
+
+2 Map and key format
+====================
+
+2.1 Keys
+--------
+
+A brick is addressed by its key, the coordinate of the brick in the map. The
+fields derived from a key are listed below, with x, y and z each 7 bits wide.
+
+==================  ============================  ============================
+Field               Bits                          Use
+==================  ============================  ============================
+Key                 {x[6:0], y[6:0], z[6:0]}      21 bits, x in [20:14], y in
+                                                  [13:7], z in [6:0]
+Root index          {x[6:4], y[6:4], z[6:4]}      selects one of 512 subtrees
+Octant at level L   {x[3-L], y[3-L], z[3-L]}      slot number in the node at
+                                                  level L (L = 0 is the root
+                                                  node, L = 3 the leaf node)
+==================  ============================  ============================
+
+2.2 Nodes and slots
+-------------------
+
+Each subtree is an octree of four node levels. A node is 128 bits wide and
+holds eight 16-bit slots, slot s in bits [16s+15:16s]. Slots of levels 0 to 2
+point to child nodes, and slots of the leaf level (3) hold brick IDs. The slot
+format, which the root table halves share, is given below.
+
+=========  ===================================================================
+Bits       Meaning
+=========  ===================================================================
+15         valid (a slot with bit 15 clear is null)
+12:0       brick ID, in a leaf slot
+9:0        node index, in a slot of levels 0 to 2 and in a root table half
+others     zero
+=========  ===================================================================
+
+A node index selects the bank with bits [1:0] and the row with bits [9:2].
+Consecutive nodes therefore fall into different banks.
+
+2.3 Tables of the top
+---------------------
+
+The root table, the brick free list and the visited bitmaps are addressed as
+follows.
+
+====================  ========================================================
+Table                 Addressing
+====================  ========================================================
+Root table            word root[8:1], half root[0] (0 selects bits [15:0])
+Slice of a root       root[1:0] ^ root[3:2] ^ root[5:4] ^ root[7:6] ^
+                      {0, root[8]}
+Brick free list       three IDs a word, {id2[38:26], id1[25:13], id0[12:0]}
+Visited bitmap        word ID[12:5], bit ID[4:0] (192 of the 256 words used)
+====================  ========================================================
+
+Because sibling roots 2k and 2k+1 differ only in root[0], the hash sends them
+to different slices.
+
+3 Floorplan and clocking
+========================
+
+3.1 Floorplan
+-------------
+
+The top is a 2:1 rectangle. The four slices stand in a row on its south core
+edge with 12 um channels between them. The band above them is the spine,
+which holds from west to east the ray front end under the depth pins, the
+root table and dispatch, and the result merge, bitmaps and output under the
+visible-list pins. A column at the west end holds the brick free-list macro
+upright, with the APB registers, the TAP and the top's BIST controller at its
+south end beside their pins. Every wide interface is on the north edge, the
+only edge that faces the mapping fabric. APB, TAP and scan pins are on the
+south edge inside the west column.
+
+Each slice is a 1:2 rectangle with all its pins on its north edge, which faces
+the spine. The four node banks stand in two mirrored columns of two, with
+their pins facing a central channel that holds the descent engine, its slot
+multiplexers and the 128-bit read-modify-write buses. The key queue, hazard
+table, brick buffer and result queue sit at the north end beside the pins.
+
+The slices route on M1 to M6 and have their supply pins on M7. The top routes
+on M1 to M7. Because M7 is vertical and the slices own M1 to M6 below it,
+horizontal wiring of the top runs only in the spine. M8 and M9 carry power.
+The outline arithmetic is in section 15.
+
+3.2 Clocks
+----------
+
+The three clocks are asynchronous to each other. Their SDC names equal the
+port names, and their periods are listed below.
+
+==========  ==========  ===========  ==========  =============================
+Clock       Frequency   Functional   Shift       Uncertainty (setup / hold)
+==========  ==========  ===========  ==========  =============================
+core_clk    864 MHz     1.157 ns     10 ns       35 ps / 8 ps
+apb_pclk    200 MHz     5.0 ns       10 ns       150 ps / 8 ps
+tck         25 MHz      40 ns        40 ns       150 ps / 8 ps
+==========  ==========  ===========  ==========  =============================
+
+Setup is timed at the slow corner (SS, 0.63 V, 100 C) and hold at the slow and
+fast (FF, 0.77 V, 0 C) corners, both with 5% on-chip variation.
+
+3.3 Modes
+---------
+
+Three modes are timed.
+
+=======  ==========================================  ==========================
+Mode     Settings                                    Clocks
+=======  ==========================================  ==========================
+func     scan_en = 0, test_mode = 0                  functional periods
+shift    scan_en = 1, test_mode = 1                  shift periods
+bist     BIST multiplexers select the controllers    core_clk at speed
+=======  ==========================================  ==========================
+
+4 Units
+=======
+
+4.1 Top
+-------
+
+The units of the top are listed in data-flow order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 58 24
+
+   * - Unit
+     - Function
+     - Storage
+   * - Ray front end
+     - Unpacks four pixels a beat, steps the ray direction per pixel and per
+       row, scales it by depth and walks the band brick by brick (at most four
+       keys a pixel). Drops repeats in a recent-key filter, and puts an
+       end-of-frame marker behind each frame's last key.
+     - eight-entry key filter, active configuration set
+   * - Root table and dispatch
+     - Looks up the root pointer, hashes the root index to a slice and sends
+       the key on that slice's key link. Keeps a register table of pending and
+       recently written roots, compared with every lookup including those
+       still in the macro pipeline. Holds the first key of a frame until the
+       previous frame has closed, and counts keys in flight per frame parity.
+     - 1 x fakeram7_256x32, root register table
+   * - Brick free list
+     - FIFO of free brick IDs, read one word ahead. Grants IDs to the slices
+       against credits, signals empty, and holds evicted IDs in quarantine.
+     - 1 x fakeram7_2048x39, eight-entry quarantine
+   * - Visited bitmap
+     - One bit per brick ID for each frame parity. Test-and-set drops repeats.
+       Two word registers with address compare sit in front of each macro.
+       The idle bitmap is cleared in the background.
+     - 2 x fakeram7_256x32
+   * - Result merge and output
+     - Round robin over the four result links, through the bitmap, packs four
+       entries a beat and closes each frame with TLAST.
+     - output beat register
+   * - Initialization
+     - Clears the tables, fills the free list, resets the slices and drains
+       the block for map clear and BIST.
+     - none
+   * - APB registers
+     - Staging, held and pending configuration sets, commands, status
+       snapshot and counters.
+     - three configuration sets
+   * - TAP and BIST
+     - IEEE 1149.1 TAP with the BIST data registers. A March C- controller
+       tests the four top macros and starts the slices' controllers.
+     - none
+
+4.2 Slice
+---------
+
+The units of each slice are listed in data-flow order. CONTEXTS is 16 until the
+trial synthesis sets it within 12 to 24, nearest to 22,000 cells a slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 58 24
+
+   * - Unit
+     - Function
+     - Storage
+   * - Key queue
+     - FIFO on the key link.
+     - 8 entries
+   * - Hazard table
+     - Holds each claim on a node and makes any other descent that would read
+       or write a claimed node wait.
+     - one entry a context
+   * - Descent engine
+     - Runs the in-flight descents. Per bank one access a cycle, free-list
+       refills first, then the oldest context first. Reads from root to leaf,
+       allocates on a null slot, and clears leaf slots for evictions.
+     - CONTEXTS contexts
+   * - Node pool
+     - 1,024 nodes in four banks. Each bank keeps one free list of groups of
+       eight rows and a FIFO of free nodes taken ahead.
+     - 4 x fakeram_256x128, four 16-entry FIFOs
+   * - Brick buffer
+     - Granted brick IDs held ahead, refilled by credit.
+     - 3 entries
+   * - Result queue
+     - Results toward the top, followed by the output register.
+     - 8 entries
+   * - BIST
+     - March C- over each bank in turn.
+     - none
+
+5 Pipeline and latency
+======================
+
+A node read takes two cycles. The address is registered into the macro, and in
+the read cycle the read data, the slot select and the null test are
+registered. Each level adds one cycle in which the context wins its bank. A
+descent does not read the nodes that it has allocated, because a freshly taken
+node is known to be empty.
+
+The latency of an uncontended descent (empty key queue, no claim in the way,
+res_ready high) is counted from the cycle in which the key is taken at the
+pins to the cycle in which its result is first valid at res_valid. Its budget
+is made up as follows.
+
+===================  ======  ==============================================
+Step                 Cycles  Made up of
+===================  ======  ==============================================
+Key entry            2       input register, key queue and context
+Node read            3       arbitration, macro address, read data with slot
+                             select and null test
+Four node reads      12
+Result               1       result queue and output register
+Uncontended descent  15
+Allocated level      4       take a node or ID, merge it into the held
+                             128-bit word, arbitration, write
+===================  ======  ==============================================
+
+An allocated level is a node that the descent writes. The slice must meet a
+latency of at most 15 cycles plus 4 for each allocated level. The table below
+applies the bound to each kind of descent and compares it with the sum of the
+steps that the descent makes, since a descent does not read the nodes that it
+allocates.
+
+===========================  =======  =========  ======  =======
+Descent                      Reads    Allocated  Steps   Bound
+===========================  =======  =========  ======  =======
+Hit                          4        0          15      15
+Null slot at level 3         4        1          19      19
+Null slot at level 2         3        2          20      23
+Null slot at level 1         2        3          21      27
+Null slot at level 0         1        4          22      31
+New root (alloc-root)        0        4          19      31
+Eviction of a held brick     4        1          19      19
+===========================  =======  =========  ======  =======
+
+6 Throughput
+============
+
+6.1 Load
+--------
+
+The sensor delivers one pixel every eight core cycles on average, and with at
+most four keys a pixel the block must absorb 0.5 keys a cycle. The power-virus
+load is an empty map fed unique keys at the full beat rate, under which each
+descent allocates.
+
+6.2 Bank accesses per descent
+-----------------------------
+
+A hit costs four reads. Each allocated level costs one write of the whole
+node, because the macros have no write mask. Taking a node from a bank's free
+list costs one refill read per eight nodes (section 6.3). The accesses
+per descent are listed below.
+
+=======================  =======  =======  ============  ========
+Descent                  Reads    Writes   Refill reads  Accesses
+=======================  =======  =======  ============  ========
+Hit                      4        0        0             4
+Null slot at level 3     4        1        0             5
+Null slot at level 0     1        4        3/8           5.4
+New root                 0        4        4/8           4.5
+=======================  =======  =======  ============  ========
+
+With four accesses a cycle from its banks, a slice sustains 0.89 descents a
+cycle that allocate at every level, against the 0.5 required. The virus load
+needs two free nodes a cycle in each slice.
+
+6.3 Grouped free lists
+----------------------
+
+Each bank keeps one free list of groups of eight rows. The head row r of a
+group holds the next group head in slot 0 and the node indices of rows r+1 to
+r+7 of the same bank in slots 1 to 7, each with its valid bit set. The next
+link of the last group is null. One refill read of a head therefore yields
+eight free nodes (the head itself and the seven listed) and the next head.
+Each bank keeps a FIFO of 16 free nodes, refilled when it holds eight or
+fewer. A refill returns three cycles after it is requested, and in that time
+two nodes a cycle take six of the eight. The FIFO therefore does not run dry
+while its bank has groups left.
+
+The groups replace two lists per bank linked through single free nodes. Each
+pop of such a list cost a read, and a descent that allocated at every level
+needed eight accesses. Four banks then reached the required one descent every
+two cycles only with no idle access, and the slice's throughput goal could not
+be met in a measured window (the design review, case R6). With groups the same
+descent needs about four and a half accesses.
+
+6.4 Context limit
+-----------------
+
+A slice completes at most CONTEXTS descents per latency. At 16 contexts and
+the bound of 31 cycles for a descent that allocates four levels, this is
+16/31 = 0.52 descents a cycle. By the step counts of section 5 no allocating
+descent takes more than 22 cycles, which gives 0.73 descents a cycle. At the
+low end of the accepted range (12 contexts) the limit would be 0.55 by the
+step counts and 0.39 by the bound. A setting below 16 therefore rests on the
+step counts and must be confirmed by the workload figure.
+
+6.5 Brick credits
+-----------------
+
+Brick IDs reach a slice over a link registered at both ends, with a round trip
+of four cycles from credit to grant. Three credits sustain 0.75 IDs a cycle,
+against the 0.5 that one descent every two cycles needs.
+
+6.6 Top
+-------
+
+Dispatch sends at most one key a cycle, because the root table is
+single-ported. Root words are written at most 512 times between
+initializations, which does not affect the rate. The free list reads one word
+for three IDs.
+
+The bitmap costs two macro accesses for 32 results whose IDs lie in one word,
+because the word registers hold the word in between. A repeat costs one read,
+and a first visit to a scattered ID a read and a write. Because IDs are
+granted in increasing order after initialization, ordinary frames sustain one
+result a cycle and the worst case 0.5 a cycle, which equals the average load.
+A skewed hash does not throttle the block, because each slice alone can absorb
+the whole average load.
+
+6.7 Measured figures
+--------------------
+
+Both benches measure throughput in a workload run (test=workload) on an empty
+map fed unique keys at full rate. Because the pools run dry within a few
+hundred descents a slice, the measured window is the burst from the first key
+taken until any pool falls below a tenth (102 of 1,024 free nodes, or a tenth
+of the IDs). A run may repeat bursts after a map clear. The activity for the
+power and IR analysis is taken over the same window.
+
+================  ========================  ======================  =========
+Bench             Figure                    Counted                 Minimum
+================  ========================  ======================  =========
+Slice             descents_per_kcycle       descents finished       500
+                                            (results taken)
+Top               keys_per_kcycle           visible-list entries    500
+================  ========================  ======================  =========
+
+Each bench also prints window_start_ns and window_end_ns.
+
+7 Ordering and hazards
+======================
+
+7.1 Claims
+----------
+
+A node becomes reachable only through the write of its parent. Because the
+macros have no write mask, every write of a node must be based on a read of
+that node made after its previous write. The hazard table enforces this rule.
+
+A descent that finds a null slot claims the node that it will rewrite, and an
+allocating descent also claims each new node that it will write. Any other
+descent that would read or write a claimed node waits until the claim is
+released and then reads the node again. A descent that holds a read of node N
+which another descent has since claimed or written must read N again before
+it claims N. Keys that share a node are therefore serialized, and no slot
+written by one descent is lost by another.
+
+7.2 Reservation before the first write
+--------------------------------------
+
+At its first null slot a descent knows how many nodes it needs and whether it
+needs a brick ID. It reserves all of them, from the banks' FIFOs and the brick
+buffer, before its first write. If any is missing it writes nothing, releases
+its claims and returns a drop. Child nodes are written before their parent,
+so a node is reachable only once its contents are complete.
+
+7.3 Release of claims
+---------------------
+
+An allocating descent releases its claims only after its result has entered
+the result queue. A later descent that reaches the same leaf slot then finds
+the brick and returns a hit behind the allocating result, so the first result
+of a new brick to reach the top carries the new-brick flag, also when the
+output is stalled.
+
+7.4 Root allocation
+-------------------
+
+Root allocation crosses the partition boundary in these steps:
+
+1. A lookup returns a null root pointer, and the root is not in the top's root
+   register table. The top enters the root as pending and sends the key with
+   key_alloc_root set.
+2. Later keys and evictions of that root wait at the top.
+3. The slice reserves four nodes and a brick ID and, before its first write,
+   reports the root index and the new root node on the root link.
+4. The top writes the root table half by read-modify-write and releases the
+   waiting keys with the new pointer. They reach the new nodes only after the
+   slice's writes, because those nodes are claimed.
+
+If the slice cannot reserve all the nodes and the ID, it reports a failure
+instead. The top then clears the pending entry and returns the waiting keys
+as drops, which the drop counter includes, and a waiting eviction as a miss.
+
+7.5 Tables of the top
+---------------------
+
+The root table and the bitmaps follow the same rule as the nodes. A root word
+is written by read-modify-write, with the sibling half taken from the register
+table or from a read made after the word's last write. A bitmap word held in a
+word register is tested and set there, and no bitmap write is based on a stale
+read.
+
+8 Frames
+========
+
+The ray front end gives each frame a parity, 0 for the first frame after
+initialization, and puts an end-of-frame marker behind the frame's last key
+(also when the frame has none). Dispatch counts the keys of each parity in
+flight, including keys that wait for a root. A frame closes when its marker
+has been dispatched and its count is zero. The merge then sends the frame's
+last beat with TLAST, or a single beat with vis_tkeep zero when the frame had
+no entries. Dispatch holds the first key of a frame until the previous frame
+has closed, and frames therefore do not overlap at the output.
+
+A parity's bitmap is cleared, one word a cycle, only after its frame has
+closed. A frame may start on a bitmap only after that clear has finished, and
+the depth input stalls at the frame's first beat until then. Frames that end
+early or late, and configuration changes at frame starts, are specified in
+the interface specification, sections 5 and 9.
+
+9 Eviction
+==========
+
+9.1 Path
+--------
+
+Eviction is the only way a brick ID returns to the free list. An APB command
+sends a brick key through dispatch with key_evict set. The slice claims the
+leaf node, rewrites it with the slot null and returns the ID, which the top
+places in quarantine. An eviction whose brick, path or root is missing
+changes nothing and sets the sticky evict_miss bit. Nodes are never freed.
+
+9.2 Quarantine
+--------------
+
+An evicted ID may have been listed in the open frame, which has set its
+bitmap bit. If the ID were granted again in that frame, the new brick would be
+dropped as a repeat and would not be reported as new. Evicted IDs are
+therefore held in an eight-entry quarantine FIFO, each tagged with the frame
+that is open when the ID reaches the top. They are pushed onto the free list
+when that frame has closed, or at once when no frame is open. A frame is open
+from the dispatch of its first key or its marker until it closes.
+STATUS.evict_busy is high while an eviction is in flight or the quarantine is
+full, and a further eviction is then refused.
+
+10 Exhaustion
+=============
+
+A slice's 1,024 nodes and the block's 6,144 brick IDs are not replenished by
+use. When a descent cannot reserve what it needs (section 7.2) it returns a
+drop, which the DROPS counter and the sticky drop_seen bit record, and the map
+stays consistent. Hits and allocations that need fewer resources go on. The
+top signals brick_empty to a slice when the free list is empty and no ID is on
+its way to that slice. The slice then returns a drop instead of waiting for a
+grant that cannot come. The map is refilled only by eviction or map clear.
+
+11 Resets
+=========
+
+11.1 Structure
+--------------
+
+Each domain has its own reset (core_rst_n, apb_presetn, trst_n), asserted
+asynchronously and released through a two-flop reset synchronizer. All other
+flops use synchronous reset, because no ASAP7 scan flop has an asynchronous
+reset. The TAP flops and the TCK end of the BIST start handshake are the
+exception. They are reset asynchronously by trst_n and are left out of the
+scan chains, so that trst_n resets the TAP with TCK stopped. The top registers
+each slice's core_rst_n and also holds it low during map clear and after
+BIST.
+
+Each end of a toggle handshake is reset by its own domain's reset and by the
+far domain's synchronized reset. While either reset is active the receiving
+end takes the synchronized toggle as its reference, so both ends agree when
+the resets end and no event is created. The core also receives trst_n through
+a reset synchronizer, and its end of the BIST start handshake then follows the
+toggle before the toggle's reset value can arrive.
+
+11.2 Minimum lengths
+--------------------
+
+A reset must last until the far end of each handshake that it resets has
+answered and the answer has passed the synchronizers back into the reset
+domain. The chains and the resulting minimum lengths are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 56 24
+
+   * - Reset
+     - Longest chain
+     - Minimum low time
+   * - core_rst_n
+     - The APB ends answer on apb_pclk within one APB period (5 core cycles
+       at most), then two core synchronizer stages and the reference
+       register (3). The slices, registered at the top and held at least 4
+       cycles, settle within this time.
+     - 8 core cycles
+   * - apb_presetn
+     - The core ends answer within one APB cycle (1), then two APB
+       synchronizer stages and the reference register (3).
+     - 4 APB cycles
+   * - trst_n, TCK running
+     - The TCK-side synchronizers of the BIST levels clear at the first edge
+       (1), then two stages and the BIST_STATUS capture register (3).
+     - 4 TCK cycles
+   * - trst_n, TCK stopped
+     - The TCK end changes at once, and the core end follows after the edge
+       is met, two synchronizer stages and the reference register (4 core
+       cycles). The minimum covers this chain twice.
+     - 8 core cycles
+
+11.3 Reset of one domain
+------------------------
+
+A reset of one domain alone acts as follows. The outcome at the ports is
+given in the interface specification, section 12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - core_rst_n
+     - Resets the core logic and the slices, aborts a BIST run and cuts an
+       open visible-list packet. The block then initializes, which clears the
+       map and sets the sticky map_cleared bit. APB keeps its staging set, held
+       set and EVICT_KEY. A command or commit not yet taken by the core is
+       discarded.
+   * - apb_presetn
+     - Resets the APB registers (staging set and EVICT_KEY to zero). The core
+       keeps its active and pending sets and keeps running. A request in
+       flight is taken whole by the core or discarded whole, because the held
+       set is not reset.
+   * - trst_n
+     - Puts the TAP into Test-Logic-Reset with IDCODE selected. No BIST start
+       is created, and a BIST run in progress continues.
+
+12 Initialization and map clear
+===============================
+
+Initialization follows a core reset, a map clear and the end of BIST. It runs
+these steps:
+
+1. Each slice is held in reset for at least four cycles, and the top's credit
+   counters return to three. The slice then writes each bank's 32 group heads
+   (rows 0, 8 and so on to 248), with key_ready low.
+2. The root table (256 words) and both bitmaps (256 words each) are cleared.
+3. The quarantine is emptied and the brick free list is filled in order with
+   IDs 0 to 6,143 (2,048 words, one a cycle). This step sets the length of
+   about 2,048 cycles, and the others run beside it.
+4. STATUS.map_cleared is set and core_ready rises. core_ready is low from the
+   start of each initialization until its end.
+
+After a core reset the depth input also waits for a committed configuration.
+After a map clear or BIST the active configuration is kept.
+
+A map clear first stops taking depth beats, closes the open frame at once by
+inserting its marker, and drains all keys and results so that the frame ends
+with TLAST. It then reinitializes. The next frame starts at the next beat with
+depth_tuser after that. The counters and sticky bits other than map_cleared
+are kept by map clear and BIST and are cleared only by a core reset.
+
+13 Memory BIST
+==============
+
+Every macro is tested with March C- at 864 MHz: up(w0), up(r0,w1), up(r1,w0),
+down(r0,w1), down(r1,w0), up(r0). With all-zero and all-one backgrounds this
+is ten accesses a word, one a cycle. BIST is started through the TAP
+(BIST_START) and read through the TAP (BIST_STATUS) or STATUS.
+
+A start waits until the core is idle. The front end closes an open frame and
+stalls, and the keys, results and frame counts drain as for a map clear. The
+top's controller then tests its four macros, starts the four slices with
+bist_start, waits for all four bist_done levels and ORs the fail levels. Each
+slice tests its banks in turn. The block then reinitializes, because the test
+leaves every word zero while the lists and pointers keep their values. The
+accesses add up as follows.
+
+=====================  ==========  =============
+Macro                  Words       Cycles
+=====================  ==========  =============
+Root table             256         2,560
+Bitmaps                2 x 256     5,120
+Brick free list        2,048       20,480
+Slice banks            4 x 256     10,240
+Total                              38,400
+=====================  ==========  =============
+
+The four slices test at the same time and their banks count once. The total
+assumes that the top's macros are tested one after another. A core reset
+during BIST aborts it, and the usual initialization follows.
+
+14 Test modes and scan
+======================
+
+Scan uses mux-D flops, swapped in after the floorplan and stitched by location
+after global placement. There are 20 chains of up to about 1,500 flops each,
+listed below. No chain crosses a clock domain or ends on a synchronizer's first
+stage. The reset synchronizers, the TAP flops, the TCK end of the BIST
+handshake and the TCK-side synchronizers are left out.
+
+=================  ===========  =========================  ==========
+Chains             Level        Flops                      Clock
+=================  ===========  =========================  ==========
+0 to 2             top          core domain                core_clk
+3                  top          APB domain                 apb_pclk
+4+4i to 4+4i+3     slice i      core domain                core_clk
+=================  ===========  =========================  ==========
+
+In shift mode scan_en holds the chip enable of each macro low, and shifting
+writes no macro. Shifting leaves the flops, and so the pointers and toggles,
+with arbitrary values. core_rst_n and apb_presetn must both be applied after
+leaving shift, before any other operation. test_mode bypasses the reset
+synchronizers so that the resets are controlled from their pins. The clock
+gates take scan_en as their test enable.
+
+15 Area and outline
+===================
+
+15.1 Utilization
+----------------
+
+Utilization at each level is the placed standard-cell area, taps included and
+fill and decap excluded, plus the macro area, over the core area. A hardened
+slice counts at the top by its outline, as the placer counts it. A flat
+reading cannot be met. Counting only the slices' cells and macros, 54% at the
+top would give a core of 397 x 198 um, about 7% wider than the row of four
+slices alone and too narrow for three 12 um channels and the 20.3 um wide
+free-list macro.
+
+15.2 Slice outline
+------------------
+
+The slice outline follows from its cells and banks. The cell area uses
+0.15 um2 a cell, an estimate made before synthesis, and is recomputed with the
+trial synthesis figure.
+
+==============================  ==============================================
+Item                            Value
+==============================  ==============================================
+Cells                           22,000 x 0.15 um2 = 3,300 um2
+Banks                           4 x 16.72 x 84.0 um = 5,618 um2
+Core area at 52%                8,918 / 0.52 = 17,150 um2
+Core at 1:2                     92.6 x 185.2 um
+Bank columns                    2 x 84.0 um = 168 um of the height
+Channel between columns         92.6 - 2 x 16.72 = 59.2 um, about 55 um
+                                inside the macro halos
+==============================  ==============================================
+
+15.3 Top outline
+----------------
+
+The top outline follows from its own cells, its macros and the slice
+outlines, on the same cell estimate.
+
+==============================  ==============================================
+Item                            Value
+==============================  ==============================================
+Cells                           16,000 x 0.15 um2 = 2,400 um2
+Macros                          root table and bitmaps 3 x 351.1 um2,
+                                free list 3,387 um2, 4,440 um2 in all
+Slices                          4 x 17,150 um2 = 68,600 um2
+Core area at 54%                75,440 / 0.54 = 139,700 um2
+Core at 2:1                     528.6 x 264.3 um
+Slice row                       4 x 92.6 + 3 x 12 = 406.4 um
+Spine above the slices          264.3 - 185.2 = 79.1 um
+West column                     528.6 - 406.4 = 122.2 um
+==============================  ==============================================
+
+The free-list macro (20.3 x 166.6 um) stands upright in the west column and
+leaves about 97 um below it for the APB registers, the TAP and the top's BIST
+controller.
+
+15.4 Cell mix
+-------------
+
+SLVT cells make up at most 32% of the cells at each level.
+
+16 Clock and power structure
+============================
+
+16.1 Clock trees
+----------------
+
+The core clock enters at the north centre. The top builds a balanced trunk
+along the spine to each slice's clock pin, and each slice builds its own tree
+with its banks' clock pins on the register tree. The skew targets are 80 ps
+within a slice and 100 ps across the block. The APB and TCK trees stay in the
+west column. Clock gates (an ICG cell behind a wrapper) gate each context and
+queue.
+
+16.2 Power grid
+---------------
+
+The slice grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps that form
+the slice's supply pins. The straps over the central channel are placed from
+the IR map of the bank rows, so that the read-modify-write buses keep their
+tracks. The top adds M5 and M6 straps over its own area and an M8 and M9 mesh
+over the whole block, fed at VDD and VSS bump sites on a 50 um pitch. These
+sites are the sources of the IR analysis.
+
+16.3 IR budget
+--------------
+
+The static drop must stay within 3% of the supply on each rail at 1.25 times
+the virus power. Because static drop is linear in current, this is 2.4% at the
+simulated virus power. The drops of the two levels add, and the budget is
+shared between them as below.
+
+==========  =========================
+Level       Drop at virus power
+==========  =========================
+Slice       1.0%
+Top         1.4%
+==========  =========================
+
+The top's analysis takes each slice's power from the slice's own workload
+run. Each macro is analysed at one access a cycle with the estimates below,
+which exceeds what the grouped free lists need under the virus load. Figures
+that rest on these estimates, or on the abstract macro models, are estimates.
+
+==================  ===========
+Macro               Power
+==================  ===========
+fakeram_256x128     3.0 mW
+fakeram7_256x32     1.0 mW
+fakeram7_2048x39    2.0 mW
+==================  ===========
+
+17 Verification
+===============
+
+A Python reference model (model/oba_model.py) implements this specification
+and the interface specification at the pins. The top bench checks the block at
+its pins against the model, and the slice bench drives the key link at full
+rate and checks each result against the tree it has built. What a bench may
+treat as free at the output is given in the interface specification, section
+7.
+
+The ordering rules of sections 7 to 9 are model-checked in two Murphi models,
+the message model and the pipeline model. What they cover, what they leave out
+and what they found are described in Protocol models.
