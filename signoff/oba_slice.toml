@@ -8,3 +8,32 @@ design  = "designs/oba_slice.json"
 [[macro]]
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/oba_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/oba_slice_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/oba_slice_bist.sdc"]
+
+# ----------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------
+
+# Both ends of every slice link are registered, so each port gets most of
+# the period on its own side of the boundary.
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0

@@ -16,3 +16,63 @@ model = ["tb/models/fakeram7_256x32.sv"]
 [[macro]]
 name  = "fakeram7_2048x39"
 model = ["tb/models/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "oba_slice"
+lef  = "build/slice/oba_slice.lef"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/oba_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/oba_top_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/oba_top_bist.sdc"]
+
+# ----------------------------------------------------------------------
+# Port budgets of the test and stream ports outside the locked list
+# ----------------------------------------------------------------------
+
+# scan_en fans out to every flop, so its budget is kept short in every mode.
+[[timing.port]]
+name      = "scan_en"
+input_ns  = [0.0, 0.1]
+
+# The scan ports are static in function and BIST.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*", "test_mode"]
+modes     = ["func", "bist"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*", "test_mode"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# The TAP runs at 25 MHz, so its data pins get a quarter of the period.
+[[timing.port]]
+name      = ["tms", "tdi", "tdo"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name      = ["depth_*", "vis_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.520]
+
+[[timing.port]]
+name      = ["apb_psel", "apb_penable", "apb_pwrite", "apb_paddr*", "apb_pwdata*", "apb_prdata*", "apb_pready", "apb_pslverr"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]

@@ -1,0 +1,29 @@
+# ----------------------------------------------------------------------
+# oba_top_bist.sdc    Top constraints, memory BIST mode
+# ----------------------------------------------------------------------
+
+# ====================================================================
+# Clocks
+# ====================================================================
+
+create_clock -name core_clk -period 1157  [get_ports core_clk]
+create_clock -name apb_pclk -period 5000  [get_ports apb_pclk]
+create_clock -name tck      -period 40000 [get_ports tck]
+
+set_clock_uncertainty -setup 35  [get_clocks core_clk]
+set_clock_uncertainty -setup 150 [get_clocks {apb_pclk tck}]
+set_clock_uncertainty -hold  8   [get_clocks {core_clk apb_pclk tck}]
+
+# ====================================================================
+# Mode
+# ====================================================================
+
+# The March engines drive the macros at speed with scan off.
+set_case_analysis 0 [get_ports scan_en]
+# The reset synchronizers are in use.
+set_case_analysis 0 [get_ports test_mode]
+
+# The scan ports carry nothing in this mode.
+set scan_budget 0
+
+source [file join [file dirname [info script]] oba_top_common.sdc]

@@ -1,0 +1,32 @@
+# ----------------------------------------------------------------------
+# oba_top_func.sdc    Top constraints, functional mode
+# ----------------------------------------------------------------------
+
+# ====================================================================
+# Clocks
+# ====================================================================
+
+create_clock -name core_clk -period 1157  [get_ports core_clk]
+create_clock -name apb_pclk -period 5000  [get_ports apb_pclk]
+create_clock -name tck      -period 40000 [get_ports tck]
+
+set_clock_uncertainty -setup 35  [get_clocks core_clk]
+set_clock_uncertainty -setup 150 [get_clocks {apb_pclk tck}]
+set_clock_uncertainty -hold  8   [get_clocks {core_clk apb_pclk tck}]
+
+# ====================================================================
+# Mode
+# ====================================================================
+
+# Test mode is off in function, so every reset comes through its
+# synchronizer.
+set_case_analysis 0 [get_ports test_mode]
+
+# scan_en stays free in this mode and is timed as an ordinary input, so
+# that the flow also repairs the shift paths for hold.
+
+# The scan ports carry nothing in this mode, so the chip keeps the whole
+# period for the long wires from the west column to the slices.
+set scan_budget 0
+
+source [file join [file dirname [info script]] oba_top_common.sdc]

@@ -1,0 +1,64 @@
+# ----------------------------------------------------------------------
+# config.mk    Top layout settings
+# ----------------------------------------------------------------------
+
+export DESIGN_NAME     = oba_top
+export DESIGN_NICKNAME = oba_top
+export PLATFORM        = asap7
+
+export VERILOG_FILES = $(sort $(wildcard $(abspath rtl)/*/*.sv))
+export SDC_FILE      = $(abspath constraints/oba_top_func.sdc)
+
+# ====================================================================
+# Libraries
+# ====================================================================
+
+export CORNER       = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+
+# Each slice is placed by the abstract of the placed slice.
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef \
+                         $(abspath build/slice/oba_slice.lef)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
+                         $(abspath build/slice/oba_slice.lib)
+
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+                                 DFFHQx4_* DFFLQx4_*
+
+# ====================================================================
+# Floorplan
+# ====================================================================
+
+# Width to height 2:1 at 54% utilization, each slice counted by its
+# outline.
+export CORE_UTILIZATION  = 54
+export CORE_ASPECT_RATIO = 0.5
+export CORE_MARGIN       = 2.16
+
+export PRE_FLOORPLAN_TCL  = $(abspath flow/common/outline.tcl)
+export POST_FLOORPLAN_TCL = $(abspath flow/common/scan_swap.tcl)
+export IO_CONSTRAINTS     = $(abspath flow/oba_top/pins.tcl)
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ====================================================================
+# Macros, taps and power grid
+# ====================================================================
+
+export MACRO_PLACEMENT_TCL = $(abspath flow/oba_top/macros.tcl)
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+
+export TAPCELL_TCL = $(abspath flow/common/tapcell.tcl)
+export PDN_TCL     = $(abspath flow/oba_top/pdn.tcl)
+
+# ====================================================================
+# Placement
+# ====================================================================
+
+export PLACE_DENSITY = 0.60
+
+export POST_GLOBAL_PLACE_TCL = $(abspath flow/common/scan_stitch.tcl)
