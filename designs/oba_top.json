@@ -28,9 +28,22 @@
     "top": "oba_top_tb",
     "files": ["tb/oba_top_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=smoke"]
+    "plusargs": [
+      "+test=smoke",
+      "+test=frames",
+      "+test=bitmap",
+      "+test=roots",
+      "+test=evict",
+      "+test=config",
+      "+test=resets",
+      "+test=exhaust",
+      "+test=bist",
+      "+test=clear",
+      "+test=short_frame",
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/oba_model.py",

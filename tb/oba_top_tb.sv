@@ -1,0 +1,1339 @@
+// ----------------------------------------------------------------------
+// oba_top_tb.sv    Self-checking testbench of oba_top
+// ----------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module oba_top_tb;
+
+  // ====================================================================
+  // Sizes and record formats
+  // ====================================================================
+
+  localparam int STIM_WORDS    = 32768;
+  localparam int EXPECT_WORDS  = 65536;
+  localparam int KEY_SLOTS     = 65536;
+  localparam int CLASS_SLOTS   = 262144;
+  localparam int BRICKS        = 6144;
+  localparam int FREE_AT_REST  = 6132;
+  localparam int ERROR_LIMIT   = 20;
+  localparam int RUN_LIMIT_NS  = 250000;
+
+  localparam logic [7:0] OP_WRITE          = 8'h01;
+  localparam logic [7:0] OP_READ           = 8'h02;
+  localparam logic [7:0] OP_COMMIT_TWICE   = 8'h04;
+  localparam logic [7:0] OP_STATUS         = 8'h05;
+  localparam logic [7:0] OP_POLL           = 8'h06;
+  localparam logic [7:0] OP_COUNTERS       = 8'h07;
+  localparam logic [7:0] OP_BEAT           = 8'h10;
+  localparam logic [7:0] OP_WAIT_FRAMES    = 8'h20;
+  localparam logic [7:0] OP_IDLE           = 8'h21;
+  localparam logic [7:0] OP_EVICT          = 8'h30;
+  localparam logic [7:0] OP_CLEAR          = 8'h31;
+  localparam logic [7:0] OP_VIS_READY      = 8'h40;
+  localparam logic [7:0] OP_CORE_RESET     = 8'h50;
+  localparam logic [7:0] OP_APB_RESET      = 8'h51;
+  localparam logic [7:0] OP_TAP_RESET      = 8'h52;
+  localparam logic [7:0] OP_ALL_RESET      = 8'h53;
+  localparam logic [7:0] OP_TCK            = 8'h58;
+  localparam logic [7:0] OP_TAP_IDCODE     = 8'h60;
+  localparam logic [7:0] OP_TAP_BYPASS     = 8'h61;
+  localparam logic [7:0] OP_TAP_BIST_START = 8'h62;
+  localparam logic [7:0] OP_TAP_BIST_WAIT  = 8'h63;
+  localparam logic [7:0] OP_TAP_BIST_STAT  = 8'h64;
+  localparam logic [7:0] OP_WINDOW         = 8'h80;
+  localparam logic [7:0] OP_END            = 8'hFF;
+
+  localparam int KIND_HIT        = 0;
+  localparam int KIND_NEW        = 1;
+  localparam int KIND_MAYBE      = 2;
+  localparam int KIND_DROP       = 3;
+  localparam int KIND_LOOSE      = 4;
+  localparam int KIND_EVICT_HIT  = 5;
+  localparam int KIND_EVICT_MISS = 6;
+
+  localparam logic [11:0] REG_ID           = 12'h000;
+  localparam logic [11:0] REG_COMMIT       = 12'h004;
+  localparam logic [11:0] REG_STATUS       = 12'h008;
+  localparam logic [11:0] REG_STATUS_CLEAR = 12'h00C;
+  localparam logic [11:0] REG_EVICT_KEY    = 12'h010;
+  localparam logic [11:0] REG_EVICT        = 12'h014;
+  localparam logic [11:0] REG_MAP_CLEAR    = 12'h018;
+  localparam logic [11:0] REG_KEYS         = 12'h020;
+  localparam logic [11:0] REG_DROPS        = 12'h024;
+  localparam logic [11:0] REG_ENTRIES      = 12'h028;
+  localparam logic [11:0] REG_FRAMES       = 12'h02C;
+  localparam logic [11:0] REG_EVICTIONS    = 12'h030;
+  localparam logic [11:0] REG_FREE_IDS     = 12'h034;
+
+  localparam int STATUS_CORE_READY  = 0;
+  localparam int STATUS_DROP_SEEN   = 3;
+  localparam int STATUS_EVICT_BUSY  = 4;
+  localparam int STATUS_BIST_RUN    = 7;
+
+  localparam logic [3:0]  IR_IDCODE      = 4'b0001;
+  localparam logic [3:0]  IR_BIST_START  = 4'b0010;
+  localparam logic [3:0]  IR_BIST_STATUS = 4'b0011;
+  localparam logic [3:0]  IR_BYPASS      = 4'b1111;
+  localparam logic [31:0] IDCODE_VALUE   = 32'h10BA1001;
+
+  // ====================================================================
+  // Clocks
+  // ====================================================================
+
+  logic core_clk    = 1'b0;
+  logic apb_pclk    = 1'b0;
+  logic tck         = 1'b0;
+  bit   tck_running = 1'b1;
+  real  core_period = 1.157;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", core_period)) begin
+      $display("core_clk period %0.3f ns", core_period);
+    end
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  always #2.5 apb_pclk = ~apb_pclk;
+
+  // TCK stops low, so a stop never leaves half a cycle behind
+  always begin
+    #20.0;
+    tck = tck_running ? ~tck : 1'b0;
+  end
+
+  // ====================================================================
+  // Design
+  // ====================================================================
+
+  logic        core_rst_n   = 1'b0;
+  logic [63:0] depth_tdata  = '0;
+  logic        depth_tvalid = 1'b0;
+  logic        depth_tready;
+  logic        depth_tuser  = 1'b0;
+  logic        depth_tlast  = 1'b0;
+  logic [63:0] vis_tdata;
+  logic [7:0]  vis_tkeep;
+  logic        vis_tvalid;
+  logic        vis_tready   = 1'b1;
+  logic        vis_tlast;
+  logic        apb_presetn  = 1'b0;
+  logic        apb_psel     = 1'b0;
+  logic        apb_penable  = 1'b0;
+  logic        apb_pwrite   = 1'b0;
+  logic [11:0] apb_paddr    = '0;
+  logic [31:0] apb_pwdata   = '0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        trst_n       = 1'b0;
+  logic        tms          = 1'b1;
+  logic        tdi          = 1'b0;
+  logic        tdo;
+  logic [19:0] scan_out;
+
+  oba_top dut (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .depth_tdata  (depth_tdata),
+    .depth_tvalid (depth_tvalid),
+    .depth_tready (depth_tready),
+    .depth_tuser  (depth_tuser),
+    .depth_tlast  (depth_tlast),
+    .vis_tdata    (vis_tdata),
+    .vis_tkeep    (vis_tkeep),
+    .vis_tvalid   (vis_tvalid),
+    .vis_tready   (vis_tready),
+    .vis_tlast    (vis_tlast),
+    .apb_pclk     (apb_pclk),
+    .apb_presetn  (apb_presetn),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_paddr    (apb_paddr),
+    .apb_pwdata   (apb_pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr),
+    .tck          (tck),
+    .trst_n       (trst_n),
+    .tms          (tms),
+    .tdi          (tdi),
+    .tdo          (tdo),
+    .scan_en      (1'b0),
+    .test_mode    (1'b0),
+    .scan_in      (20'd0),
+    .scan_out     (scan_out)
+  );
+
+  // ====================================================================
+  // Errors
+  // ====================================================================
+
+  int    errors = 0;
+  string test_name = "smoke";
+  bit    verbose = 1'b0;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR %0.1f ns [%s] %s", $realtime, test_name, message);
+    if (errors >= ERROR_LIMIT) begin
+      $display("BENCH FAIL: %0d errors, stopped", errors);
+      $finish;
+    end
+  endtask
+
+  initial begin
+    #(RUN_LIMIT_NS * 1.0);
+    $display("ERROR watchdog: run limit of %0d ns reached", RUN_LIMIT_NS);
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+  // ====================================================================
+  // Scripts
+  // ====================================================================
+
+  logic [95:0] stim_mem   [STIM_WORDS];
+  logic [63:0] expect_mem [EXPECT_WORDS];
+  int          frame_position [$];
+
+  task automatic load_files();
+    string stim_file;
+    string expect_file;
+    int    index;
+    stim_file   = {"tests/cases/top_", test_name, "_stim.hex"};
+    expect_file = {"tests/cases/top_", test_name, "_expect.hex"};
+    for (index = 0; index < STIM_WORDS; index++) begin
+      stim_mem[index] = '0;
+    end
+    for (index = 0; index < EXPECT_WORDS; index++) begin
+      expect_mem[index] = '0;
+    end
+    $readmemh(stim_file, stim_mem);
+    $readmemh(expect_file, expect_mem);
+    index = 0;
+    while (index < EXPECT_WORDS && expect_mem[index][63:60] == 4'd1) begin
+      frame_position.push_back(index);
+      index += 1 + int'(expect_mem[index][13:0]);
+    end
+    if (stim_mem[0][95:88] == 8'h00) begin
+      fail({"no stimulus in ", stim_file});
+    end
+    $display("%s: %0d expected frames", test_name, frame_position.size());
+  endtask
+
+  // ====================================================================
+  // Tallies kept from what the pins showed
+  // ====================================================================
+
+  int unsigned tally_entries   = 0;
+  int unsigned tally_frames    = 0;
+  int unsigned tally_drops     = 0;
+  int unsigned tally_evictions = 0;
+  bit          tally_drop_seen = 1'b0;
+
+  // Bricks: a class is a group of keys and IDs that the pins cannot tell apart
+  int key_class    [KEY_SLOTS];
+  int id_class     [BRICKS];
+  int id_barred    [BRICKS];
+  int id_listed    [BRICKS];
+  int class_keys   [CLASS_SLOTS];
+  int class_ids    [CLASS_SLOTS];
+  int next_class   = 0;
+
+  task automatic reset_map_state();
+    for (int index = 0; index < KEY_SLOTS; index++) begin
+      key_class[index] = -1;
+    end
+    for (int index = 0; index < BRICKS; index++) begin
+      id_class[index]  = -1;
+      id_barred[index] = -1;
+    end
+    next_class = 0;
+  endtask
+
+  task automatic reset_tallies();
+    tally_entries   = 0;
+    tally_frames    = 0;
+    tally_drops     = 0;
+    tally_evictions = 0;
+    tally_drop_seen = 1'b0;
+  endtask
+
+  function automatic int held_ids();
+    int count = 0;
+    for (int index = 0; index < BRICKS; index++) begin
+      if (id_class[index] >= 0) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int allocate_class(input int keys, input int ids);
+    int group;
+    if (next_class >= CLASS_SLOTS) begin
+      fail("the bench ran out of brick classes");
+      next_class = 0;
+    end
+    group = next_class;
+    next_class++;
+    class_keys[group] = keys;
+    class_ids[group]  = ids;
+    return group;
+  endfunction
+
+  // ====================================================================
+  // Frame check
+  // ====================================================================
+
+  int frames_checked = 0;
+  int entry_id  [$];
+  bit entry_new [$];
+
+  task automatic check_frame();
+    int      position;
+    int      records;
+    bit      partial;
+    int      new_lo;
+    int      new_hi;
+    int      released;
+    int      count_new_expected;
+    int      count_maybe;
+    int      count_new_seen;
+    int      drops;
+    int      frame;
+    int      listed   [int];
+    int      hits     [int];
+    int      loose    [int];
+    int      merged   [int];
+    int      new_keys [$];
+    int      new_ids  [$];
+    int      evicted  [$];
+    int      missing_evict [$];
+    int      visit_key  [$];
+    int      visit_kind [$];
+    int      visit_count [$];
+    int      group;
+    int      split;
+    int      misses;
+    logic [63:0] record;
+
+    frame = frames_checked;
+    if (frame >= frame_position.size()) begin
+      fail($sformatf("frame %0d is not expected", frame));
+      return;
+    end
+    position = frame_position[frame];
+    record   = expect_mem[position];
+    records  = int'(record[13:0]);
+    partial  = record[56];
+    new_lo   = int'(record[55:42]);
+    new_hi   = int'(record[41:28]);
+    released = int'(record[27:14]);
+    if (record[57]) begin
+      reset_map_state();
+    end
+
+    // Entries
+    count_new_seen = 0;
+    foreach (entry_id[index]) begin
+      int id;
+      id = entry_id[index];
+      if (id >= BRICKS) begin
+        fail($sformatf("frame %0d lists brick ID %0d", frame, id));
+        continue;
+      end
+      if (id_listed[id] == frame + 1) begin
+        fail($sformatf("frame %0d lists brick ID %0d twice", frame, id));
+        continue;
+      end
+      id_listed[id] = frame + 1;
+      if (entry_new[index]) begin
+        count_new_seen++;
+        if (id_class[id] >= 0) begin
+          fail($sformatf("frame %0d gives new brick ID %0d, which a brick holds", frame, id));
+        end
+        if (id_barred[id] >= frame) begin
+          fail($sformatf("frame %0d gives new brick ID %0d, evicted in this frame", frame, id));
+        end
+        new_ids.push_back(id);
+      end else begin
+        if (id_class[id] < 0) begin
+          fail($sformatf("frame %0d lists brick ID %0d, which no brick holds", frame, id));
+          continue;
+        end
+        if (listed.exists(id_class[id])) begin
+          listed[id_class[id]]++;
+        end else begin
+          listed[id_class[id]] = 1;
+        end
+      end
+    end
+
+    // Expected visits
+    count_new_expected = 0;
+    count_maybe        = 0;
+    drops              = 0;
+    for (int index = 1; index <= records; index++) begin
+      int kind;
+      int key;
+      int count;
+      record = expect_mem[position + index];
+      kind   = int'(record[59:56]);
+      count  = int'(record[55:48]);
+      key    = int'(record[23:0]);
+      visit_key.push_back(key);
+      visit_kind.push_back(kind);
+      visit_count.push_back(count);
+      case (kind)
+        KIND_HIT, KIND_LOOSE: begin
+          group = key_class[key];
+          if (group < 0) begin
+            fail($sformatf("frame %0d: key %0d holds no brick in the bench's record", frame, key));
+          end else if (kind == KIND_HIT) begin
+            hits[group] = hits.exists(group) ? hits[group] + 1 : 1;
+          end else begin
+            loose[group] = loose.exists(group) ? loose[group] + 1 : 1;
+          end
+        end
+        KIND_NEW: begin
+          count_new_expected++;
+          new_keys.push_back(key);
+        end
+        KIND_MAYBE: begin
+          count_maybe++;
+          new_keys.push_back(key);
+        end
+        KIND_DROP: begin
+          drops += count;
+        end
+        KIND_EVICT_HIT: begin
+          evicted.push_back(key);
+        end
+        KIND_EVICT_MISS: begin
+          missing_evict.push_back(key);
+        end
+        default: begin
+          fail($sformatf("frame %0d: unknown record kind %0d", frame, kind));
+        end
+      endcase
+    end
+
+    // Listed bricks per class against the keys visited
+    foreach (listed[group_index]) begin
+      if (!hits.exists(group_index) && !loose.exists(group_index)) begin
+        fail($sformatf("frame %0d lists %0d brick(s) whose keys were not visited", frame, listed[group_index]));
+      end
+    end
+    misses = 0;
+    foreach (hits[group_index]) begin
+      if (!loose.exists(group_index)) begin
+        loose[group_index] = 0;
+      end
+    end
+    foreach (loose[group_index]) begin
+      int seen;
+      int visited_hits;
+      int visited;
+      seen         = listed.exists(group_index) ? listed[group_index] : 0;
+      visited_hits = hits.exists(group_index) ? hits[group_index] : 0;
+      visited      = visited_hits + loose[group_index];
+      if (partial) begin
+        if (seen > visited) begin
+          fail($sformatf("frame %0d lists %0d known bricks for %0d keys", frame, seen, visited));
+        end
+        continue;
+      end
+      if (seen < visited_hits || seen > visited) begin
+        fail($sformatf("frame %0d lists %0d known bricks where %0d to %0d were visited", frame, seen,
+                       visited_hits, visited));
+      end
+      if (visited - seen > class_keys[group_index] - class_ids[group_index]) begin
+        fail($sformatf("frame %0d misses %0d known bricks", frame, visited - seen));
+      end
+      if (visited > seen) begin
+        misses += visited - seen;
+        merged[group_index] = 1;
+      end
+    end
+
+    // New bricks and drops
+    if (partial) begin
+      if (count_new_seen > new_hi) begin
+        fail($sformatf("frame %0d (cut) has %0d new bricks, at most %0d expected", frame, count_new_seen, new_hi));
+      end
+    end else begin
+      if (count_new_seen < new_lo || count_new_seen > new_hi) begin
+        fail($sformatf("frame %0d has %0d new bricks, %0d to %0d expected", frame, count_new_seen, new_lo, new_hi));
+      end
+      drops += count_maybe + misses - (count_new_seen - count_new_expected);
+      if (count_new_seen < count_new_expected || drops < 0) begin
+        fail($sformatf("frame %0d: new bricks and drops do not add up", frame));
+        drops = 0;
+      end
+      tally_drops += drops;
+      if (drops > 0) begin
+        tally_drop_seen = 1'b1;
+      end
+      tally_evictions += released;
+    end
+
+    // Refine the classes by the keys visited
+    if (!partial) begin
+      int split_of [int];
+      foreach (loose[group_index]) begin
+        int visited;
+        int seen;
+        visited = (hits.exists(group_index) ? hits[group_index] : 0) + loose[group_index];
+        seen    = listed.exists(group_index) ? listed[group_index] : 0;
+        if (merged.exists(group_index)) begin
+          continue;
+        end
+        if (visited < class_keys[group_index]) begin
+          split = allocate_class(visited, seen);
+          class_keys[group_index] -= visited;
+          class_ids[group_index]  -= seen;
+          split_of[group_index] = split;
+        end
+      end
+      foreach (visit_key[index]) begin
+        if (visit_kind[index] == KIND_HIT || visit_kind[index] == KIND_LOOSE) begin
+          group = key_class[visit_key[index]];
+          if (group >= 0 && split_of.exists(group)) begin
+            key_class[visit_key[index]] = split_of[group];
+          end
+        end
+      end
+      foreach (entry_id[index]) begin
+        if (!entry_new[index] && entry_id[index] < BRICKS) begin
+          group = id_class[entry_id[index]];
+          if (group >= 0 && split_of.exists(group)) begin
+            id_class[entry_id[index]] = split_of[group];
+          end
+        end
+      end
+
+      // Evictions need a key whose brick the bench can name
+      foreach (evicted[index]) begin
+        int found;
+        group = key_class[evicted[index]];
+        if (group < 0 || class_keys[group] != 1 || class_ids[group] != 1) begin
+          fail($sformatf("frame %0d: evicted key %0d has no brick of its own in the bench's record", frame,
+                         evicted[index]));
+          continue;
+        end
+        found = -1;
+        for (int id = 0; id < BRICKS; id++) begin
+          if (id_class[id] == group) begin
+            found = id;
+          end
+        end
+        id_class[found]  = -1;
+        id_barred[found] = frame;
+        key_class[evicted[index]] = -1;
+        class_keys[group] = 0;
+        class_ids[group]  = 0;
+      end
+      foreach (missing_evict[index]) begin
+        if (key_class[missing_evict[index]] >= 0) begin
+          fail($sformatf("frame %0d: key %0d missed by eviction holds a brick in the bench's record", frame,
+                         missing_evict[index]));
+        end
+      end
+
+      // The frame's new bricks, with any loose groups that missed
+      if (new_keys.size() > 0 || merged.size() > 0) begin
+        int keys_total;
+        int ids_total;
+        int target;
+        keys_total = new_keys.size();
+        ids_total  = new_ids.size();
+        foreach (merged[group_index]) begin
+          keys_total += (hits.exists(group_index) ? hits[group_index] : 0) + loose[group_index];
+          ids_total  += listed.exists(group_index) ? listed[group_index] : 0;
+        end
+        target = allocate_class(keys_total, ids_total);
+        foreach (new_keys[index]) begin
+          key_class[new_keys[index]] = target;
+        end
+        foreach (new_ids[index]) begin
+          id_class[new_ids[index]] = target;
+        end
+        foreach (merged[group_index]) begin
+          int visited;
+          int seen;
+          visited = (hits.exists(group_index) ? hits[group_index] : 0) + loose[group_index];
+          seen    = listed.exists(group_index) ? listed[group_index] : 0;
+          class_keys[group_index] -= visited;
+          class_ids[group_index]  -= seen;
+        end
+        foreach (visit_key[index]) begin
+          if (visit_kind[index] == KIND_HIT || visit_kind[index] == KIND_LOOSE) begin
+            if (key_class[visit_key[index]] >= 0 && merged.exists(key_class[visit_key[index]])) begin
+              key_class[visit_key[index]] = target;
+            end
+          end
+        end
+        foreach (entry_id[index]) begin
+          if (!entry_new[index] && entry_id[index] < BRICKS && id_class[entry_id[index]] >= 0) begin
+            if (merged.exists(id_class[entry_id[index]])) begin
+              id_class[entry_id[index]] = target;
+            end
+          end
+        end
+      end
+    end else begin
+      foreach (new_ids[index]) begin
+        id_class[new_ids[index]] = allocate_class(0, 1);
+      end
+    end
+
+    if (verbose) begin
+      $display("%0.1f ns frame %0d: %0d entries, %0d new (%0d to %0d), %0d drops, cut %0b", $realtime, frame,
+               entry_id.size(), count_new_seen, new_lo, new_hi, drops, partial);
+    end
+    frames_checked++;
+  endtask
+
+  // ====================================================================
+  // Visible-list monitor
+  // ====================================================================
+
+  bit          monitor_armed     = 1'b0;
+  int          cut_next_frame    = -1;
+  int          reset_cycles      = 0;
+  bit          output_hold       = 1'b0;
+  logic [63:0] held_data;
+  logic [7:0]  held_keep;
+  logic        held_last;
+  int          beats_in_frame    = 0;
+  bit          expect_ready_low  = 1'b1;
+  bit          vis_quiet         = 1'b1;
+  int          window_entries    = -1;
+  bit          window_open       = 1'b0;
+  int          window_count      = 0;
+  realtime     window_start      = 0;
+  realtime     window_end        = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_cycles++;
+      output_hold = 1'b0;
+      if (reset_cycles > 2) begin
+        if (vis_tvalid !== 1'b0) begin
+          fail("vis_tvalid is high during core reset");
+        end
+        if (depth_tready !== 1'b0) begin
+          fail("depth_tready is high during core reset");
+        end
+        if (entry_id.size() > 0 || beats_in_frame > 0) begin
+          entry_id.delete();
+          entry_new.delete();
+          beats_in_frame = 0;
+        end
+        if (cut_next_frame >= 0) begin
+          frames_checked = cut_next_frame;
+        end
+      end
+    end else if (monitor_armed) begin
+      reset_cycles = 0;
+
+      // Depth input held off
+      if (expect_ready_low && depth_tready !== 1'b0) begin
+        fail("depth_tready is high before a configuration has been committed");
+      end
+
+      // Stream rules
+      if (output_hold) begin
+        if (vis_tvalid !== 1'b1) begin
+          fail("vis_tvalid fell before the beat was taken");
+        end else if (vis_tdata !== held_data || vis_tkeep !== held_keep || vis_tlast !== held_last) begin
+          fail("visible-list beat changed while waiting for vis_tready");
+        end
+      end
+      if (vis_tvalid !== 1'b0 && vis_tvalid !== 1'b1) begin
+        fail("vis_tvalid is unknown");
+      end
+      output_hold = vis_tvalid === 1'b1 && vis_tready === 1'b0;
+      held_data   = vis_tdata;
+      held_keep   = vis_tkeep;
+      held_last   = vis_tlast;
+
+      if (vis_tvalid === 1'b1 && vis_quiet) begin
+        fail("visible-list beat after a core reset before any depth beat");
+      end
+      if (vis_tvalid === 1'b1 && vis_tready === 1'b1) begin
+        take_beat();
+      end
+    end
+  end
+
+  task automatic take_beat();
+    bit legal;
+    if ($isunknown(vis_tkeep) || $isunknown(vis_tlast)) begin
+      fail("vis_tkeep or vis_tlast is unknown");
+      return;
+    end
+    legal = 1'b0;
+    if (vis_tlast) begin
+      legal = vis_tkeep == 8'h03 || vis_tkeep == 8'h0F || vis_tkeep == 8'h3F || vis_tkeep == 8'hFF;
+      if (vis_tkeep == 8'h00 && beats_in_frame == 0) begin
+        legal = 1'b1;
+      end
+    end else begin
+      legal = vis_tkeep == 8'hFF;
+    end
+    if (!legal) begin
+      fail($sformatf("vis_tkeep %02h with vis_tlast %0b after %0d beats of the frame", vis_tkeep, vis_tlast,
+                     beats_in_frame));
+    end
+    for (int entry = 0; entry < 4; entry++) begin
+      logic [15:0] value;
+      value = vis_tdata[16*entry +: 16];
+      if (vis_tkeep[2*entry +: 2] == 2'b11) begin
+        if ($isunknown(value)) begin
+          fail("visible-list entry is unknown");
+          continue;
+        end
+        if (value[14:13] != 2'b00) begin
+          fail($sformatf("visible-list entry %04h has bits 14:13 set", value));
+        end
+        entry_id.push_back(int'(value[12:0]));
+        entry_new.push_back(value[15]);
+        tally_entries++;
+        if (window_open) begin
+          window_count++;
+          if (window_count == window_entries) begin
+            window_end  = $realtime;
+            window_open = 1'b0;
+          end
+        end
+      end else if (value !== 16'h0000) begin
+        fail($sformatf("unused visible-list entry %0d is %04h", entry, value));
+      end
+    end
+    beats_in_frame++;
+    if (vis_tlast) begin
+      tally_frames++;
+      check_frame();
+      entry_id.delete();
+      entry_new.delete();
+      beats_in_frame = 0;
+    end
+  endtask
+
+  // ====================================================================
+  // Output backpressure
+  // ====================================================================
+
+  int          ready_low_percent = 0;
+  logic [31:0] ready_lfsr        = 32'h1234_5678;
+
+  always @(negedge core_clk) begin
+    ready_lfsr = {ready_lfsr[30:0], ready_lfsr[31] ^ ready_lfsr[21] ^ ready_lfsr[1] ^ ready_lfsr[0]};
+    vis_tready <= (ready_lfsr % 100) >= ready_low_percent;
+  end
+
+  // ====================================================================
+  // APB master
+  // ====================================================================
+
+  bit apb_wait_allowed = 1'b0;
+
+  bit apb_aligned = 1'b0;
+  int refused_reads_with_data = 0;
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] value,
+                              output logic [31:0] data, output bit error, output int waits);
+    if (!apb_aligned) begin
+      @(negedge apb_pclk);
+    end
+    apb_aligned = 1'b0;
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = address;
+    apb_pwdata  = value;
+    @(negedge apb_pclk);
+    apb_penable = 1'b1;
+    waits = 0;
+    forever begin
+      @(posedge apb_pclk);
+      if (apb_pready === 1'b1) begin
+        break;
+      end
+      if (apb_pready !== 1'b0) begin
+        fail($sformatf("apb_pready is unknown at %03h", address));
+      end
+      waits++;
+      if (waits > 4000) begin
+        fail($sformatf("APB access to %03h never completes", address));
+        break;
+      end
+    end
+    data  = apb_prdata;
+    error = apb_pslverr === 1'b1;
+    if (error && !write && apb_prdata !== 32'd0) begin
+      if (refused_reads_with_data == 0) begin
+        fail($sformatf("read of %03h with pslverr returns %08h", address, apb_prdata));
+      end
+      refused_reads_with_data++;
+    end
+    if (apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1) begin
+      fail($sformatf("apb_pslverr is unknown at %03h", address));
+    end
+    if (waits > 0 && !(write && address == REG_COMMIT) && !apb_wait_allowed) begin
+      fail($sformatf("apb_pready low for %0d cycles at %03h", waits, address));
+    end
+    @(negedge apb_pclk);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] value, input bit error_expected);
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+    apb_transfer(1'b1, address, value, data, error, waits);
+    if (error !== error_expected) begin
+      fail($sformatf("write of %08h to %03h: pslverr %0b, %0b expected", value, address, error, error_expected));
+    end
+    if (!error) begin
+      if (address == REG_STATUS_CLEAR && value[STATUS_DROP_SEEN]) begin
+        tally_drop_seen = 1'b0;
+      end
+      if (address == REG_COMMIT && value[0]) begin
+        expect_ready_low = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output bit error);
+    int waits;
+    apb_transfer(1'b0, address, '0, data, error, waits);
+  endtask
+
+  task automatic apb_read_check(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                                input bit error_expected);
+    logic [31:0] data;
+    bit          error;
+    apb_read(address, data, error);
+    if (error !== error_expected) begin
+      fail($sformatf("read of %03h: pslverr %0b, %0b expected", address, error, error_expected));
+    end else if (!error && ((data & mask) !== (expected & mask))) begin
+      fail($sformatf("read of %03h: %08h, %08h expected under mask %08h", address, data, expected, mask));
+    end
+  endtask
+
+  // STATUS readings wait for a fresh snapshot first
+  task automatic status_settle();
+    repeat (40) @(posedge apb_pclk);
+  endtask
+
+  task automatic poll_status(input logic [31:0] expected, input logic [31:0] mask, input int limit_us);
+    logic [31:0] data;
+    bit          error;
+    realtime     limit;
+    limit = $realtime + limit_us * 1000.0;
+    forever begin
+      apb_read(REG_STATUS, data, error);
+      if (!error && (data & mask) == (expected & mask)) begin
+        break;
+      end
+      if ($realtime > limit) begin
+        fail($sformatf("STATUS %08h never reached %08h under mask %08h", data, expected, mask));
+        break;
+      end
+      repeat (10) @(posedge apb_pclk);
+    end
+  endtask
+
+  // ====================================================================
+  // TAP
+  // ====================================================================
+
+  task automatic tap_step(input bit mode, input bit data_in, output bit data_out);
+    @(negedge tck);
+    tms = mode;
+    tdi = data_in;
+    @(posedge tck);
+    data_out = tdo;
+  endtask
+
+  bit tap_at_reset = 1'b1;
+
+  task automatic tap_scan(input bit instruction, input int length, input logic [63:0] data_in,
+                          output logic [63:0] data_out);
+    bit bit_out;
+    data_out = '0;
+    // TMS must be high at the first edge after trst_n rises
+    if (tap_at_reset) begin
+      tap_quiet_step(1'b1);
+      tap_quiet_step(1'b0);
+      tap_at_reset = 1'b0;
+    end
+    tap_quiet_step(1'b1);
+    if (instruction) begin
+      tap_quiet_step(1'b1);
+    end
+    tap_quiet_step(1'b0);
+    tap_quiet_step(1'b0);
+    for (int index = 0; index < length; index++) begin
+      tap_step(index == length - 1, data_in[index], bit_out);
+      data_out[index] = bit_out;
+    end
+    tap_quiet_step(1'b1);
+    tap_quiet_step(1'b0);
+  endtask
+
+  // tdo is low outside Shift-IR and Shift-DR
+  task automatic tap_quiet_step(input bit mode);
+    bit bit_out;
+    tap_step(mode, 1'b0, bit_out);
+    if (bit_out !== 1'b0) begin
+      fail("tdo is not low outside the shift states");
+    end
+  endtask
+
+  task automatic tap_instruction(input logic [3:0] code);
+    logic [63:0] captured;
+    tap_scan(1'b1, 4, {60'd0, code}, captured);
+    if (captured[3:0] !== 4'b0001) begin
+      fail($sformatf("instruction register captured %04b", captured[3:0]));
+    end
+  endtask
+
+  task automatic tap_check_idcode(input bit load);
+    logic [63:0] captured;
+    if (load) begin
+      tap_instruction(IR_IDCODE);
+    end
+    tap_scan(1'b0, 32, 64'hFFFF_FFFF, captured);
+    if (captured[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE read %08h", captured[31:0]));
+    end
+  endtask
+
+  task automatic tap_check_bypass();
+    logic [63:0] captured;
+    tap_instruction(IR_BYPASS);
+    tap_scan(1'b0, 9, 64'h0AD, captured);
+    if (captured[8:0] !== 9'h15A) begin
+      fail($sformatf("BYPASS returned %03h for 0ad", captured[8:0]));
+    end
+  endtask
+
+  task automatic tap_bist_status(output logic [2:0] value);
+    logic [63:0] captured;
+    tap_instruction(IR_BIST_STATUS);
+    tap_scan(1'b0, 3, 64'd0, captured);
+    value = captured[2:0];
+  endtask
+
+  task automatic tap_bist_start();
+    logic [63:0] captured;
+    tap_instruction(IR_BIST_START);
+    tap_scan(1'b0, 1, 64'd1, captured);
+  endtask
+
+  task automatic tap_bist_wait(input bit running, input int limit_us);
+    logic [2:0] value;
+    realtime    limit;
+    limit = $realtime + limit_us * 1000.0;
+    forever begin
+      tap_bist_status(value);
+      if (running && value[2]) begin
+        break;
+      end
+      if (!running && value[0]) begin
+        if (value[1]) begin
+          fail("memory test reports a failure");
+        end
+        if (value[2]) begin
+          fail("memory test reports done while running");
+        end
+        break;
+      end
+      if ($realtime > limit) begin
+        fail($sformatf("BIST_STATUS stays at %03b", value));
+        break;
+      end
+    end
+  endtask
+
+  // ====================================================================
+  // Depth driver
+  // ====================================================================
+
+  task automatic send_beat(input logic [63:0] data, input bit user, input bit last, input int idle,
+                           input bit window);
+    int waited;
+    repeat (idle) @(negedge core_clk);
+    @(negedge core_clk);
+    depth_tdata  = data;
+    depth_tuser  = user;
+    depth_tlast  = last;
+    depth_tvalid = 1'b1;
+    waited = 0;
+    forever begin
+      @(posedge core_clk);
+      if (depth_tready === 1'b1 && core_rst_n) begin
+        break;
+      end
+      waited++;
+      if (waited > 20000) begin
+        fail("depth beat never taken");
+        $display("BENCH FAIL: the depth input stalls");
+        $finish;
+      end
+    end
+    vis_quiet = 1'b0;
+    if (window && window_entries > 0) begin
+      window_start = $realtime;
+      window_open  = 1'b1;
+      window_count = 0;
+    end
+    @(negedge core_clk);
+    depth_tvalid = 1'b0;
+    depth_tuser  = 1'b0;
+    depth_tlast  = 1'b0;
+  endtask
+
+  // ====================================================================
+  // Resets
+  // ====================================================================
+
+  task automatic core_reset_pulse(input int cycles);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (cycles) @(negedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic after_core_reset(input int next_frame);
+    reset_tallies();
+    reset_map_state();
+    expect_ready_low = 1'b1;
+    vis_quiet        = 1'b1;
+    frames_checked   = next_frame;
+  endtask
+
+  // Accesses in the first cycle after a core reset ends
+  task automatic first_access_after_core_reset();
+    fork
+      begin
+        depth_tdata  = 64'h0100_0100_0100_0100;
+        depth_tuser  = 1'b1;
+        depth_tvalid = 1'b1;
+        repeat (4) begin
+          @(posedge core_clk);
+          if (depth_tready !== 1'b0) begin
+            fail("depth beat taken in the first cycles after a core reset");
+          end
+        end
+        @(negedge core_clk);
+        depth_tvalid = 1'b0;
+        depth_tuser  = 1'b0;
+      end
+      begin
+        logic [31:0] data;
+        bit          error;
+        apb_read(REG_KEYS, data, error);
+        if (!error) begin
+          fail("KEYS answered without pslverr during initialization");
+        end
+      end
+    join
+  endtask
+
+  task automatic do_core_reset(input logic [23:0] argument, input logic [63:0] data);
+    if (data[16]) begin
+      apb_write(REG_COMMIT, 32'd1, 1'b0);
+      repeat (argument[15:8]) @(negedge core_clk);
+    end
+    cut_next_frame = int'(data[15:0]);
+    core_reset_pulse(int'(argument[7:0]));
+    after_core_reset(int'(data[15:0]));
+    first_access_after_core_reset();
+    cut_next_frame = -1;
+  endtask
+
+  task automatic do_apb_reset(input logic [23:0] argument, input logic [63:0] data);
+    if (data[16]) begin
+      apb_write(REG_COMMIT, 32'd1, 1'b0);
+      repeat (argument[15:8]) @(negedge apb_pclk);
+    end
+    @(negedge apb_pclk);
+    apb_presetn = 1'b0;
+    repeat (argument[7:0]) @(negedge apb_pclk);
+    apb_presetn = 1'b1;
+
+    // An access starts in the first cycle after the release
+    apb_aligned      = 1'b1;
+    apb_wait_allowed = 1'b1;
+    apb_write(REG_EVICT_KEY, 32'h000A_BCDE, 1'b0);
+    apb_wait_allowed = 1'b0;
+    apb_read_check(REG_EVICT_KEY, 32'h000A_BCDE, 32'hFFFF_FFFF, 1'b0);
+  endtask
+
+  task automatic do_tap_reset(input logic [23:0] argument);
+    if (argument[8]) begin
+      @(negedge core_clk);
+      tms    = 1'b1;
+      trst_n = 1'b0;
+      repeat (argument[7:0]) @(negedge core_clk);
+      trst_n = 1'b1;
+      tap_at_reset = 1'b1;
+    end else begin
+      @(negedge tck);
+      tms    = 1'b1;
+      trst_n = 1'b0;
+      repeat (argument[7:0]) @(negedge tck);
+      trst_n = 1'b1;
+      tap_at_reset = 1'b1;
+      tap_check_idcode(1'b0);
+    end
+  endtask
+
+  task automatic do_all_resets(input int next_frame);
+    cut_next_frame = next_frame;
+    fork
+      core_reset_pulse(8);
+      begin
+        @(negedge apb_pclk);
+        apb_presetn = 1'b0;
+        repeat (4) @(negedge apb_pclk);
+        apb_presetn = 1'b1;
+      end
+      begin
+        tms    = 1'b1;
+        trst_n = 1'b0;
+        repeat (4) @(negedge tck);
+        trst_n = 1'b1;
+      end
+    join
+    after_core_reset(next_frame);
+    cut_next_frame = -1;
+    tap_at_reset   = 1'b1;
+  endtask
+
+  // ====================================================================
+  // Checks at rest
+  // ====================================================================
+
+  task automatic check_counters(input logic [23:0] argument, input logic [63:0] data);
+    logic [31:0] value;
+    bit          error;
+    int          expected_free;
+    status_settle();
+    apb_read(REG_KEYS, value, error);
+    if (error || value < data[31:0] || value > data[63:32]) begin
+      fail($sformatf("KEYS %0d, %0d to %0d expected", value, data[31:0], data[63:32]));
+    end
+    apb_read_check(REG_DROPS, tally_drops, 32'hFFFF_FFFF, 1'b0);
+    apb_read_check(REG_ENTRIES, tally_entries, 32'hFFFF_FFFF, 1'b0);
+    apb_read_check(REG_FRAMES, tally_frames, 32'hFFFF_FFFF, 1'b0);
+    apb_read_check(REG_EVICTIONS, tally_evictions, 32'hFFFF_FFFF, 1'b0);
+    if (argument[0]) begin
+      expected_free = FREE_AT_REST - held_ids();
+      if (expected_free < 0) begin
+        expected_free = 0;
+      end
+      apb_read_check(REG_FREE_IDS, expected_free, 32'hFFFF_FFFF, 1'b0);
+    end
+  endtask
+
+  task automatic check_status(input logic [23:0] argument, input logic [63:0] data);
+    logic [31:0] expected;
+    logic [31:0] mask;
+    expected = data[31:0];
+    mask     = data[63:32] | 32'hFFFF_FC00;
+    if (argument[17]) begin
+      expected[STATUS_DROP_SEEN] = tally_drop_seen;
+      mask[STATUS_DROP_SEEN]     = 1'b1;
+    end
+    status_settle();
+    apb_read_check(REG_STATUS, expected, mask, 1'b0);
+  endtask
+
+  task automatic wait_frames(input int count, input int idle);
+    realtime limit;
+    limit = $realtime + 400000.0;
+    while (frames_checked < count) begin
+      @(posedge core_clk);
+      if ($realtime > limit) begin
+        fail($sformatf("frame %0d never closed", frames_checked));
+        break;
+      end
+    end
+    repeat (idle) @(posedge core_clk);
+  endtask
+
+  // ====================================================================
+  // Script
+  // ====================================================================
+
+  task automatic run_script();
+    int          index;
+    logic [7:0]  code;
+    logic [23:0] argument;
+    logic [63:0] data;
+    logic [31:0] value;
+    logic [2:0]  bist;
+    bit          error;
+    int          waits;
+
+    index = 0;
+    forever begin
+      if (index >= STIM_WORDS) begin
+        fail("script without an end");
+        break;
+      end
+      code     = stim_mem[index][95:88];
+      argument = stim_mem[index][87:64];
+      data     = stim_mem[index][63:0];
+      index++;
+      case (code)
+        OP_WRITE: begin
+          apb_write(argument[11:0], data[31:0], argument[16]);
+        end
+        OP_READ: begin
+          apb_read_check(argument[11:0], data[31:0], data[63:32], argument[16]);
+        end
+        OP_COMMIT_TWICE: begin
+          apb_write(REG_COMMIT, 32'd1, 1'b0);
+          apb_transfer(1'b1, REG_COMMIT, 32'd1, value, error, waits);
+          if (error || waits == 0) begin
+            fail($sformatf("second commit: pslverr %0b after %0d wait cycles, a wait expected", error, waits));
+          end
+        end
+        OP_STATUS: begin
+          check_status(argument, data);
+        end
+        OP_POLL: begin
+          poll_status(data[31:0], data[63:32], int'(argument));
+        end
+        OP_COUNTERS: begin
+          check_counters(argument, data);
+        end
+        OP_BEAT: begin
+          send_beat(data, argument[0], argument[1], int'(argument[15:8]), argument[2]);
+        end
+        OP_WAIT_FRAMES: begin
+          wait_frames(int'(data[31:0]), int'(argument));
+        end
+        OP_IDLE: begin
+          repeat (argument) @(posedge core_clk);
+        end
+        OP_EVICT: begin
+          apb_write(REG_EVICT_KEY, data[31:0], 1'b0);
+          apb_write(REG_EVICT, 32'd1, argument[16]);
+          if (argument[17]) begin
+            status_settle();
+            poll_status(32'd1 << STATUS_CORE_READY, (32'd1 << STATUS_EVICT_BUSY) | (32'd1 << STATUS_CORE_READY), 20);
+          end
+        end
+        OP_CLEAR: begin
+          apb_write(REG_MAP_CLEAR, 32'd1, argument[16]);
+        end
+        OP_VIS_READY: begin
+          ready_low_percent = int'(argument);
+        end
+        OP_CORE_RESET: begin
+          do_core_reset(argument, data);
+        end
+        OP_APB_RESET: begin
+          do_apb_reset(argument, data);
+        end
+        OP_TAP_RESET: begin
+          do_tap_reset(argument);
+        end
+        OP_ALL_RESET: begin
+          do_all_resets(int'(data[15:0]));
+        end
+        OP_TCK: begin
+          tck_running = argument[0];
+          repeat (3) @(posedge apb_pclk);
+        end
+        OP_TAP_IDCODE: begin
+          tap_check_idcode(argument[0]);
+        end
+        OP_TAP_BYPASS: begin
+          tap_check_bypass();
+        end
+        OP_TAP_BIST_START: begin
+          tap_bist_start();
+        end
+        OP_TAP_BIST_WAIT: begin
+          tap_bist_wait(argument[0], argument[0] ? 20 : 100);
+        end
+        OP_TAP_BIST_STAT: begin
+          tap_bist_status(bist);
+          if ((bist & data[10:8]) !== (data[2:0] & data[10:8])) begin
+            fail($sformatf("BIST_STATUS %03b, %03b expected", bist, data[2:0]));
+          end
+        end
+        OP_WINDOW: begin
+          window_entries = int'(data[31:0]);
+        end
+        OP_END: begin
+          break;
+        end
+        default: begin
+          fail($sformatf("unknown action %02h at record %0d", code, index - 1));
+          break;
+        end
+      endcase
+    end
+  endtask
+
+  // ====================================================================
+  // Run
+  // ====================================================================
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "smoke";
+    end
+    verbose = $test$plusargs("verbose");
+    reset_map_state();
+    reset_tallies();
+    for (int id = 0; id < BRICKS; id++) begin
+      id_listed[id] = 0;
+    end
+    load_files();
+    monitor_armed = 1'b1;
+    run_script();
+    wait_frames(frame_position.size(), 100);
+    if (frames_checked != frame_position.size()) begin
+      fail($sformatf("%0d frames checked, %0d expected", frames_checked, frame_position.size()));
+    end
+    if (window_entries > 0) begin
+      real cycles;
+      if (window_end == 0) begin
+        fail("the workload window never closed");
+      end else begin
+        cycles = (window_end - window_start) / core_period;
+        $display("FIGURE keys_per_kcycle %0.1f", window_entries * 1000.0 / cycles);
+        $display("FIGURE window_start_ns %0.1f", window_start);
+        $display("FIGURE window_end_ns %0.1f", window_end);
+      end
+    end
+    if (refused_reads_with_data > 1) begin
+      $display("ERROR %0d reads with pslverr returned data other than 0", refused_reads_with_data);
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
