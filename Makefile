@@ -6,7 +6,8 @@ SHELL := /bin/bash
 BUILD ?= build
 CORES ?= 8
 
-.PHONY: all help model test-model ci ci-function ci-early signoff clean
+.PHONY: all help model test-model check-cases ci ci-function-slice ci-function-top ci-early-slice \
+        ci-early-top clean
 
 all: help
 
@@ -33,7 +34,13 @@ model:
 # ======================================================================
 
 test-model:
-	python3 -m pytest -q tests
+	/usr/bin/python3 -m pytest -q tests
+
+# The committed cases must be what the generator writes now.
+check-cases:
+	mkdir -p $(BUILD)/ci
+	/usr/bin/python3 model/gen_cases.py > $(BUILD)/ci/gen_cases.log
+	git diff --exit-code --stat -- tests/cases
 
 # ======================================================================
 # Sign-off groups run at every landing
@@ -41,9 +48,29 @@ test-model:
 
 SIGNOFF_FUNCTION ?= lock,design,bench
 
-ci-function:
+ci-function-slice:
 	signoff run signoff/oba_slice.toml -j $(CORES) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/ci/function/oba_slice
+
+ci-function-top:
 	signoff run signoff/oba_top.toml -j $(CORES) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/ci/function/oba_top
+
+# Early runs: the slice on its placed DEF, the top on its synthesized
+# netlist with the slice's abstract.
+ci-early-slice: early-views
+	signoff run signoff/oba_slice.toml -j $(CORES) --early $(BUILD)/slice/3_place.def --out $(BUILD)/ci/early/oba_slice
+
+ci-early-top: early-views slice-abstract
+	signoff run signoff/oba_top.toml -j $(CORES) --early $(BUILD)/synth/top/oba_top.v --out $(BUILD)/ci/early/oba_top
+
+# ======================================================================
+# Checks of every landing
+# ======================================================================
+
+CI_TARGETS = test-model check-cases ci-function-slice ci-function-top ci-flow ci-eqcheck ci-floorplan \
+             ci-floorplan-bad ci-early-slice ci-early-top
+
+ci:
+	scripts/run_checks.sh $(CI_TARGETS)
 
 clean:
 	rm -rf $(BUILD)/ci

@@ -47,7 +47,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/oba_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_256x32", "fakeram7_2048x39"],
+  "macros": ["fakeram_256x128", "fakeram7_256x32", "fakeram7_2048x39", "oba_slice"],
   "platform": "asap7",
   "flow": {"config": "flow/oba_top/config.mk", "sdc": ["constraints/oba_top_func.sdc"]},
   "goal": {"figure": "bench_keys_per_kcycle", "claimed": null},

@@ -37,3 +37,13 @@ input_ns  = [0.0, 0.7]
 output_ns = [0.0, 0.7]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
+
+# ----------------------------------------------------------------------
+# Power window
+# ----------------------------------------------------------------------
+
+# The workload's burst, from the first key until a pool falls below a tenth.
+[power]
+workload = "test=workload"
+from_ns  = "window_start_ns"
+to_ns    = "window_end_ns"

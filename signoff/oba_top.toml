@@ -76,3 +76,13 @@ name      = ["apb_psel", "apb_penable", "apb_pwrite", "apb_paddr*", "apb_pwdata*
 modes     = ["shift"]
 input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# ----------------------------------------------------------------------
+# Power window
+# ----------------------------------------------------------------------
+
+# The workload's burst, from the first key until a pool falls below a tenth.
+[power]
+workload = "test=workload"
+from_ns  = "window_start_ns"
+to_ns    = "window_end_ns"

@@ -177,14 +177,14 @@ module oba_top_tb;
   string test_name = "smoke";
   bit    verbose = 1'b0;
 
-  task automatic fail(input string message);
+  function automatic void fail(input string message);
     errors++;
     $display("ERROR %0.1f ns [%s] %s", $realtime, test_name, message);
     if (errors >= ERROR_LIMIT) begin
       $display("BENCH FAIL: %0d errors, stopped", errors);
       $finish;
     end
-  endtask
+  endfunction
 
   initial begin
     #(RUN_LIMIT_NS * 1.0);

@@ -1,0 +1,179 @@
+// ----------------------------------------------------------------------
+// oba_tap.sv    IEEE 1149.1 test access port
+// ----------------------------------------------------------------------
+
+module oba_tap (
+  input  logic       tck,
+  input  logic       trst_n,
+  input  logic       tck_rst_n,
+  input  logic       tms,
+  input  logic       tdi,
+  output logic       tdo,
+  output logic       bist_start_toggle,
+  input  logic [2:0] bist_status_far
+);
+
+  // ====================================================================
+  // Instructions and identification
+  // ====================================================================
+
+  localparam logic [3:0]  IR_IDCODE      = 4'b0001;
+  localparam logic [3:0]  IR_BIST_START  = 4'b0010;
+  localparam logic [3:0]  IR_BIST_STATUS = 4'b0011;
+  localparam logic [3:0]  IR_CAPTURE     = 4'b0001;
+  localparam logic [31:0] IDCODE_VALUE   = 32'h10BA_1001;
+
+  typedef enum logic [3:0] {
+    TEST_LOGIC_RESET,
+    RUN_TEST_IDLE,
+    SELECT_DR_SCAN,
+    CAPTURE_DR,
+    SHIFT_DR,
+    EXIT1_DR,
+    PAUSE_DR,
+    EXIT2_DR,
+    UPDATE_DR,
+    SELECT_IR_SCAN,
+    CAPTURE_IR,
+    SHIFT_IR,
+    EXIT1_IR,
+    PAUSE_IR,
+    EXIT2_IR,
+    UPDATE_IR
+  } tap_state_t;
+
+  tap_state_t state;
+  tap_state_t state_next;
+
+  // ====================================================================
+  // Controller
+  // ====================================================================
+
+  always_comb begin
+    unique case (state)
+      TEST_LOGIC_RESET: state_next = tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE:    state_next = tms ? SELECT_DR_SCAN   : RUN_TEST_IDLE;
+      SELECT_DR_SCAN:   state_next = tms ? SELECT_IR_SCAN   : CAPTURE_DR;
+      CAPTURE_DR:       state_next = tms ? EXIT1_DR         : SHIFT_DR;
+      SHIFT_DR:         state_next = tms ? EXIT1_DR         : SHIFT_DR;
+      EXIT1_DR:         state_next = tms ? UPDATE_DR        : PAUSE_DR;
+      PAUSE_DR:         state_next = tms ? EXIT2_DR         : PAUSE_DR;
+      EXIT2_DR:         state_next = tms ? UPDATE_DR        : SHIFT_DR;
+      UPDATE_DR:        state_next = tms ? SELECT_DR_SCAN   : RUN_TEST_IDLE;
+      SELECT_IR_SCAN:   state_next = tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR:       state_next = tms ? EXIT1_IR         : SHIFT_IR;
+      SHIFT_IR:         state_next = tms ? EXIT1_IR         : SHIFT_IR;
+      EXIT1_IR:         state_next = tms ? UPDATE_IR        : PAUSE_IR;
+      PAUSE_IR:         state_next = tms ? EXIT2_IR         : PAUSE_IR;
+      EXIT2_IR:         state_next = tms ? UPDATE_IR        : SHIFT_IR;
+      UPDATE_IR:        state_next = tms ? SELECT_DR_SCAN   : RUN_TEST_IDLE;
+      default:          state_next = TEST_LOGIC_RESET;
+    endcase
+  end
+
+  // The test port and the start toggle reset asynchronously from trst_n,
+  // so the port can be reset while TCK is stopped.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      state <= TEST_LOGIC_RESET;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  // ====================================================================
+  // Instruction register
+  // ====================================================================
+
+  logic [3:0] instruction_shift;
+  logic [3:0] instruction;
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      instruction_shift <= IR_CAPTURE;
+      instruction       <= IR_IDCODE;
+    end else begin
+      unique case (state)
+        TEST_LOGIC_RESET: instruction       <= IR_IDCODE;
+        CAPTURE_IR:       instruction_shift <= IR_CAPTURE;
+        SHIFT_IR:         instruction_shift <= {tdi, instruction_shift[3:1]};
+        UPDATE_IR:        instruction       <= instruction_shift;
+        default: ;
+      endcase
+    end
+  end
+
+  // ====================================================================
+  // Data registers
+  // ====================================================================
+
+  // One shift register serves every data register. Its length follows
+  // the instruction (32, 3 or 1 bits) and TDO always takes bit 0.
+  logic [2:0]  bist_status;
+  logic [31:0] data_shift;
+
+  oba_sync #(
+    .WIDTH (3)
+  ) u_status_sync (
+    .clk   (tck),
+    .rst_n (tck_rst_n),
+    .d     (bist_status_far),
+    .q     (bist_status)
+  );
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      data_shift        <= '0;
+      bist_start_toggle <= 1'b0;
+    end else begin
+      unique case (state)
+        CAPTURE_DR: begin
+          unique case (instruction)
+            IR_IDCODE:      data_shift <= IDCODE_VALUE;
+            IR_BIST_STATUS: data_shift <= {29'd0, bist_status};
+            default:        data_shift <= '0;
+          endcase
+        end
+
+        SHIFT_DR: begin
+          unique case (instruction)
+            IR_IDCODE:      data_shift       <= {tdi, data_shift[31:1]};
+            IR_BIST_STATUS: data_shift[2:0]  <= {tdi, data_shift[2:1]};
+            default:        data_shift[0]    <= tdi;
+          endcase
+        end
+
+        UPDATE_DR: begin
+          if ((instruction == IR_BIST_START) && data_shift[0]) begin
+            bist_start_toggle <= !bist_start_toggle;
+          end
+        end
+
+        default: ;
+      endcase
+    end
+  end
+
+  // ====================================================================
+  // Test data out
+  // ====================================================================
+
+  logic tdo_next;
+
+  always_comb begin
+    unique case (state)
+      SHIFT_IR: tdo_next = instruction_shift[0];
+      SHIFT_DR: tdo_next = data_shift[0];
+      default:  tdo_next = 1'b0;
+    endcase
+  end
+
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tdo <= 1'b0;
+    end else begin
+      tdo <= tdo_next;
+    end
+  end
+
+endmodule
