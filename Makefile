@@ -4,7 +4,7 @@
 
 SHELL := /bin/bash
 BUILD ?= build
-CORES ?= 8
+CORES ?= 12
 
 .PHONY: all help model test-model check-cases ci ci-function-slice ci-function-top ci-early-slice \
         ci-early-top clean
