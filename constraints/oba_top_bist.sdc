@@ -23,7 +23,8 @@ set_case_analysis 0 [get_ports scan_en]
 # The reset synchronizers are in use.
 set_case_analysis 0 [get_ports test_mode]
 
-# The scan ports carry nothing in this mode.
-set scan_budget 0
+# The scan ports carry nothing in this mode, so the chip keeps most of the
+# period for the long wires from the west column to the slices.
+set scan_budget 100
 
 source [file join [file dirname [info script]] oba_top_common.sdc]

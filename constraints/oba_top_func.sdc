@@ -25,8 +25,8 @@ set_case_analysis 0 [get_ports test_mode]
 # scan_en stays free in this mode and is timed as an ordinary input, so
 # that the flow also repairs the shift paths for hold.
 
-# The scan ports carry nothing in this mode, so the chip keeps the whole
+# The scan ports carry nothing in this mode, so the chip keeps most of the
 # period for the long wires from the west column to the slices.
-set scan_budget 0
+set scan_budget 100
 
 source [file join [file dirname [info script]] oba_top_common.sdc]

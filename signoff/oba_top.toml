@@ -46,12 +46,13 @@ sdc  = ["constraints/oba_top_bist.sdc"]
 name      = "scan_en"
 input_ns  = [0.0, 0.1]
 
-# The scan ports are static in function and BIST.
+# The scan ports are static in function and BIST, and keep a short
+# budget there.
 [[timing.port]]
 name      = ["scan_in*", "scan_out*", "test_mode"]
 modes     = ["func", "bist"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 [[timing.port]]
 name      = ["scan_in*", "scan_out*", "test_mode"]
