@@ -239,3 +239,79 @@ ci-flow: slice-place
 	@if grep -E "\\[WARNING STA-[0-9]+\\] .*(not found|does nothing)" \
 	     $(SLICE_DIR)/logs/1_synth.log $(SLICE_DIR)/logs/check_placed.log; then \
 	  echo "Constraints name objects that do not exist"; exit 1; fi
+
+# ====================================================================
+# Slice from clock tree to GDS
+# ====================================================================
+
+.PHONY: slice-cts slice-route slice-final slice-gds slice-views slice-signoff
+
+# The stages behind placement read backend.mk, which adds corners, hooks
+# and fill to the placement settings, and the layout tool aims its
+# repairs at the sign-off timer (PNR_AIM). A new netlist reruns
+# placement first, and every stage behind it follows. Hook stamps remove
+# the first stage that a changed script runs in.
+SLICE_BACK = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/oba_slice/backend.mk \
+               RESULTS_DIR=$(SLICE_DIR) LOG_DIR=$(SLICE_DIR)/logs \
+               REPORTS_DIR=$(SLICE_DIR)/reports OBJECTS_DIR=$(SLICE_DIR)/objects \
+               SYNTH_NETLIST_FILES=$(SYNTH_DIR)/slice/oba_slice.v \
+               -o $(SLICE_DIR)/1_2_yosys.v -o $(SLICE_DIR)/1_2_yosys.sdc \
+               PNR_AIM=1
+
+$(SLICE_DIR)/cts.hooks: flow/oba_slice/backend.mk flow/common/cts_prepare.tcl \
+                        flow/common/cts_repair.tcl flow/common/stage_figures.tcl
+	mkdir -p $(SLICE_DIR)
+	rm -f $(SLICE_DIR)/4_1_cts.odb
+	touch $@
+
+$(SLICE_DIR)/route.hooks: flow/common/global_route_check.tcl flow/common/detail_route_check.tcl
+	mkdir -p $(SLICE_DIR)
+	rm -f $(SLICE_DIR)/5_1_grt.odb
+	touch $@
+
+$(SLICE_DIR)/final.hooks: flow/common/final_timing.tcl
+	mkdir -p $(SLICE_DIR)/logs
+	rm -f $(SLICE_DIR)/logs/6_report.log
+	touch $@
+
+slice-cts: slice-place $(SLICE_DIR)/cts.hooks
+	$(SLICE_BACK) cts
+
+# Global routing stops on overflow and on a setup miss of over a tenth of
+# the period, before detailed routing starts.
+slice-route: slice-cts $(SLICE_DIR)/route.hooks
+	$(SLICE_BACK) route
+	grep -h -E "^5_(1_grt|2_route):" $(SLICE_DIR)/logs/5_1_grt.log $(SLICE_DIR)/logs/5_2_route.log
+
+# Final database, DEF and SPEF, and a picture of the routed slice
+slice-final: slice-route $(SLICE_DIR)/final.hooks
+	$(SLICE_BACK) $(SLICE_DIR)/logs/6_report.log $(SLICE_DIR)/6_final.sdc
+	if [ ! -f $(SLICE_DIR)/6_final.png -o $(SLICE_DIR)/6_final.def -nt $(SLICE_DIR)/6_final.png ]; then \
+	  QT_QPA_PLATFORM=offscreen $(SLICE_BACK) run OPENROAD_EXE=$(OPENROAD) \
+	    RUN_SCRIPT=$(PROJECT)/flow/common/picture_routed.tcl RUN_LOG_NAME_STEM=picture_routed; fi
+	cat $(SLICE_DIR)/reports/6_final_figures.txt
+
+# The stream merge reads the DEF with the kit's layer map. The bank macro
+# has no layout in the kit and stays an empty cell.
+slice-gds: slice-final
+	if [ ! -f $(SLICE_DIR)/6_final.gds -o $(SLICE_DIR)/6_final.def -nt $(SLICE_DIR)/6_final.gds ]; then \
+	  $(SLICE_BACK) do-gds; fi
+
+# One Liberty view per corner, each in a session of its own, and the LEF
+# abstract, in build/slice/views.
+SLICE_VIEW_CORNERS = slow:WC typ:TC fast:BC
+
+slice-views: slice-final
+	for view in $(SLICE_VIEW_CORNERS); do \
+	  corner=$${view%%:*}; \
+	  if [ ! -f $(SLICE_DIR)/views/oba_slice_$$corner.lib -o \
+	       $(SLICE_DIR)/6_final.odb -nt $(SLICE_DIR)/views/oba_slice_$$corner.lib -o \
+	       flow/common/write_views.tcl -nt $(SLICE_DIR)/views/oba_slice_$$corner.lib ]; then \
+	    $(SLICE_BACK) run CORNERS= CORNER=$${view##*:} VIEW_CORNER=$$corner \
+	      RUN_SCRIPT=$(PROJECT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	  fi; \
+	done
+
+# A whole sign-off run takes most of the machine's memory: one at a time.
+slice-signoff: slice-gds slice-views
+	signoff run signoff/oba_slice.toml -j $(FLOW_THREADS) --out $(FLOW_BUILD)/slice_signoff
