@@ -47,3 +47,29 @@ load_ff   = 4.0
 workload = "test=workload"
 from_ns  = "window_start_ns"
 to_ns    = "window_end_ns"
+
+# ----------------------------------------------------------------------
+# Layout files
+# ----------------------------------------------------------------------
+
+# The synthesized netlist as the layout read it, and the final DEF and
+# GDS of the routed slice. The DEF is given, not the database, because
+# the layout tool writes a database that OpenROAD cannot read.
+[files]
+synth = "build/slice/1_2_yosys.v"
+def   = "build/slice/6_final.def"
+gds   = "build/slice/6_final.gds"
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+# Mux-D scan flops are swapped in after the floorplan and stitched by
+# location after global placement. The RTL has the scan ports and ties
+# scan_out low, so the netlist rewires both; they are compared with the
+# scan enable held off.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added in the layout, after synthesis"
