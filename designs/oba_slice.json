@@ -20,7 +20,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=smoke", "+test=hazard", "+test=latency", "+test=evict", "+test=exhaust_nodes", "+test=exhaust_ids", "+test=backpressure", "+test=alloc_root", "+test=resets", "+test=bist", "+test=random", "+test=workload"]
+    "plusargs": ["+test=smoke", "+test=hazard", "+test=latency", "+test=evict", "+test=exhaust_nodes", "+test=exhaust_ids", "+test=backpressure", "+test=alloc_root", "+test=resets", "+test=bist +ram_fault=fakeram_256x128", "+test=random", "+test=workload"]
   },
   "spec": "doc/specification.rst",
   "model": "model/oba_model.py",

@@ -39,8 +39,8 @@
       "+test=config",
       "+test=resets",
       "+test=exhaust",
-      "+test=bist",
-      "+test=clear",
+      "+test=bist +ram_fault=fakeram7_2048x39",
+      "+test=clear +ram_fault=fakeram_256x128",
       "+test=short_frame",
       "+test=workload"
     ]

@@ -218,8 +218,8 @@ The units of the top are listed in data-flow order.
 4.2 Slice
 ---------
 
-The units of each slice are listed in data-flow order. CONTEXTS is 16 until the
-trial synthesis sets it within 12 to 24, nearest to 22,000 cells a slice.
+The units of each slice are listed in data-flow order. CONTEXTS is 13, set
+after the trial synthesis (section 6.4).
 
 .. list-table::
    :header-rows: 1
@@ -361,6 +361,15 @@ descent takes more than 22 cycles, which gives 0.73 descents a cycle. At the
 low end of the accepted range (12 contexts) the limit would be 0.55 by the
 step counts and 0.39 by the bound. A setting below 16 therefore rests on the
 step counts and must be confirmed by the workload figure.
+
+The trial synthesis gave 30,212 cells a slice at 16 contexts, 24,900 at 12
+and about 1,300 more for each context in between. The rule of the
+requirements, the count nearest 22,000 cells within 12 to 24, picks 12. At
+12 contexts the workload figure was 485 descents per 1,000 cycles, below the
+goal of 500, while 13 gave 533.6 and 16 gave 536.5. CONTEXTS is therefore 13,
+the smallest setting that meets the throughput goal and the one nearest
+22,000 cells among those that do. The runs that gave these figures are
+recorded with the project's runs.
 
 6.5 Brick credits
 -----------------

@@ -58,6 +58,7 @@ ARG_ERROR = 1 << 16
 ARG_DROP_SEEN = 1 << 17
 ARG_WAIT_IDLE = 1 << 17
 ARG_FREE_IDS = 1 << 0
+ARG_TIMED = 1 << 1
 
 STATUS_STICKY_BITS = STATUS_MAP_CLEARED | STATUS_FRAME_ERROR | STATUS_DROP_SEEN | STATUS_EVICT_MISS
 
@@ -263,9 +264,12 @@ class Script:
         data = len(self.block.frames) | ((1 << 16) if commit_delay is not None else 0)
         self.op(OP_CORE_RESET, arg, data)
 
-    def apb_reset(self, cycles=4, commit_delay=None):
+    def apb_reset(self, cycles=4, commit_delay=None, clear_delay=None):
+        """APB reset; with clear_delay, a refused MAP_CLEAR that many APB cycles after the release."""
         arg = cycles | ((commit_delay if commit_delay is not None else 0) << 8)
         data = (1 << 16) if commit_delay is not None else 0
+        if clear_delay is not None:
+            data |= (1 << 17) | (clear_delay << 20)
         self.op(OP_APB_RESET, arg, data)
 
     def tap_reset(self, cycles=4, stopped=False):
@@ -474,6 +478,19 @@ def run_smoke():
     script.settle()
     script.counters()
     script.status()
+
+    # Memory test of an idle block, without a fault
+    script.status_clear()
+    script.op(OP_TAP_BIST_START)
+    script.op(OP_TAP_BIST_WAIT, 1, 0)
+    script.op(OP_TAP_BIST_WAIT, ARG_TIMED, 0)
+    script.block.bist()
+    script.poll(STATUS_CORE_READY, STATUS_CORE_READY | STATUS_BIST_RUNNING, 20)
+    script.status()
+    script.op(OP_TAP_BIST_STATUS, 0, 0x701)
+    script.image(first, SINGLE)
+    script.settle()
+    script.counters()
     return script
 
 
@@ -611,6 +628,126 @@ def run_roots():
     both = dict(first)
     both.update(third)
     script.image(both, cfg)
+    script.settle()
+    script.counters()
+
+    # A burst of new roots whose other halves were written a frame earlier,
+    # so that many register-table entries are open at once and each must
+    # keep the stored sibling half. The partners come from the single-key fan.
+    single_picker = Picker(SINGLE, 17)
+
+    # Root index of sample 0 at every pixel and distance
+    sample_keys = single_picker.table.table
+    sample_roots = (((sample_keys >> 18) & 7) << 6) | (((sample_keys >> 11) & 7) << 3) | ((sample_keys >> 4) & 7)
+    sample_roots = np.where(sample_keys >= 0, sample_roots, -1)
+    taken_roots = {root_of(key) for key in block.map.present | block.map.loose}
+    reachable = set(int(root) for root in np.unique(sample_roots) if root >= 0) | taken_roots
+
+    wide = config(WIDE, band=0, band_step=200)
+    wide_picker = Picker(wide, 16)
+    burst = {}
+    burst_roots = set()
+
+    def spread_roots(keys):
+        roots = {root_of(key) for key in keys}
+        partners = {root ^ 1 for root in roots}
+        blocked = taken_roots | burst_roots | {root ^ 1 for root in burst_roots}
+        return (len(keys) == 4 and len(roots) == 4 and not (roots & blocked) and not (roots & partners)
+                and partners <= reachable)
+    for index in range(4 * wide.image_width):
+        if len(burst) == 5:
+            break
+        depth = wide_picker.scan_depth(index, spread_roots, 1, 4095)
+        if depth is not None:
+            burst[wide_picker.pixel(index)] = depth
+            burst_roots |= {root_of(key) for key in wide_picker.keys(index, depth)}
+    assert len(burst) == 5, 'too few pixels for the root burst'
+
+    partners = {}
+    for root in sorted(burst_roots):
+        if root ^ 1 in taken_roots:
+            continue
+        for index, distance in np.argwhere(sample_roots == (root ^ 1)):
+            pixel = single_picker.pixel(int(index))
+            if pixel not in partners:
+                partners[pixel] = int(distance)
+                break
+    assert len(partners) == len({root ^ 1 for root in burst_roots} - taken_roots), 'a partner root has no pixel'
+
+    # Partners, burst, then both again as hits
+    for _ in range(2):
+        for frame, frame_cfg in ((partners, SINGLE), (burst, wide)):
+            script.configure(frame_cfg)
+            script.idle(64)
+            script.image(frame, frame_cfg)
+            script.settle()
+    script.counters()
+
+    # After a map clear, a frame of new roots one a cycle, then a frame
+    # against a stalled output. Its first keys fill the slices' queues, so
+    # that the keys of new roots behind them wait in the key links while
+    # their register-table entries are pending.
+    script.map_clear()
+    script.poll(STATUS_CORE_READY, STATUS_CORE_READY | STATUS_CLEAR_BUSY, 20)
+    flood = {}
+    flood_roots = set()
+
+    def new_spread(keys):
+        roots = {root_of(key) for key in keys}
+        return len(keys) == 4 and len(roots) == 4 and not (roots & flood_roots)
+    for index in range(len(wide_picker.table.pixels)):
+        if len(flood) == 20:
+            break
+        depth = wide_picker.scan_depth(index, new_spread, 1, 4095)
+        if depth is not None:
+            flood[wide_picker.pixel(index)] = depth
+            flood_roots |= {root_of(key) for key in wide_picker.keys(index, depth)}
+    assert len(flood) == 20, 'too few pixels for the root flood'
+    script.image(flood, wide)
+    script.settle()
+
+    # Filler keys in rows 0 to 11, about 44 a slice, then new roots
+    press = {}
+    press_keys = set()
+    late_roots = set()
+    slice_load = [0] * SLICES
+
+    def filler(keys):
+        return (len(keys) == 4 and absent(block)(keys) and {root_of(key) for key in keys} <= flood_roots
+                and not (set(keys) & press_keys) and all(slice_load[slice_of(key)] < 48 for key in keys))
+
+    def late(keys):
+        roots = {root_of(key) for key in keys}
+        return absent(block)(keys) and not (roots & (flood_roots | late_roots))
+    for index in range(len(picker.table.pixels)):
+        row = picker.pixel(index)[1]
+        if row < 12 and min(slice_load) < 44:
+            depth = picker.depth_for(index, filler, tries=300)
+        elif row >= 12 and len(late_roots) < 20:
+            depth = picker.depth_for(index, late, tries=300)
+        else:
+            continue
+        if depth is None:
+            continue
+        press[picker.pixel(index)] = depth
+        keys = picker.keys(index, depth)
+        press_keys |= set(keys)
+        for key in keys:
+            slice_load[slice_of(key)] += 1
+        if row >= 12:
+            late_roots |= {root_of(key) for key in keys}
+    assert min(slice_load) >= 44 and len(late_roots) >= 16, 'too few keys behind the stalled output'
+    script.configure(cfg)
+    script.idle(64)
+    script.vis_ready(97)
+    script.image(press, cfg)
+    script.vis_ready(0)
+    script.settle()
+    script.image(press, cfg)
+    script.settle()
+    script.configure(wide)
+    script.idle(64)
+    script.image(flood, wide)
     script.settle()
     script.counters()
     script.status()
@@ -983,6 +1120,19 @@ def run_resets():
     script.image(frame, SINGLE)
     script.settle()
 
+    # APB resets while a map clear waits for the stalled output
+    script.vis_ready(90)
+    script.image(frame, SINGLE, rows=range(8))
+    script.vis_ready(100)
+    script.idle(100)
+    script.map_clear()
+    for delay in range(8):
+        script.apb_reset(4, clear_delay=delay)
+    script.configure(SINGLE, commit=False)
+    script.vis_ready(0)
+    script.poll(STATUS_CORE_READY, STATUS_CORE_READY | STATUS_CLEAR_BUSY, 40)
+    script.status()
+
     # A core reset with TCK stopped must not start memory test later
     script.op(OP_TAP_BIST_START)
     script.op(OP_TAP_BIST_WAIT, 1, 0)
@@ -1013,10 +1163,12 @@ def run_bist():
     script.settle()
     script.status_clear()
 
+    # The run is given a fault in the free-list macro (+ram_fault), so the
+    # test must report a failure and still reinitialize the block
     script.op(OP_TAP_BIST_START)
     script.op(OP_TAP_BIST_WAIT, 1, 0)
     script.poll(STATUS_BIST_RUNNING, STATUS_BIST_RUNNING, 60)
-    script.op(OP_TAP_BIST_WAIT, 0, 0)
+    script.op(OP_TAP_BIST_WAIT, ARG_TIMED, 0)
     script.block.bist()
     script.poll(STATUS_CORE_READY, STATUS_CORE_READY | STATUS_BIST_RUNNING, 20)
     script.status()
@@ -1055,6 +1207,32 @@ def run_clear():
     script.settle()
     script.image(dense, cfg)
     script.image(sparse, cfg)
+    script.settle()
+    script.counters()
+    script.status()
+
+    # Memory test of an idle block. The run is given a fault in the node
+    # banks (+ram_fault), so the slices' tests must fail.
+    script.status_clear()
+    script.op(OP_TAP_BIST_START)
+    script.op(OP_TAP_BIST_WAIT, 1, 0)
+    script.op(OP_TAP_BIST_WAIT, ARG_TIMED, 0)
+    script.block.bist()
+    script.poll(STATUS_CORE_READY, STATUS_CORE_READY | STATUS_BIST_RUNNING, 20)
+    script.status()
+    script.op(OP_TAP_BIST_STATUS, 0, 0x701)
+    script.image(sparse, cfg)
+    script.settle()
+
+    # A map clear and a memory test start meet, and both run
+    script.status_clear()
+    script.map_clear()
+    script.op(OP_TAP_BIST_START)
+    script.op(OP_TAP_BIST_WAIT, 0, 0)
+    script.block.bist()
+    script.poll(STATUS_CORE_READY, STATUS_CORE_READY | STATUS_CLEAR_BUSY | STATUS_BIST_RUNNING, 20)
+    script.status()
+    script.image(dense, cfg)
     script.settle()
     script.counters()
     script.status()

@@ -10,6 +10,7 @@ module oba_slice_tb;
   // Sizes and limits
   // ====================================================================
 
+  localparam int CONTEXTS        = oba_pkg::CONTEXTS;
   localparam int NODE_COUNT      = 1024;
   localparam int ID_COUNT        = 6144;
   localparam int ROOT_COUNT      = 512;
@@ -23,11 +24,20 @@ module oba_slice_tb;
   localparam int BIST_CYCLES     = 4 * 256 * 10;
   localparam int BIST_OVERHEAD   = 64;
   localparam int RESULT_LIMIT    = 3000;
-  localparam int CYCLE_LIMIT     = 60000;
+  localparam int CYCLE_LIMIT     = 200000;
   localparam int SERIAL_GAP      = 4;
   localparam int READY_KEYS      = 4;
   localparam int CAPACITY_LIMIT  = 48;
   localparam int ERROR_LIMIT     = 25;
+
+  // Result queue and output register, and waits around held claims
+  localparam int RESULT_SPACE    = 9;
+  localparam int HELD_WAIT       = 40;
+  localparam int HIT_WAIT_LIMIT  = 1000;
+  localparam int HELD_LEAVES     = CONTEXTS > 16 ? 32 : 16;
+
+  // Least workload throughput, descents per 1,000 cycles
+  localparam real RATE_MINIMUM   = 500.0;
 
   // Brick ID states in the bench's view
   localparam byte ID_FREE       = 0;
@@ -58,6 +68,7 @@ module oba_slice_tb;
   localparam int REQUEST_SERIAL = 1;
   localparam int REQUEST_STREAM = 2;
   localparam int REQUEST_UNIQUE = 3;
+  localparam int REQUEST_MAP    = 4;
 
   // ====================================================================
   // Types
@@ -187,20 +198,22 @@ module oba_slice_tb;
 
   // Run control
   string       test_name;
-  int          cycle;
-  int          error_count;
+  string       fault_macro;
+  bit          fault_expected;
+  int          cycle              = 0;
+  int          error_count        = 0;
   int unsigned random_state;
-  bit          frame_now;
+  bit          frame_now          = 1'b0;
 
   // Reset, initialization and BIST tracking
-  bit          reset_seen;
-  bit          reset_in_cycle;
-  bit          init_done;
-  int          init_wait;
-  int          init_end_cycle;
-  int          bist_phase;
-  int          bist_start_cycle;
-  int          bist_end_cycle;
+  bit          reset_seen         = 1'b0;
+  bit          reset_in_cycle     = 1'b1;
+  bit          init_done          = 1'b0;
+  int          init_wait          = 0;
+  int          init_end_cycle     = 0;
+  int          bist_phase         = 0;
+  int          bist_start_cycle   = 0;
+  int          bist_end_cycle     = 0;
 
   // Link patterns
   int          ready_mode;
@@ -219,24 +232,24 @@ module oba_slice_tb;
   bit          key_sent;
   op_t         inflight [$];
   op_t         root_open [$];
-  int          keys_taken;
-  int          top_drops;
-  int          max_inflight;
-  int          last_progress;
-  int          last_taken_cycle;
-  bit          key_ready_low_seen;
+  int          keys_taken         = 0;
+  int          top_drops          = 0;
+  int          max_inflight       = 0;
+  int          last_progress      = 0;
+  int          last_taken_cycle   = 0;
+  bit          key_ready_low_seen = 1'b0;
 
   // Result link
   bit          result_stalled;
   result_t     result_held;
-  int          result_first_valid;
+  int          result_first_valid = 0;
   result_t     result_log [$];
-  int          results_total;
-  int          drops_total;
+  int          results_total      = 0;
+  int          drops_total        = 0;
 
   // Root link
   root_report_t root_log [$];
-  int          root_failures;
+  int          root_failures      = 0;
 
   // Brick link
   int          supply [$];
@@ -248,7 +261,10 @@ module oba_slice_tb;
   int          quarantine [$];
   int          scheduled_ids [$];
   int          scheduled_at [$];
-  int          last_supply_cycle;
+  int          last_supply_cycle  = 0;
+  bit          bricks_held;
+  int          held_supply [$];
+  int          spend_count        = 0;
 
   // Reference model
   bit          tree [int];
@@ -263,8 +279,8 @@ module oba_slice_tb;
 
   // Stream batch records
   bit          batch_active;
-  bit          batch_id_short;
-  bit          readback_id_short;
+  bit          batch_id_short     = 1'b0;
+  bit          readback_id_short  = 1'b0;
   op_t         batch_plan [$];
   op_t         batch_ops [$];
   result_t     batch_results [$];
@@ -275,7 +291,7 @@ module oba_slice_tb;
   int          readback_brick [$];
 
   // Requests to the checking process
-  bit          serial_busy;
+  bit          serial_busy        = 1'b0;
   int          request_kind;
   logic [20:0] request_key;
   bit          request_evict;
@@ -284,18 +300,18 @@ module oba_slice_tb;
   int          request_brick;
 
   // Latency record
-  int          latency_worst [7];
-  int          latency_count [7];
+  int          latency_worst [7]  = '{default: 0};
+  int          latency_count [7]  = '{default: 0};
 
   // Workload window
-  bit          window_open;
-  bit          window_closed;
-  int          window_first_cycle;
-  int          window_last_cycle;
-  real         window_start_ns;
-  real         window_end_ns;
-  int          window_results;
-  int          window_allocs;
+  bit          window_open        = 1'b0;
+  bit          window_closed      = 1'b0;
+  int          window_first_cycle = -1;
+  int          window_last_cycle  = 0;
+  real         window_start_ns    = 0.0;
+  real         window_end_ns      = 0.0;
+  int          window_results     = 0;
+  int          window_allocs      = 0;
 
   // ====================================================================
   // Reporting
@@ -417,7 +433,11 @@ module oba_slice_tb;
   function automatic void release_quarantine();
     foreach (quarantine[index]) begin
       id_state[quarantine[index]] = ID_FREE;
-      supply.push_back(quarantine[index]);
+      if (bricks_held) begin
+        held_supply.push_back(quarantine[index]);
+      end else begin
+        supply.push_back(quarantine[index]);
+      end
     end
     quarantine.delete();
   endfunction
@@ -465,6 +485,8 @@ module oba_slice_tb;
     key_valid      = 1'b0;
     key_sent       = 1'b0;
     result_stalled = 1'b0;
+    bricks_held    = 1'b0;
+    held_supply.delete();
     fill_supply(ID_COUNT);
   endfunction
 
@@ -525,7 +547,7 @@ module oba_slice_tb;
             bist_phase     = 2;
             bist_end_cycle = cycle;
             init_wait      = 0;
-            if (bist_fail !== 1'b0) fail("bist_fail set by a fault-free memory");
+            check_bist_fail();
             // March C- makes ten accesses a word, one a cycle, over four banks in turn.
             if (cycle - bist_start_cycle < BIST_CYCLES || cycle - bist_start_cycle > BIST_CYCLES + BIST_OVERHEAD) begin
               fail($sformatf("BIST took %0d cycles for %0d accesses", cycle - bist_start_cycle, BIST_CYCLES));
@@ -539,7 +561,7 @@ module oba_slice_tb;
         end
         2: begin
           if (bist_done !== 1'b1)    fail("bist_done fell before the next start or reset");
-          if (bist_fail !== 1'b0)    fail("bist_fail set by a fault-free memory");
+          check_bist_fail();
           if (res_valid !== 1'b0)    fail("res_valid high after BIST");
           if (root_valid !== 1'b0)   fail("root_valid high after BIST");
           if (brick_credit !== 1'b0) fail("brick_credit high after BIST");
@@ -578,6 +600,15 @@ module oba_slice_tb;
       idle_links();
     end
   end
+
+  // A bank model given +ram_fault reads its last word with bit 0 inverted.
+  function automatic void check_bist_fail();
+    if (fault_expected && bist_fail !== 1'b1) begin
+      fail("bist_fail low after a test of a faulty bank");
+    end else if (!fault_expected && bist_fail !== 1'b0) begin
+      fail("bist_fail set by a fault-free memory");
+    end
+  endfunction
 
   // --------------------------------------------------------------------
   // Per-cycle output checks
@@ -1266,18 +1297,43 @@ module oba_slice_tb;
   endtask
 
   task automatic begin_stream();
+    foreach (batch_plan[index]) begin
+      if (unbound.exists(batch_plan[index].key)) begin
+        fail("bench: unchecked key planned in a stream");
+      end
+    end
+    begin_batch();
+  endtask
+
+  task automatic begin_batch();
     start_present  = present;
     batch_ops.delete();
     batch_results.delete();
     batch_id_short = 1'b0;
     foreach (batch_plan[index]) begin
-      if (unbound.exists(batch_plan[index].key)) begin
-        fail("bench: unchecked key planned in a stream");
-      end
       issue_queue.push_back(batch_plan[index]);
     end
     batch_plan.delete();
     batch_active = 1'b1;
+  endtask
+
+  // One more key of the open batch, sent alone and waited for until the
+  // slice takes it
+  task automatic send_key(input logic [20:0] key, input bit evict = 1'b0);
+    int taken_before;
+    int waited;
+    taken_before = keys_taken;
+    plan(key, evict);
+    issue_queue.push_back(batch_plan.pop_front());
+    waited = 0;
+    while (keys_taken == taken_before) begin
+      step(1);
+      waited++;
+      if (waited > RESULT_LIMIT) begin
+        fail($sformatf("key %s never taken", key_text(key)));
+        finish_test();
+      end
+    end
   endtask
 
   task automatic end_stream();
@@ -1742,6 +1798,164 @@ module oba_slice_tb;
     check_errors();
   endtask
 
+  // --------------------------------------------------------------------
+  // Lookup of the whole map
+  // --------------------------------------------------------------------
+
+  // Every key that holds a brick is looked up at full rate. Each must hit,
+  // and the bricks returned must be those held, each once.
+  task automatic check_map();
+    foreach (present[key]) begin
+      plan(key, 1'b0, random_below(2));
+    end
+    foreach (unbound[key]) begin
+      plan(key, 1'b0, random_below(2));
+    end
+    begin_batch();
+    request_kind = REQUEST_MAP;
+    while (request_kind != REQUEST_NONE) begin
+      step(1);
+    end
+  endtask
+
+  task automatic check_map_body();
+    bit expected [int];
+    int frames_ops [2];
+    int frames_results [2];
+    drain();
+    batch_active = 1'b0;
+    foreach (present[key]) begin
+      expected[int'(present[key])] = 1'b1;
+    end
+    for (int id = 0; id < ID_COUNT; id++) begin
+      if (id_unbound[id]) begin
+        expected[id] = 1'b1;
+      end
+    end
+    frames_ops[0]     = 0;
+    frames_ops[1]     = 0;
+    frames_results[0] = 0;
+    frames_results[1] = 0;
+    foreach (batch_ops[index]) begin
+      frames_ops[batch_ops[index].frame]++;
+    end
+    foreach (batch_results[index]) begin
+      result_t result;
+      int      brick;
+      result = batch_results[index];
+      brick  = int'(result.brick);
+      frames_results[result.frame]++;
+      if (outcome_of(result) != EXPECT_HIT) begin
+        fail($sformatf("lookup of the map gave a %s (brick %0d)", outcome_text(outcome_of(result)), brick));
+      end else if (!expected.exists(brick)) begin
+        fail($sformatf("lookup of the map returned brick %0d, which no key holds, or twice", brick));
+      end else begin
+        expected.delete(brick);
+      end
+    end
+    if (frames_ops[0] != frames_results[0] || frames_ops[1] != frames_results[1]) begin
+      fail("res_frame does not match the frames of the map lookups");
+    end
+    if (batch_results.size() != batch_ops.size()) begin
+      fail($sformatf("%0d results for %0d map lookups", batch_results.size(), batch_ops.size()));
+    end
+    batch_ops.delete();
+    batch_results.delete();
+    check_errors();
+  endtask
+
+  // --------------------------------------------------------------------
+  // Bricks held back by the top
+  // --------------------------------------------------------------------
+
+  // The top grants nothing, while brick_empty stays low, so that every
+  // allocation waits with its claim and its held word. IDs that come back
+  // from quarantine are held too.
+  task automatic withhold_bricks(input int spend_root);
+    bricks_held = 1'b1;
+    empty_mode  = EMPTY_LOW;
+    foreach (supply[index]) begin
+      held_supply.push_back(supply[index]);
+    end
+    supply.delete();
+
+    // The slice's buffer is emptied by allocations in one leaf node.
+    while (ids_buffered() > 0) begin
+      serial(make_key(spend_root, 7, 7, spend_count / 8, spend_count % 8));
+      spend_count++;
+    end
+  endtask
+
+  task automatic grant_bricks(input int count);
+    for (int index = 0; index < count && held_supply.size() > 0; index++) begin
+      supply.push_back(held_supply.pop_front());
+    end
+  endtask
+
+  task automatic restore_bricks();
+    foreach (held_supply[index]) begin
+      supply.push_back(held_supply[index]);
+    end
+    held_supply.delete();
+    bricks_held = 1'b0;
+    empty_mode  = EMPTY_AUTO;
+  endtask
+
+  // The first key claims its node and waits for its brick in context held,
+  // since the contexts below it keep finished hits behind a full result
+  // queue and claim nothing. With no context left, one of them is let go.
+  // The second key needs the same node, and the followers are lookups that
+  // pass through it. The batch allocates exactly bricks IDs, which are
+  // granted before the results are taken.
+  task automatic claimed_round(input int held, input logic [20:0] spare, input logic [20:0] first,
+                               input logic [20:0] second, input bit second_evict, input int gap,
+                               input int bricks, input logic [20:0] follower = '0,
+                               input int followers = 0);
+    begin_batch();
+    if (held > 0) begin
+      ready_mode = READY_LOW;
+      for (int index = 0; index < RESULT_SPACE; index++) begin
+        send_key(spare);
+      end
+      step(HELD_WAIT);
+      for (int index = 0; index < held; index++) begin
+        send_key(spare);
+      end
+      step(HELD_WAIT);
+    end
+    send_key(first);
+    if (held + 1 >= CONTEXTS) begin
+      step(HELD_WAIT);
+      ready_mode = READY_ALWAYS;
+      step(1);
+      ready_mode = READY_LOW;
+      step(HELD_WAIT - gap);
+    end
+    step(gap);
+    send_key(second, second_evict);
+    for (int index = 0; index < followers; index++) begin
+      send_key(follower);
+    end
+    step(HELD_WAIT);
+    grant_bricks(bricks);
+    step(HELD_WAIT);
+    ready_mode = READY_ALWAYS;
+    empty_mode = EMPTY_AUTO;
+    end_stream();
+    empty_mode = EMPTY_LOW;
+  endtask
+
+  // Key whose slot at the given depth of the path (root, branch, 0, 0) is
+  // slot. Depth 0 is the root node.
+  function automatic logic [20:0] pair_key(int root, int branch, int depth, int slot);
+    case (depth)
+      0:       return make_key(root, slot, 0, 0, 0);
+      1:       return make_key(root, branch, slot, 0, 0);
+      2:       return make_key(root, branch, 0, slot, 0);
+      default: return make_key(root, branch, 0, 0, slot);
+    endcase
+  endfunction
+
   // Unchecked keys looked up alone
   task automatic sample_unbound(input int count);
     logic [20:0] keys [$];
@@ -1875,6 +2089,7 @@ module oba_slice_tb;
            1'b0, random_below(2));
     end
     stream();
+    check_map();
   endtask
 
   // --------------------------------------------------------------------
@@ -2010,6 +2225,60 @@ module oba_slice_tb;
       hazard_group(letters);
     end
     default_patterns();
+    check_map();
+
+    // Allocations in separate leaf nodes, each holding its claim and its
+    // word until the bricks come, so that several words of one bank are
+    // held at once
+    for (int leaf = 0; leaf < HELD_LEAVES; leaf++) begin
+      serial(make_key(360, leaf % 8, leaf / 8, 0, 0));
+    end
+    withhold_bricks(361);
+    for (int round = 0; round < 4; round++) begin
+      begin_batch();
+      for (int index = 0; index < CONTEXTS; index++) begin
+        int leaf;
+        leaf = (3 * index + 5 * round) % HELD_LEAVES;
+        send_key(make_key(360, leaf % 8, leaf / 8, 0, 1 + round));
+      end
+      step(HELD_WAIT);
+      if (inflight.size() != CONTEXTS) begin
+        fail($sformatf("%0d of %0d allocations finished while no brick was granted",
+                       CONTEXTS - inflight.size(), CONTEXTS));
+      end
+      grant_bricks(CONTEXTS);
+      empty_mode = EMPTY_AUTO;
+      end_stream();
+      check_map();
+      empty_mode = EMPTY_LOW;
+    end
+    restore_bricks();
+
+    // Pairs of new keys in one leaf node, then in one level-2 node, the
+    // second key sent from 0 to 5 cycles after the first, so that it
+    // reaches the parent as the first key's claim is registered. The claim
+    // is held in each context in turn, and each path takes three pairs.
+    serial(make_key(359, 0, 0, 0, 0));
+    for (int path = 0; path * 3 < 12 * (CONTEXTS - 1); path++) begin
+      serial(make_key(340 + path / 8, path % 8, 0, 0, 0));
+    end
+    withhold_bricks(361);
+    for (int round = 0; round < 12 * (CONTEXTS - 1); round++) begin
+      int pass;
+      int index;
+      int path;
+      int slot;
+      pass  = round / (6 * (CONTEXTS - 1));
+      index = round % (6 * (CONTEXTS - 1));
+      path  = round / 3;
+      slot  = 1 + 2 * (round % 3);
+      claimed_round(index % (CONTEXTS - 1), make_key(359, 0, 0, 0, 0),
+                    pair_key(340 + path / 8, path % 8, 3 - pass, slot),
+                    pair_key(340 + path / 8, path % 8, 3 - pass, slot + 1), 1'b0,
+                    index / (CONTEXTS - 1), 2, make_key(340 + path / 8, path % 8, 0, 0, 0), 2);
+    end
+    restore_bricks();
+    check_map();
   endtask
 
   // --------------------------------------------------------------------
@@ -2048,14 +2317,14 @@ module oba_slice_tb;
       serial(make_key(root + 1, 0, 0, 0, 0));
     end
     // Hits served beside descents that wait for a brick, so that each context
-    // in turn meets the bound
+    // in turn meets the bound. One context is left for the hits.
     empty_mode = EMPTY_LOW;
     batch_ops.delete();
     batch_results.delete();
     start_present  = present;
     batch_id_short = 1'b0;
     batch_active   = 1'b1;
-    for (int waiting = 0; waiting < 15; waiting++) begin
+    for (int waiting = 0; waiting < CONTEXTS - 1; waiting++) begin
       int taken_before;
       taken_before = keys_taken;
       plan(make_key(200 + waiting, 0, 0, 0, 0), 1'b0, waiting % 2);
@@ -2067,11 +2336,45 @@ module oba_slice_tb;
       serial(make_key(20 + 5 * (waiting % 6), 0, 0, 0, 0));
       serial(make_key(20 + 5 * (waiting % 6), 1, 0, 0, 0));
     end
-    for (int index = 0; index < 15; index++) begin
+    for (int index = 0; index < CONTEXTS - 1; index++) begin
       supply.push_back(5000 + index);
     end
     unique_stream_end();
     empty_mode = EMPTY_AUTO;
+
+    // Hits at full rate beside one descent that waits for its brick. The
+    // hits contend for the banks, and none of them needs the claimed node.
+    withhold_bricks(45);
+    begin
+      logic [20:0] waiting_key;
+      int          waited;
+      waiting_key = make_key(20, 0, 0, 0, 6);
+      begin_batch();
+      send_key(waiting_key);
+      step(HELD_WAIT);
+      foreach (present[key]) begin
+        if (node_of(key, 3) != node_of(waiting_key, 3)) begin
+          plan(key, 1'b0, random_below(2));
+          plan(key, 1'b0, random_below(2));
+        end
+      end
+      foreach (batch_plan[index]) begin
+        issue_queue.push_back(batch_plan[index]);
+      end
+      batch_plan.delete();
+      waited = 0;
+      while ((issue_queue.size() > 0 || key_valid || inflight.size() > 1) && waited < HIT_WAIT_LIMIT) begin
+        step(1);
+        waited++;
+      end
+      if (issue_queue.size() > 0 || inflight.size() > 1) begin
+        fail($sformatf("%0d hits not served in %0d cycles beside a descent that waits for a brick",
+                       issue_queue.size() + inflight.size() - 1, HIT_WAIT_LIMIT));
+      end
+      grant_bricks(1);
+      restore_bricks();
+      end_stream();
+    end
 
     for (int category = 0; category < 7; category++) begin
       string kind;
@@ -2152,6 +2455,7 @@ module oba_slice_tb;
       stream();
     end
     default_patterns();
+    check_map();
   endtask
 
   // --------------------------------------------------------------------
@@ -2208,6 +2512,7 @@ module oba_slice_tb;
       fail($sformatf("bench: %0d nodes free after the fill", nodes_free()));
     end
     sample_unbound(8);
+    check_map();
 
     // Five keys of three nodes each compete for the last thirteen
     for (int index = 0; index < 5; index++) begin
@@ -2258,6 +2563,7 @@ module oba_slice_tb;
     end
     stream();
     default_patterns();
+    check_map();
   endtask
 
   function automatic bit planned_slot(logic [20:0] key);
@@ -2365,6 +2671,7 @@ module oba_slice_tb;
     end
     serial(make_key(62, 0, 0, 0, 0));
     serial(make_key(root, 1, 0, 0, 5));
+    check_map();
   endtask
 
   // --------------------------------------------------------------------
@@ -2433,6 +2740,48 @@ module oba_slice_tb;
       stream();
     end
     default_patterns();
+
+    // A claim held in each context in turn while its key waits for a brick,
+    // with a second key and two lookups that need the claimed node. The
+    // pair at the root node makes branches 1 and 2. Branches 3 and 4 are
+    // made apart, with one more node taken between them, so that the
+    // parents of the pairs below fall into several banks.
+    serial(make_key(411, 0, 0, 0, 0));
+    for (int held = 0; held < CONTEXTS; held++) begin
+      serial(make_key(420 + held, 0, 0, 0, 0));
+      serial(make_key(420 + held, 3, 0, 0, 0));
+      serial(make_key(420 + held, 3, 0, 5, 0));
+      serial(make_key(420 + held, 4, 0, 0, 0));
+    end
+    withhold_bricks(412);
+    for (int held = 0; held < CONTEXTS; held++) begin
+      claimed_round(held, make_key(411, 0, 0, 0, 0), pair_key(420 + held, 0, 0, 1),
+                    pair_key(420 + held, 0, 0, 2), 1'b0, HELD_WAIT, 2, make_key(420 + held, 0, 0, 0, 0), 2);
+    end
+    for (int held = 0; held < CONTEXTS; held++) begin
+      claimed_round(held, make_key(411, 0, 0, 0, 0), pair_key(420 + held, 0, 1, 1),
+                    pair_key(420 + held, 0, 1, 2), 1'b0, HELD_WAIT, 2, make_key(420 + held, 0, 0, 0, 0), 2);
+    end
+    for (int depth = 2; depth < 4; depth++) begin
+      for (int branch = 0; branch < 5; branch++) begin
+        for (int held = 0; held < CONTEXTS; held++) begin
+          claimed_round(held, make_key(411, 0, 0, 0, 0), pair_key(420 + held, branch, depth, 1),
+                        pair_key(420 + held, branch, depth, 2), 1'b0, HELD_WAIT, 2,
+                        make_key(420 + held, branch, 0, 0, 0), 2);
+        end
+      end
+    end
+
+    // An eviction sent right behind an allocation in its leaf node, so that
+    // its read of the node is in flight as the claim is registered
+    for (int gap = 0; gap < 4; gap++) begin
+      for (int held = 0; held < CONTEXTS; held++) begin
+        claimed_round(held, make_key(411, 0, 0, 0, 0), make_key(420 + held, 0, 0, 0, 3 + gap),
+                      make_key(420 + held, 0, 0, 0, gap), 1'b1, gap, 1);
+      end
+    end
+    restore_bricks();
+    check_map();
   endtask
 
   // --------------------------------------------------------------------
@@ -2497,6 +2846,7 @@ module oba_slice_tb;
     plan(make_key(root, 1, 0, 0, 2));
     stream();
     serial(make_key(72, 0, 0, 0, 0));
+    check_map();
   endtask
 
   // --------------------------------------------------------------------
@@ -2542,6 +2892,7 @@ module oba_slice_tb;
       wait_ready();
       step(2);
       short_traffic();
+      check_map();
     end
 
     // Reset again during initialization
@@ -2550,12 +2901,21 @@ module oba_slice_tb;
     reset_slice(RESET_CYCLES);
     wait_ready();
     short_traffic();
+
+    // A full memory test of fault-free banks, and the reset after it
+    pulse_bist();
+    wait_bist();
+    after_bist();
+    short_traffic();
+    check_map();
   endtask
 
   // --------------------------------------------------------------------
   // bist
   // --------------------------------------------------------------------
 
+  // With +ram_fault naming the bank model, the test must fail. The traffic
+  // stays in the first groups of rows, away from the faulty last row.
   task automatic test_bist();
     start_slice();
     short_traffic();
@@ -2563,11 +2923,12 @@ module oba_slice_tb;
     // A full run, then the slice initializes itself
     pulse_bist();
     wait_bist();
-    note($sformatf("BIST took %0d cycles", bist_end_cycle - bist_start_cycle));
+    note($sformatf("BIST took %0d cycles, bist_fail %0d", bist_end_cycle - bist_start_cycle, bist_fail));
     after_bist();
     short_traffic();
     serial(make_key(93, 1, 1, 1, 1));
     serial(make_key(90, 0, 0, 0, 0), 1'b1);
+    check_map();
 
     // A run cut short by a core reset
     pulse_bist();
@@ -2590,6 +2951,7 @@ module oba_slice_tb;
       random_patterns();
       plan_random(random_range(24, 64), roots);
       stream();
+      check_map();
     end
     default_patterns();
   endtask
@@ -2631,9 +2993,13 @@ module oba_slice_tb;
     note($sformatf("%0d descents finished in %0d cycles", window_results,
                    window_last_cycle - window_first_cycle + 1));
     $display("FIGURE descents_per_kcycle %0.1f", rate);
+    if (rate < RATE_MINIMUM) begin
+      fail($sformatf("%0.1f descents per 1,000 cycles, below the minimum of %0.0f", rate, RATE_MINIMUM));
+    end
     $display("FIGURE window_start_ns %0.3f", window_start_ns);
     $display("FIGURE window_end_ns %0.3f", window_end_ns);
     sample_unbound(24);
+    check_map();
   endtask
 
   // ====================================================================
@@ -2660,6 +3026,9 @@ module oba_slice_tb;
         REQUEST_UNIQUE: begin
           unique_stream_end_body();
         end
+        REQUEST_MAP: begin
+          check_map_body();
+        end
         default: begin
         end
       endcase
@@ -2674,43 +3043,6 @@ module oba_slice_tb;
   initial begin
     int seed;
 
-    cycle              = 0;
-    error_count        = 0;
-    frame_now          = 1'b0;
-    reset_seen         = 1'b0;
-    reset_in_cycle     = 1'b1;
-    init_done          = 1'b0;
-    init_wait          = 0;
-    init_end_cycle     = 0;
-    bist_phase         = 0;
-    bist_start_cycle   = 0;
-    bist_end_cycle     = 0;
-    keys_taken         = 0;
-    results_total      = 0;
-    drops_total        = 0;
-    root_failures      = 0;
-    top_drops          = 0;
-    max_inflight       = 0;
-    last_progress      = 0;
-    last_taken_cycle   = 0;
-    last_supply_cycle  = 0;
-    serial_busy        = 1'b0;
-    key_ready_low_seen = 1'b0;
-    result_first_valid = 0;
-    window_open        = 1'b0;
-    window_closed      = 1'b0;
-    window_first_cycle = -1;
-    window_last_cycle  = 0;
-    window_results     = 0;
-    window_allocs      = 0;
-    window_start_ns    = 0.0;
-    window_end_ns      = 0.0;
-    batch_id_short     = 1'b0;
-    readback_id_short  = 1'b0;
-    for (int category = 0; category < 7; category++) begin
-      latency_worst[category] = 0;
-      latency_count[category] = 0;
-    end
     result_log.delete();
     root_log.delete();
     scheduled_ids.delete();
@@ -2737,6 +3069,10 @@ module oba_slice_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    if (!$value$plusargs("ram_fault=%s", fault_macro)) begin
+      fault_macro = "";
+    end
+    fault_expected = (fault_macro == "fakeram_256x128");
     random_state = 32'h2545_f491 ^ (seed * 32'h9e37_79b9);
     if (random_state == 0) begin
       random_state = 1;

@@ -19,6 +19,17 @@ module oba_top_tb;
   localparam int ERROR_LIMIT   = 20;
   localparam int RUN_LIMIT_NS  = 250000;
 
+  // Memory test length in core cycles. The shortest run tests the top's
+  // macros side by side (free list, 2,048 x 10), then the slice banks
+  // (4 x 256 x 10), then fills the free list (2,048). The longest tests the
+  // top's macros in turn (38,400 with the banks) and allows 2,000 cycles
+  // for the handshakes and one TAP poll.
+  localparam int BIST_MIN_CYCLES = 20480 + 10240 + 2048;
+  localparam int BIST_MAX_CYCLES = 38400 + 2048 + 2000;
+
+  // Workload minimum
+  localparam real KEYS_PER_KCYCLE_MIN = 500.0;
+
   localparam logic [7:0] OP_WRITE          = 8'h01;
   localparam logic [7:0] OP_READ           = 8'h02;
   localparam logic [7:0] OP_COMMIT_TWICE   = 8'h04;
@@ -70,6 +81,7 @@ module oba_top_tb;
   localparam int STATUS_DROP_SEEN   = 3;
   localparam int STATUS_EVICT_BUSY  = 4;
   localparam int STATUS_BIST_RUN    = 7;
+  localparam int STATUS_BIST_FAIL   = 8;
 
   localparam logic [3:0]  IR_IDCODE      = 4'b0001;
   localparam logic [3:0]  IR_BIST_START  = 4'b0010;
@@ -936,30 +948,57 @@ module oba_top_tb;
     value = captured[2:0];
   endtask
 
+  // A run given +ram_fault=NAME has a macro model that returns a wrong bit,
+  // so every memory test in it must report a failure.
+  bit      ram_fault_given    = 1'b0;
+  realtime bist_start_time    = 0;
+  bit      bist_fail_known    = 1'b1;
+  bit      bist_fail_expected = 1'b0;
+
   task automatic tap_bist_start();
     logic [63:0] captured;
     tap_instruction(IR_BIST_START);
     tap_scan(1'b0, 1, 64'd1, captured);
+    bist_start_time = $realtime;
+    bist_fail_known = 1'b0;
   endtask
 
-  task automatic tap_bist_wait(input bit running, input int limit_us);
+  task automatic tap_bist_wait(input bit running, input bit timed, input int limit_us);
     logic [2:0] value;
     realtime    limit;
-    limit = $realtime + limit_us * 1000.0;
+    bit         seen_running;
+    int         cycles;
+    limit        = $realtime + limit_us * 1000.0;
+    seen_running = 1'b0;
     forever begin
       tap_bist_status(value);
       if (running && value[2]) begin
         break;
       end
       if (!running && value[0]) begin
-        if (value[1]) begin
-          fail("memory test reports a failure");
+        if (value[1] !== ram_fault_given) begin
+          fail($sformatf("memory test reports fail %0b, %0b expected", value[1], ram_fault_given));
         end
         if (value[2]) begin
           fail("memory test reports done while running");
         end
+        bist_fail_known    = 1'b1;
+        bist_fail_expected = ram_fault_given;
+        if (timed) begin
+          cycles = int'(($realtime - bist_start_time) / core_period);
+          $display("%0.1f ns memory test done after at most %0d core cycles", $realtime, cycles);
+          if (cycles < BIST_MIN_CYCLES || cycles > BIST_MAX_CYCLES) begin
+            fail($sformatf("memory test took %0d core cycles, %0d to %0d expected", cycles, BIST_MIN_CYCLES,
+                           BIST_MAX_CYCLES));
+          end
+        end
         break;
       end
+      if (!running && seen_running && !value[2]) begin
+        fail($sformatf("BIST_STATUS running fell without done (%03b)", value));
+        break;
+      end
+      seen_running = seen_running || value[2];
       if ($realtime > limit) begin
         fail($sformatf("BIST_STATUS stays at %03b", value));
         break;
@@ -1018,6 +1057,8 @@ module oba_top_tb;
 
   task automatic after_core_reset(input int next_frame);
     reset_tallies();
+    bist_fail_known    = 1'b1;
+    bist_fail_expected = 1'b0;
     reset_map_state();
     expect_ready_low = 1'b1;
     vis_quiet        = 1'b1;
@@ -1074,9 +1115,16 @@ module oba_top_tb;
     repeat (argument[7:0]) @(negedge apb_pclk);
     apb_presetn = 1'b1;
 
-    // An access starts in the first cycle after the release
+    // An access starts in the first cycle after the release, or a set
+    // number of cycles later. During a map clear it is a second MAP_CLEAR,
+    // which must be refused.
     apb_aligned      = 1'b1;
     apb_wait_allowed = 1'b1;
+    if (data[17]) begin
+      repeat (data[23:20]) @(negedge apb_pclk);
+      apb_write(REG_MAP_CLEAR, 32'd1, 1'b1);
+      apb_aligned = 1'b1;
+    end
     apb_write(REG_EVICT_KEY, 32'h000A_BCDE, 1'b0);
     apb_wait_allowed = 1'b0;
     apb_read_check(REG_EVICT_KEY, 32'h000A_BCDE, 32'hFFFF_FFFF, 1'b0);
@@ -1157,6 +1205,10 @@ module oba_top_tb;
     if (argument[17]) begin
       expected[STATUS_DROP_SEEN] = tally_drop_seen;
       mask[STATUS_DROP_SEEN]     = 1'b1;
+    end
+    if (bist_fail_known) begin
+      expected[STATUS_BIST_FAIL] = bist_fail_expected;
+      mask[STATUS_BIST_FAIL]     = 1'b1;
     end
     status_settle();
     apb_read_check(REG_STATUS, expected, mask, 1'b0);
@@ -1271,12 +1323,17 @@ module oba_top_tb;
           tap_bist_start();
         end
         OP_TAP_BIST_WAIT: begin
-          tap_bist_wait(argument[0], argument[0] ? 20 : 100);
+          tap_bist_wait(argument[0], argument[1], argument[0] ? 20 : 100);
         end
         OP_TAP_BIST_STAT: begin
+          logic [2:0] expected;
+          expected = data[2:0];
+          if (expected[0]) begin
+            expected[1] = ram_fault_given;
+          end
           tap_bist_status(bist);
-          if ((bist & data[10:8]) !== (data[2:0] & data[10:8])) begin
-            fail($sformatf("BIST_STATUS %03b, %03b expected", bist, data[2:0]));
+          if ((bist & data[10:8]) !== (expected & data[10:8])) begin
+            fail($sformatf("BIST_STATUS %03b, %03b expected", bist, expected));
           end
         end
         OP_WINDOW: begin
@@ -1302,6 +1359,7 @@ module oba_top_tb;
       test_name = "smoke";
     end
     verbose = $test$plusargs("verbose");
+    ram_fault_given = $test$plusargs("ram_fault=");
     reset_map_state();
     reset_tallies();
     for (int id = 0; id < BRICKS; id++) begin
@@ -1316,13 +1374,18 @@ module oba_top_tb;
     end
     if (window_entries > 0) begin
       real cycles;
+      real rate;
       if (window_end == 0) begin
         fail("the workload window never closed");
       end else begin
         cycles = (window_end - window_start) / core_period;
-        $display("FIGURE keys_per_kcycle %0.1f", window_entries * 1000.0 / cycles);
+        rate   = window_entries * 1000.0 / cycles;
+        $display("FIGURE keys_per_kcycle %0.1f", rate);
         $display("FIGURE window_start_ns %0.1f", window_start);
         $display("FIGURE window_end_ns %0.1f", window_end);
+        if (rate < KEYS_PER_KCYCLE_MIN) begin
+          fail($sformatf("%0.1f keys per 1,000 cycles, at least %0.0f required", rate, KEYS_PER_KCYCLE_MIN));
+        end
       end
     end
     if (refused_reads_with_data > 1) begin

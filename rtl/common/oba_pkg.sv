@@ -8,7 +8,7 @@ package oba_pkg;
   // Sizes
   // ====================================================================
 
-  localparam int CONTEXTS       = 16;
+  localparam int CONTEXTS       = 13;
   localparam int KEY_BITS       = 21;
   localparam int ROOT_BITS      = 9;
   localparam int NODE_BITS      = 10;
