@@ -46,7 +46,7 @@ check-cases:
 # Sign-off groups run at every landing
 # ======================================================================
 
-SIGNOFF_FUNCTION ?= lock,design,bench
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
 
 ci-function-slice:
 	signoff run signoff/oba_slice.toml -j $(CORES) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/ci/function/oba_slice
