@@ -711,44 +711,46 @@ free-list macro.
 15.2 Slice outline
 ------------------
 
-The slice outline follows from its cells and banks. The cell area uses
-0.15 um2 a cell, an estimate made before synthesis, and is recomputed with the
-trial synthesis figure.
+The slice outline follows from its cells and banks. The plan estimated
+0.15 um2 a cell before synthesis. The trial synthesis at 13 contexts gave
+27,279 cells, and the placed slice of run R2 (runs of the project) holds
+about 5,100 um2 of cells with its taps, about 0.19 um2 a cell.
 
 ==============================  ==============================================
 Item                            Value
 ==============================  ==============================================
-Cells                           22,000 x 0.15 um2 = 3,300 um2
+Cells, placed                   about 5,100 um2
 Banks                           4 x 16.72 x 84.0 um = 5,618 um2
-Core area at 52%                8,918 / 0.52 = 17,150 um2
-Core at 1:2                     92.6 x 185.2 um
+Core area at 52%                about 20,600 um2 at the floorplan
+Core at 1:2                     99.3 x 198.7 um
 Bank columns                    2 x 84.0 um = 168 um of the height
-Channel between columns         92.6 - 2 x 16.72 = 59.2 um, about 55 um
-                                inside the macro halos
+Channel between columns         99.3 - 2 x 16.72 = 65.9 um
 ==============================  ==============================================
+
+Hold buffers added after the clock tree raise the routed slice to 54.7%,
+which is listed as an open item.
 
 15.3 Top outline
 ----------------
 
 The top outline follows from its own cells, its macros and the slice
-outlines, on the same cell estimate.
+outlines. The placed top of run R2 is listed below.
 
 ==============================  ==============================================
 Item                            Value
 ==============================  ==============================================
-Cells                           16,000 x 0.15 um2 = 2,400 um2
-Macros                          root table and bitmaps 3 x 351.1 um2,
-                                free list 3,387 um2, 4,440 um2 in all
-Slices                          4 x 17,150 um2 = 68,600 um2
-Core area at 54%                75,440 / 0.54 = 139,700 um2
-Core at 2:1                     528.6 x 264.3 um
-Slice row                       4 x 92.6 + 3 x 12 = 406.4 um
-Spine above the slices          264.3 - 185.2 = 79.1 um
-West column                     528.6 - 406.4 = 122.2 um
+Cells, placed                   5,595 um2 (29,704 cells from synthesis)
+Macros and slices               86,882 um2 (four slice outlines of
+                                20,610 um2, the root table, bitmaps and
+                                free list)
+Core at 54%                     584.2 x 292.1 um, 54.2% placed
+Slice row                       4 x 102.6 + 3 x 12 = 446.4 um
+West column                     about 138 um
+Spine above the slices          about 91 um
 ==============================  ==============================================
 
 The free-list macro (20.3 x 166.6 um) stands upright in the west column and
-leaves about 97 um below it for the APB registers, the TAP and the top's BIST
+leaves the space below it for the APB registers, the TAP and the top's BIST
 controller.
 
 15.4 Cell mix

@@ -1,0 +1,70 @@
+.. ----------------------------------------------------------------------
+.. README.rst    Table of runs
+.. ----------------------------------------------------------------------
+
+====
+Runs
+====
+
+Each run that decided something is listed below, with the commit it ran on
+and its main figures. Slack is the worst slack at the slow corner (SS,
+0.63 V, 100 C) in functional mode, with 5% derates and the specified
+uncertainty. A record of each run is in the file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 14 10 8 8 8 8 8 16
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - R1
+     - 76fdb5e
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9,885 (slice cells)
+     - r01_trial_synthesis.rst
+   * - R2 slice
+     - ca18e4d
+     - placement
+     - +56.6
+     - 0
+     - +5.2
+     - n/a
+     - n/a
+     - 20,610 (die)
+     - r02_placed_trial.rst
+   * - R2 top
+     - ca18e4d
+     - placement
+     - -31.5
+     - -54.5
+     - +55.6
+     - n/a
+     - n/a
+     - 174,470 (die)
+     - r02_placed_trial.rst
+   * - R3 slice
+     - not landed
+     - GDS, whole sign-off
+     - +26.2
+     - 0
+     - +12.2
+     - 1 gcell
+     - 0
+     - 21,040 (die)
+     - r03_slice_routed.rst
+
+Pictures of the layouts are in pictures/ and short report excerpts in
+excerpts/.
