@@ -65,6 +65,16 @@ uncertainty. A record of each run is in the file named in the last column.
      - 0
      - 21,040 (die)
      - r03_slice_routed.rst
+   * - R4 slice
+     - ca18e4d
+     - GDS, whole sign-off
+     - +56.7
+     - 0
+     - +12.3
+     - n/a
+     - 0
+     - 20,610 (die)
+     - r04_slice_signoff.rst
 
 Pictures of the layouts are in pictures/ and short report excerpts in
 excerpts/.

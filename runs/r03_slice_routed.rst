@@ -59,5 +59,5 @@ check on an earlier layout. The clock-tree hook now holds every port cell.
 The kit has no GDS for fakeram_256x128, so the bank cells stay empty in the
 GDS and the decks take them as black boxes by their LEF pins. Utilization
 rose from 52% at the floorplan to 54.7% at the end, mostly through about
-2,400 hold buffers on scan inputs. The picture of the routed slice is
-runs/pictures/oba_slice_routed.png.
+2,400 hold buffers on scan inputs. The picture of the routed slice in
+runs/pictures/ is that of run R4.
