@@ -27,7 +27,9 @@ The run passed 27 checks and failed one::
 record failed because runs/signoff.csv held no row yet. lock was not
 applicable in that copy, which had no locked limits beside it; the
 checkout's own lock check passes. A run with ``--record`` followed to write
-the row.
+the row. That run, on the same layout, ended with SIGNOFF PASS
+(27 passed; lock, frozen, antenna, rebuilt, levels, faults and record not
+applicable), and its figures are in runs/signoff.csv.
 
 2 Figures
 =========
