@@ -2902,7 +2902,12 @@ module oba_slice_tb;
     wait_ready();
     short_traffic();
 
-    // A full memory test of fault-free banks, and the reset after it
+    // Two full memory tests of fault-free banks, the second started once
+    // the slice has relinked its lists after the first, and the reset after
+    // them. bist_done must fall at the second start.
+    pulse_bist();
+    wait_bist();
+    step(600);
     pulse_bist();
     wait_bist();
     after_bist();

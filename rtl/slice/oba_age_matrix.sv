@@ -12,11 +12,18 @@ module oba_age_matrix #(
   output logic [WIDTH-1:0][WIDTH-1:0] older
 );
 
+  // Reset of this unit
+  logic unit_rst_n;
+
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
   logic gated_clk;
 
   oba_clock_gate u_gate (
     .clk         (clk),
-    .enable      (!rst_n || (load != '0)),
+    .enable      (!unit_rst_n || (load != '0)),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -24,7 +31,7 @@ module oba_age_matrix #(
   // A loaded context becomes younger than every other one. At most one
   // context is loaded in a cycle.
   always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       older <= '0;
     end else begin
       for (int i = 0; i < WIDTH; i++) begin

@@ -23,6 +23,13 @@ module oba_brick_buffer
   input  logic                   take
 );
 
+  // Reset of this unit
+  logic unit_rst_n;
+
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
   localparam int DEPTH = 3;
 
   // ====================================================================
@@ -34,7 +41,7 @@ module oba_brick_buffer
   logic                  top_empty;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       grant_valid <= 1'b0;
       top_empty   <= 1'b0;
     end else begin
@@ -43,13 +50,19 @@ module oba_brick_buffer
     end
   end
 
+  // The flop holds the complement, so that its inverting output drives
+  // the pin with no gate between.
+  logic credit_n;
+
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
-      brick_credit <= 1'b0;
+      credit_n <= 1'b1;
     end else begin
-      brick_credit <= take;
+      credit_n <= !take;
     end
   end
+
+  assign brick_credit = !credit_n;
 
   always_ff @(posedge clk) begin
     grant_id <= brick_gnt_id;
@@ -62,46 +75,79 @@ module oba_brick_buffer
   // Credits equal the depth, so a grant always finds room. An empty
   // buffer passes the link register straight to the allocator, which
   // keeps the credit round trip at four cycles.
-  logic                   fifo_push;
-  logic                   fifo_pop;
-  logic                   fifo_empty;
-  logic [BRICK_BITS-1:0]  fifo_head;
-  logic                   fifo_clk;
-  // verilator lint_off UNUSEDSIGNAL
-  // Occupancy is fixed by the credits and never read.
-  logic                   fifo_full;
-  logic [$clog2(DEPTH):0] fifo_count;
-  // verilator lint_on UNUSEDSIGNAL
+  //
+  // A take comes late in its cycle from the allocator, so every grant is
+  // written into the store at the write index, and only the indexes and
+  // the count follow the take. A grant taken at once leaves its copy
+  // behind, to be written over. The not-empty flag has a register of its
+  // own, so that the allocator's grant path starts from flops.
+  logic [DEPTH-1:0][BRICK_BITS-1:0] store;
+  logic [1:0]                       write_index;
+  logic [1:0]                       read_index;
+  logic [1:0]                       count;
+  logic                             held;
+  logic                             buffer_push;
+  logic                             buffer_pop;
+  logic                             buffer_clk;
 
-  assign fifo_pop  = take && !fifo_empty;
-  assign fifo_push = grant_valid && !(take && fifo_empty);
+  assign buffer_pop  = take && held;
+  assign buffer_push = grant_valid && !(take && !held);
 
   oba_clock_gate u_gate (
     .clk         (clk),
-    .enable      (!rst_n || fifo_push || fifo_pop),
+    .enable      (grant_valid),
     .test_enable (scan_en),
-    .gated_clk   (fifo_clk)
+    .gated_clk   (buffer_clk)
   );
 
-  oba_fifo #(
-    .WIDTH (BRICK_BITS),
-    .DEPTH (DEPTH)
-  ) u_fifo (
-    .clk       (fifo_clk),
-    .rst_n     (rst_n),
-    .push      (fifo_push),
-    .push_data (grant_id),
-    .full      (fifo_full),
-    .pop       (fifo_pop),
-    .pop_data  (fifo_head),
-    .empty     (fifo_empty),
-    .count     (fifo_count)
-  );
+  // Storage
+  always_ff @(posedge buffer_clk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      if (write_index == 2'(e)) begin
+        store[e] <= grant_id;
+      end
+    end
+  end
 
-  assign available = !fifo_empty || grant_valid;
-  assign head_id   = fifo_empty ? grant_id : fifo_head;
+  // Indexes and count
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
+      write_index <= '0;
+      read_index  <= '0;
+      count       <= '0;
+      held        <= 1'b0;
+    end else begin
+      if (buffer_push) begin
+        write_index <= (write_index == 2'(DEPTH - 1)) ? '0 : write_index + 2'd1;
+      end
+      if (buffer_pop) begin
+        read_index <= (read_index == 2'(DEPTH - 1)) ? '0 : read_index + 2'd1;
+      end
+      count <= count + 2'(buffer_push) - 2'(buffer_pop);
+      if (take) begin
+        held <= (count >= 2'd2) || ((count == 2'd1) && grant_valid);
+      end else begin
+        held <= (count != 2'd0) || grant_valid;
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (unit_rst_n !== 1'b1) held == (count != 2'd0));
+  assert property (@(posedge clk) disable iff (unit_rst_n !== 1'b1) !(buffer_push && !buffer_pop && (count == 2'(DEPTH))));
+
+  logic [BRICK_BITS-1:0] store_head;
+
+  always_comb begin
+    store_head = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      store_head = store_head | ({BRICK_BITS{read_index == 2'(e)}} & store[e]);
+    end
+  end
+
+  assign available = held || grant_valid;
+  assign head_id   = held ? store_head : grant_id;
 
   // No ID held, none arriving, and the top has none to send
-  assign exhausted = fifo_empty && !grant_valid && top_empty;
+  assign exhausted = !held && !grant_valid && top_empty;
 
 endmodule

@@ -26,18 +26,22 @@ module oba_descent_engine
   output logic [CONTEXTS-1:0][CONTEXTS-1:0]           older,
   output logic [CONTEXTS-1:0][1:0]                    request_kind,
   output logic [CONTEXTS-1:0][7:0]                    request_row,
-  output logic [CONTEXTS-1:0][2:0]                    request_octant,
+  output logic [CONTEXTS-1:0][7:0]                    request_octant,
+  output logic [CONTEXTS-1:0]                         request_merge,
   output logic [CONTEXTS-1:0][SLOT_BITS-1:0]          request_value,
   output logic [CONTEXTS-1:0][ENTRY_BITS-1:0]         request_entry,
   output logic [CONTEXTS-1:0][1:0]                    request_level,
   output logic [CONTEXTS-1:0]                         request_evict,
+  output logic [CONTEXTS-1:0]                         request_void,
   input  logic [3:0][CONTEXTS-1:0]                    grant,
-  input  logic [3:0]                                  read_valid,
-  input  logic [3:0][$clog2(CONTEXTS)-1:0]            read_context,
+  input  logic [3:0][CONTEXTS-1:0]                    read_owner,
   input  logic [3:0][SLOT_BITS-1:0]                   read_slot,
+  input  logic [3:0][SLOT_BITS-1:0]                   decide_slot,
+  input  logic [3:0][NODE_BITS-1:0]                   decide_child,
   input  logic [3:0]                                  read_entry_valid,
   input  logic [3:0][ENTRY_BITS-1:0]                  read_entry,
   input  logic [3:0]                                  decide_claim,
+  input  logic [3:0]                                  decide_pass,
   input  logic [3:0][$clog2(CONTEXTS)-1:0]            decide_context,
   input  logic [3:0][NODE_BITS-1:0]                   decide_node,
   input  logic [3:0]                                  free_available,
@@ -83,7 +87,7 @@ module oba_descent_engine
   logic [CONTEXTS-1:0][NODE_BITS-1:0]   node;
   logic [CONTEXTS-1:0]                  claim_valid;
   logic [CONTEXTS-1:0]                  reserve_request;
-  logic [CONTEXTS-1:0][2:0]             reserve_nodes;
+  logic [CONTEXTS-1:0][4:0]             reserve_need;
   logic [CONTEXTS-1:0]                  reserve_root;
   logic [CONTEXTS-1:0][ROOT_BITS-1:0]   reserve_root_index;
   logic [CONTEXTS-1:0][1:0]             reserve_bank;
@@ -91,6 +95,7 @@ module oba_descent_engine
   logic [CONTEXTS-1:0]                  alloc_grant;
   logic [CONTEXTS-1:0]                  alloc_fail;
   logic [3:0][NODE_BITS-1:0]            alloc_node;
+  logic [3:0]                           alloc_bank;
   logic [BRICK_BITS-1:0]                alloc_brick;
   logic [CONTEXTS-1:0]                  result_request;
   logic [CONTEXTS-1:0]                  result_grant;
@@ -102,12 +107,13 @@ module oba_descent_engine
   logic                                 load_blocked;
   logic [CONTEXT_BITS-1:0]              load_blocker;
   logic [3:0]                           read_blocked;
-  logic [3:0][CONTEXT_BITS-1:0]         read_blocker;
+  logic [3:0][CONTEXTS-1:0]             read_blocker;
+  logic [3:0]                           read_event;
+  logic [3:0][CONTEXT_BITS-1:0]         read_event_owner;
   logic [3:0]                           event_valid;
-  logic [CONTEXTS-1:0]                  passed;
   logic [CONTEXTS-1:0]                  woken;
+  logic [CONTEXTS-1:0][CONTEXT_BITS-1:0] wait_owner;
   logic [CONTEXTS-1:0]                  first_waiter;
-  logic [CONTEXT_BITS-1:0]              first_owner;
 
   // ====================================================================
   // Context load
@@ -144,7 +150,6 @@ module oba_descent_engine
 
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
     oba_descent_context #(
-      .INDEX        (c),
       .CONTEXT_BITS (CONTEXT_BITS),
       .ENTRY_BITS   (ENTRY_BITS)
     ) u_context (
@@ -164,31 +169,34 @@ module oba_descent_engine
       .request_kind       (request_kind[c]),
       .request_row        (request_row[c]),
       .request_octant     (request_octant[c]),
+      .request_merge      (request_merge[c]),
       .request_value      (request_value[c]),
       .request_entry      (request_entry[c]),
       .request_level      (request_level[c]),
       .request_evict      (request_evict[c]),
+      .request_void       (request_void[c]),
       .granted            (granted[c]),
-      .read_valid         (read_valid),
-      .read_context       (read_context),
+      .read_owned         ({read_owner[3][c], read_owner[2][c], read_owner[1][c], read_owner[0][c]}),
       .read_slot          (read_slot),
+      .decide_slot        (decide_slot),
       .read_entry_valid   (read_entry_valid),
       .read_entry         (read_entry),
       .read_blocked       (read_blocked),
       .read_blocker       (read_blocker),
+      .read_event         (read_event),
+      .read_event_owner   (read_event_owner),
       .event_valid        (event_valid),
+      .event_pass         (decide_pass),
       .event_node         (decide_node),
       .event_claimer      (decide_context),
       .claim_valid        (claim_valid),
-      .passed             (passed),
       .first_waiter       (first_waiter[c]),
-      .first_owner        (first_owner),
       .woken              (woken[c]),
-      .passing            (passed[c]),
+      .wait_owner         (wait_owner[c]),
       .claim              (claim[c]),
       .node               (node[c]),
       .reserve_request    (reserve_request[c]),
-      .reserve_nodes      (reserve_nodes[c]),
+      .reserve_need       (reserve_need[c]),
       .reserve_root       (reserve_root[c]),
       .reserve_root_index (reserve_root_index[c]),
       .reserve_bank       (reserve_bank[c]),
@@ -196,6 +204,7 @@ module oba_descent_engine
       .alloc_grant        (alloc_grant[c]),
       .alloc_fail         (alloc_fail[c]),
       .alloc_node         (alloc_node),
+      .alloc_bank         (alloc_bank),
       .alloc_brick        (alloc_brick),
       .result_request     (result_request[c]),
       .result_grant       (result_grant[c]),
@@ -223,17 +232,21 @@ module oba_descent_engine
   assign event_valid = decide_claim;
 
   for (genvar b = 0; b < 4; b++) begin : g_claim_check
-    assert property (@(posedge clk) disable iff (!rst_n) decide_claim[b] |-> claim[decide_context[b]]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) decide_claim[b] |-> claim[decide_context[b]]);
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) $countones(decide_claim) == $countones(claim));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $countones(decide_claim) == $countones(claim));
 
-  // No read is granted on a node that another context has claimed.
-  function automatic logic claimed_elsewhere(input int reader, input logic [NODE_BITS-1:0] target);
+  // No read is made of a node that another context has claimed. The
+  // fields of an access are checked in the cycle after its grant, against
+  // the claims of the grant cycle, and a void read makes no access.
+  function automatic logic claimed_elsewhere(input int                   reader,
+                                             input logic [NODE_BITS-1:0] target,
+                                             input logic [CONTEXTS-1:0]  claims);
     logic found;
     found = 1'b0;
     for (int c = 0; c < CONTEXTS; c++) begin
-      if ((c != reader) && claim_valid[c] && (node[c] == target)) begin
+      if ((c != reader) && claims[c] && (node[c] == target)) begin
         found = 1'b1;
       end
     end
@@ -242,55 +255,56 @@ module oba_descent_engine
 
   for (genvar b = 0; b < 4; b++) begin : g_read_check
     for (genvar c = 0; c < CONTEXTS; c++) begin : g_context_check
-      assert property (@(posedge clk) disable iff (!rst_n)
-          (grant[b][c] && (request_kind[c] == 2'd0)) |-> !claimed_elsewhere(c, {request_row[c], 2'(b)}));
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+          grant[b][c] |=> (request_kind[c] != 2'd0) || request_void[c]
+                          || !claimed_elsewhere(c, {request_row[c], 2'(b)}, $past(claim_valid)));
     end
   end
 
-  logic [3:0][NODE_BITS-1:0] read_next_node;
-
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      read_next_node[b] = read_slot[b][NODE_BITS-1:0];
-    end
-  end
 
   oba_hazard_table #(
-    .CONTEXT_BITS (CONTEXT_BITS)
+    .CONTEXT_BITS     (CONTEXT_BITS)
   ) u_hazard (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .node          (node),
-    .claim_valid   (claim_valid),
-    .claim_set     (claim | (alloc_grant & reserve_root)),
-    .release_claim (result_grant),
-    .event_valid   (event_valid),
-    .event_node    (decide_node),
-    .event_claimer (decide_context),
-    .read_node     (read_next_node),
-    .read_blocked  (read_blocked),
-    .read_blocker  (read_blocker),
-    .load_node     (head_root_ptr),
-    .load_blocked  (load_blocked),
-    .load_blocker  (load_blocker)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .node             (node),
+    .claim_valid      (claim_valid),
+    .claim_set        (claim | (alloc_grant & reserve_root)),
+    .release_claim    (result_grant),
+    .event_valid      (event_valid),
+    .event_node       (decide_node),
+    .event_claimer    (decide_context),
+    .read_node        (decide_child),
+    .read_blocked     (read_blocked),
+    .read_blocker     (read_blocker),
+    .read_event       (read_event),
+    .read_event_owner (read_event_owner),
+    .load_node        (head_root_ptr),
+    .load_blocked     (load_blocked),
+    .load_blocker     (load_blocker)
   );
 
-  // Of the waiters woken by one release, the oldest reads first.
+  // Of the waiters woken by one release, the oldest reads first. Waiters
+  // of one claim share their wait_on, so the age order is cut into groups
+  // of equal wait_on.
+  logic [CONTEXTS-1:0][CONTEXTS-1:0] older_waiter;
+
+  always_comb begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      for (int j = 0; j < CONTEXTS; j++) begin
+        older_waiter[i][j] = older[i][j] && (wait_owner[i] == wait_owner[j]);
+      end
+    end
+  end
+
   oba_oldest_select #(
     .WIDTH (CONTEXTS)
   ) u_first_select (
     .request (woken),
-    .older   (older),
+    .older   (older_waiter),
     .grant   (first_waiter)
   );
-
-  always_comb begin
-    first_owner = '0;
-    for (int c = 0; c < CONTEXTS; c++) begin
-      first_owner = first_owner | ({CONTEXT_BITS{first_waiter[c]}} & CONTEXT_BITS'(c));
-    end
-  end
 
   // ====================================================================
   // Reservation
@@ -304,7 +318,7 @@ module oba_descent_engine
     .port_rst_n          (port_rst_n),
     .reserve_request     (reserve_request),
     .older               (older),
-    .reserve_nodes       (reserve_nodes),
+    .reserve_need        (reserve_need),
     .reserve_root        (reserve_root),
     .reserve_root_index  (reserve_root_index),
     .reserve_bank        (reserve_bank),
@@ -312,6 +326,7 @@ module oba_descent_engine
     .alloc_grant         (alloc_grant),
     .alloc_fail          (alloc_fail),
     .alloc_node          (alloc_node),
+    .alloc_bank          (alloc_bank),
     .alloc_brick         (alloc_brick),
     .free_available      (free_available),
     .free_row            (free_row),
@@ -347,7 +362,7 @@ module oba_descent_engine
   );
 
   assign result_grant = result_full ? '0 : result_pick;
-  assign push         = (result_grant != '0);
+  assign push         = (result_request != '0) && !result_full;
 
   always_comb begin
     push_brick   = '0;

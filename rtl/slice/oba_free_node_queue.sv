@@ -27,9 +27,11 @@ module oba_free_node_queue (
   assign available = (count != 5'd0);
   assign room      = (count <= 5'd8);
 
+  // Only the store is gated, by the refill alone, because a pop comes
+  // late in its cycle from the allocator.
   oba_clock_gate u_gate (
     .clk         (clk),
-    .enable      (!rst_n || push || pop),
+    .enable      (push),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -44,7 +46,7 @@ module oba_free_node_queue (
   end
 
   // Pointers
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_index <= '0;
       count      <= '0;

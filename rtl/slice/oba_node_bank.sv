@@ -25,22 +25,26 @@ module oba_node_bank
   input  logic [CONTEXTS-1:0][CONTEXTS-1:0]     older,
   input  logic [CONTEXTS-1:0][1:0]              request_kind,
   input  logic [CONTEXTS-1:0][7:0]              request_row,
-  input  logic [CONTEXTS-1:0][2:0]              request_octant,
+  input  logic [CONTEXTS-1:0][7:0]              request_octant,
+  input  logic [CONTEXTS-1:0]                   request_merge,
   input  logic [CONTEXTS-1:0][SLOT_BITS-1:0]    request_value,
   input  logic [CONTEXTS-1:0][ENTRY_BITS-1:0]   request_entry,
   input  logic [CONTEXTS-1:0][1:0]              request_level,
   input  logic [CONTEXTS-1:0]                   request_evict,
+  input  logic [CONTEXTS-1:0]                   request_void,
   output logic [CONTEXTS-1:0]                   grant,
 
   // Read cycle
-  output logic                                  result_valid,
-  output logic [$clog2(CONTEXTS)-1:0]           result_context,
+  output logic [CONTEXTS-1:0]                   result_owner,
   output logic [SLOT_BITS-1:0]                  result_slot,
+  output logic [SLOT_BITS-1:0]                  decide_slot,
+  output logic [NODE_BITS-1:0]                  decide_child,
   output logic                                  result_entry_valid,
   output logic [ENTRY_BITS-1:0]                 result_entry,
 
-  // Claim made in the cycle after the read
+  // Claim made in the cycle after the read, or a decision without one
   output logic                                  decide_claim,
+  output logic                                  decide_pass,
   output logic [$clog2(CONTEXTS)-1:0]           decide_context,
   output logic [NODE_BITS-1:0]                  decide_node,
 
@@ -52,6 +56,13 @@ module oba_node_bank
   input  logic                                  entry_release,
   input  logic [ENTRY_BITS-1:0]                 entry_release_index
 );
+
+  // Reset of this unit
+  logic unit_rst_n;
+
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
 
   localparam int CONTEXT_BITS = $clog2(CONTEXTS);
 
@@ -85,12 +96,61 @@ module oba_node_bank
 
   assign grant = (refill_request || init_write) ? '0 : context_grant;
 
-  // Granted request fields
+  // ====================================================================
+  // Address cycle
+  // ====================================================================
+
+  // Only the grant is registered in the arbitration cycle. The fields of
+  // the granted access are taken from its context in the address cycle,
+  // which still holds them there, so that the field multiplexer stays off
+  // the arbitration path.
+  logic                    address_valid;
+  logic                    address_init;
+  logic                    address_refill;
+  logic                    address_merge;
+  logic [ENTRY_BITS-1:0]   address_entry;
+  logic [7:0]              address_fixed_row;
+  logic [CONTEXTS-1:0]     address_owner;
+  logic                    grant_merge;
+  logic [ENTRY_BITS-1:0]   grant_entry;
+
+  // The held word to merge into is chosen in the arbitration cycle, so
+  // that it waits ready at the start of the address cycle.
+  always_comb begin
+    grant_merge = 1'b0;
+    grant_entry = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      grant_merge = grant_merge | (context_grant[c] & request_merge[c]);
+      grant_entry = grant_entry | ({ENTRY_BITS{context_grant[c]}} & request_entry[c]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
+      address_valid  <= 1'b0;
+      address_init   <= 1'b0;
+      address_refill <= 1'b0;
+      address_merge  <= 1'b0;
+      address_owner  <= '0;
+    end else begin
+      address_valid  <= refill_request || init_write || (context_grant != '0);
+      address_init   <= init_write;
+      address_refill <= refill_request;
+      address_merge  <= !refill_request && !init_write && grant_merge;
+      address_owner  <= grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    address_fixed_row <= refill_request ? head_row : {init_group, 3'b000};
+    address_entry     <= grant_entry;
+  end
+
+  // Fields of the granted access
   logic [1:0]              pick_kind;
   logic [7:0]              pick_row;
-  logic [2:0]              pick_octant;
+  logic [7:0]              pick_octant;
   logic [SLOT_BITS-1:0]    pick_value;
-  logic [ENTRY_BITS-1:0]   pick_entry;
   logic [1:0]              pick_level;
   logic                    pick_evict;
   logic [CONTEXT_BITS-1:0] pick_context;
@@ -100,81 +160,56 @@ module oba_node_bank
     pick_row     = '0;
     pick_octant  = '0;
     pick_value   = '0;
-    pick_entry   = '0;
     pick_level   = '0;
     pick_evict   = 1'b0;
     pick_context = '0;
     for (int c = 0; c < CONTEXTS; c++) begin
-      pick_kind    = pick_kind    | ({2{context_grant[c]}} & request_kind[c]);
-      pick_row     = pick_row     | ({8{context_grant[c]}} & request_row[c]);
-      pick_octant  = pick_octant  | ({3{context_grant[c]}} & request_octant[c]);
-      pick_value   = pick_value   | ({SLOT_BITS{context_grant[c]}} & request_value[c]);
-      pick_entry   = pick_entry   | ({ENTRY_BITS{context_grant[c]}} & request_entry[c]);
-      pick_level   = pick_level   | ({2{context_grant[c]}} & request_level[c]);
-      pick_evict   = pick_evict   | (context_grant[c] & request_evict[c]);
-      pick_context = pick_context | ({CONTEXT_BITS{context_grant[c]}} & CONTEXT_BITS'(c));
+      pick_kind    = pick_kind    | ({2{address_owner[c]}} & request_kind[c]);
+      pick_row     = pick_row     | ({8{address_owner[c]}} & request_row[c]);
+      pick_octant  = pick_octant  | ({8{address_owner[c]}} & request_octant[c]);
+      pick_value   = pick_value   | ({SLOT_BITS{address_owner[c]}} & request_value[c]);
+      pick_level   = pick_level   | ({2{address_owner[c]}} & request_level[c]);
+      pick_evict   = pick_evict   | (address_owner[c] & request_evict[c]);
+      pick_context = pick_context | ({CONTEXT_BITS{address_owner[c]}} & CONTEXT_BITS'(c));
     end
   end
 
-  // ====================================================================
-  // Address cycle
-  // ====================================================================
-
-  logic                    address_valid;
   logic                    address_write;
-  logic                    address_merge;
-  logic                    address_init;
-  logic                    address_refill;
   logic [7:0]              address_row;
-  logic [2:0]              address_octant;
+  logic [7:0]              address_octant;
   logic [SLOT_BITS-1:0]    address_value;
-  logic [ENTRY_BITS-1:0]   address_entry;
   logic [1:0]              address_level;
   logic                    address_evict;
   logic [CONTEXT_BITS-1:0] address_context;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      address_valid  <= 1'b0;
-      address_write  <= 1'b0;
-      address_merge  <= 1'b0;
-      address_init   <= 1'b0;
-      address_refill <= 1'b0;
-    end else begin
-      address_valid  <= refill_request || init_write || (context_grant != '0);
-      address_write  <= !refill_request && (init_write || (pick_kind != KIND_READ));
-      address_merge  <= !refill_request && !init_write && (pick_kind == KIND_MERGE);
-      address_init   <= init_write;
-      address_refill <= refill_request;
-    end
-  end
+  assign address_write   = address_init || (!address_refill && (pick_kind != KIND_READ));
+  assign address_row     = (address_refill || address_init) ? address_fixed_row : pick_row;
+  assign address_octant  = pick_octant;
+  assign address_value   = pick_value;
+  assign address_level   = pick_level;
 
-  always_ff @(posedge clk) begin
-    if (refill_request) begin
-      address_row <= head_row;
-    end else if (init_write) begin
-      address_row <= {init_group, 3'b000};
-    end else begin
-      address_row <= pick_row;
-    end
-    address_octant  <= pick_octant;
-    address_value   <= pick_value;
-    address_entry   <= pick_entry;
-    address_level   <= pick_level;
-    address_evict   <= pick_evict;
-    address_context <= pick_context;
-  end
+  // A read granted while its node turned out claimed is void: its context
+  // says so in the address cycle, and the read reaches no context.
+  logic address_void;
+
+  assign address_void = |(address_owner & request_void);
+
+  // The merge flag taken with the grant agrees with the kind of the access
+  assert property (@(posedge clk) disable iff (unit_rst_n !== 1'b1)
+      (address_valid && !address_refill && !address_init) |-> (address_merge == (pick_kind == KIND_MERGE)));
+  assign address_evict   = pick_evict;
+  assign address_context = pick_context;
 
   // Group head written at initialization
   logic [NODE_WORD_BITS-1:0] init_word;
 
   always_comb begin
     init_word[SLOT_BITS-1:0] = '0;
-    if (address_row[7:3] != 5'd31) begin
-      init_word[SLOT_BITS-1:0] = {1'b1, 5'b0, address_row[7:3] + 5'd1, 3'b000, BANK_INDEX};
+    if (address_fixed_row[7:3] != 5'd31) begin
+      init_word[SLOT_BITS-1:0] = {1'b1, 5'b0, address_fixed_row[7:3] + 5'd1, 3'b000, BANK_INDEX};
     end
     for (int s = 1; s < 8; s++) begin
-      init_word[SLOT_BITS*s +: SLOT_BITS] = {1'b1, 5'b0, address_row[7:3], 3'(s), BANK_INDEX};
+      init_word[SLOT_BITS*s +: SLOT_BITS] = {1'b1, 5'b0, address_fixed_row[7:3], 3'(s), BANK_INDEX};
     end
   end
 
@@ -188,7 +223,7 @@ module oba_node_bank
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      if (address_octant == 3'(s)) begin
+      if (address_octant[s]) begin
         write_word[SLOT_BITS*s +: SLOT_BITS] = address_value;
       end else begin
         write_word[SLOT_BITS*s +: SLOT_BITS] = write_base[SLOT_BITS*s +: SLOT_BITS];
@@ -204,7 +239,7 @@ module oba_node_bank
   logic       address_stale;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       prior_claim <= 1'b0;
     end else begin
       prior_claim <= decide_claim;
@@ -241,18 +276,21 @@ module oba_node_bank
   logic                    read_refill;
   logic                    read_stale;
   logic [7:0]              read_row;
-  logic [2:0]              read_octant;
+  logic [7:0]              read_octant;
   logic [1:0]              read_level;
   logic                    read_evict;
   logic [CONTEXT_BITS-1:0] read_context;
+  logic [CONTEXTS-1:0]     read_owner;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       read_valid  <= 1'b0;
       read_refill <= 1'b0;
+      read_owner  <= '0;
     end else begin
-      read_valid  <= address_valid && !address_write && !address_refill;
+      read_valid  <= address_valid && !address_write && !address_refill && !address_void;
       read_refill <= address_refill;
+      read_owner  <= (address_valid && !address_write && !address_refill && !address_void) ? address_owner : '0;
     end
   end
 
@@ -265,14 +303,20 @@ module oba_node_bank
     read_context <= address_context;
   end
 
-  // Slot select and null test
+  // Slot select and null test. The octant is held one-hot, because the
+  // select fans out to all 128 bits just after the macro's late output.
   logic wants_claim;
 
-  assign result_slot    = read_word[SLOT_BITS*read_octant +: SLOT_BITS];
-  assign result_valid   = read_valid;
-  assign result_context = read_context;
-  assign wants_claim    = read_evict ? ((read_level == 2'd3) && result_slot[SLOT_BITS-1])
-                                     : !result_slot[SLOT_BITS-1];
+  always_comb begin
+    result_slot = '0;
+    for (int s = 0; s < 8; s++) begin
+      result_slot = result_slot | ({SLOT_BITS{read_octant[s]}} & read_word[SLOT_BITS*s +: SLOT_BITS]);
+    end
+  end
+
+  assign result_owner = read_owner;
+  assign wants_claim  = read_evict ? ((read_level == 2'd3) && result_slot[SLOT_BITS-1])
+                                   : !result_slot[SLOT_BITS-1];
 
   // ====================================================================
   // Held words
@@ -332,6 +376,7 @@ module oba_node_bank
   // Claim decision
   // ====================================================================
 
+  logic                  decide_valid;
   logic                  decide_entry_valid;
   logic                  decide_stale;
   logic [ENTRY_BITS-1:0] decide_entry;
@@ -339,11 +384,14 @@ module oba_node_bank
   // The context claims exactly when its read kept a word and is not
   // stale, which the bank knows from its own registers.
   assign decide_claim = decide_entry_valid && !decide_stale;
+  assign decide_pass  = decide_valid && !decide_claim;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
+      decide_valid       <= 1'b0;
       decide_entry_valid <= 1'b0;
     end else begin
+      decide_valid       <= read_valid;
       decide_entry_valid <= capture;
     end
   end
@@ -351,6 +399,8 @@ module oba_node_bank
   always_ff @(posedge clk) begin
     decide_stale   <= read_stale || (decide_claim && (decide_row == read_row));
     decide_context <= read_context;
+    decide_slot    <= result_slot;
+    decide_child   <= result_slot[NODE_BITS-1:0];
     decide_row     <= read_row;
     decide_entry   <= entry_chosen;
   end
@@ -366,11 +416,11 @@ module oba_node_bank
   end
 
   // A merge writes a word held for it
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (unit_rst_n !== 1'b1)
       (address_valid && address_merge) |-> entry_busy[address_entry]);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       entry_busy <= '0;
     end else begin
       entry_busy <= (entry_busy | capture_mask) & ~release_mask;
@@ -391,7 +441,7 @@ module oba_node_bank
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       head_valid     <= 1'b1;
       head_row       <= '0;
       refill_pending <= 1'b0;
@@ -410,7 +460,7 @@ module oba_node_bank
 
   oba_free_node_queue u_queue (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (unit_rst_n),
     .scan_en   (scan_en),
     .push      (read_refill),
     .push_rows (refill_rows),

@@ -29,6 +29,13 @@ module oba_result_queue
   output logic                   res_evicted
 );
 
+  // Reset of this unit
+  logic unit_rst_n;
+
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
   localparam int DEPTH = 8;
   localparam int WIDTH = BRICK_BITS + 4;
 
@@ -53,14 +60,15 @@ module oba_result_queue
   logic [WIDTH-1:0]            push_entry;
   logic [3:0]                  count_pushed;
   logic [3:0]                  count_popped;
+  logic                        result_held;
   logic                        gated_clk;
 
   assign push_entry = {push_brick, push_new, push_frame, push_drop, push_evicted};
   assign fifo_empty = (count == 4'd0);
   assign full       = (count == 4'(DEPTH));
   assign fifo_head  = store[read_index];
-  assign load       = !res_valid || res_ready;
-  assign bypass     = !res_valid && fifo_empty;
+  assign load       = !result_held || res_ready;
+  assign bypass     = !result_held && fifo_empty;
   assign fifo_push  = push && !bypass;
   assign fifo_pop   = load && !fifo_empty;
 
@@ -69,7 +77,7 @@ module oba_result_queue
 
   oba_clock_gate u_gate (
     .clk         (clk),
-    .enable      (!rst_n || fifo_push || fifo_pop),
+    .enable      (!unit_rst_n || fifo_push || fifo_pop),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -81,7 +89,7 @@ module oba_result_queue
   end
 
   always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       write_index <= '0;
       read_index  <= '0;
       count       <= '0;
@@ -100,20 +108,32 @@ module oba_result_queue
   // Output register
   // ====================================================================
 
+  // The output flops hold the complement of the link, so that each pin is
+  // driven by a flop's inverting output with no gate between, since the
+  // link budget leaves the pin little more than the flop's own delay. A
+  // copy of the valid flop serves the logic inside.
+  logic             valid_n;
+  logic [WIDTH-1:0] result_n;
+
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
-      res_valid <= 1'b0;
+      valid_n     <= 1'b1;
+      result_held <= 1'b0;
     end else if (load) begin
-      res_valid <= !fifo_empty || (push && bypass);
+      valid_n     <= !(!fifo_empty || (push && bypass));
+      result_held <= !fifo_empty || (push && bypass);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
-      {res_brick, res_new, res_frame, res_drop, res_evicted} <= '0;
+      result_n <= '1;
     end else if (load) begin
-      {res_brick, res_new, res_frame, res_drop, res_evicted} <= fifo_empty ? push_entry : fifo_head;
+      result_n <= ~(fifo_empty ? push_entry : fifo_head);
     end
   end
+
+  assign res_valid = !valid_n;
+  assign {res_brick, res_new, res_frame, res_drop, res_evicted} = ~result_n;
 
 endmodule

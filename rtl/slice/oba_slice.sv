@@ -154,20 +154,24 @@ module oba_slice
   logic [CONTEXTS-1:0][CONTEXTS-1:0]       older;
   logic [CONTEXTS-1:0][1:0]                request_kind;
   logic [CONTEXTS-1:0][7:0]                request_row;
-  logic [CONTEXTS-1:0][2:0]                request_octant;
+  logic [CONTEXTS-1:0][7:0]                request_octant;
+  logic [CONTEXTS-1:0]                     request_merge;
   logic [CONTEXTS-1:0][SLOT_BITS-1:0]      request_value;
   logic [CONTEXTS-1:0][ENTRY_BITS-1:0]     request_entry;
   logic [CONTEXTS-1:0][1:0]                request_level;
   logic [CONTEXTS-1:0]                     request_evict;
+  logic [CONTEXTS-1:0]                     request_void;
   logic [3:0][CONTEXTS-1:0]                grant;
-  logic [3:0]                              read_valid;
-  logic [3:0][$clog2(CONTEXTS)-1:0]        read_context;
+  logic [3:0][CONTEXTS-1:0]                read_owner;
   logic [3:0][SLOT_BITS-1:0]               read_slot;
+  logic [3:0][SLOT_BITS-1:0]               decide_slot;
+  logic [3:0][NODE_BITS-1:0]               decide_child;
   logic [3:0]                              read_entry_valid;
   logic [3:0][ENTRY_BITS-1:0]              read_entry;
   logic [3:0][$clog2(CONTEXTS)-1:0]        decide_context;
   logic [3:0][NODE_BITS-1:0]               decide_node;
   logic [3:0]                              decide_claim;
+  logic [3:0]                              decide_pass;
   logic [3:0]                              free_available;
   logic [3:0][7:0]                         free_row;
   logic [3:0]                              free_remaining;
@@ -205,17 +209,21 @@ module oba_slice
     .request_kind        (request_kind),
     .request_row         (request_row),
     .request_octant      (request_octant),
+    .request_merge       (request_merge),
     .request_value       (request_value),
     .request_entry       (request_entry),
     .request_level       (request_level),
     .request_evict       (request_evict),
+    .request_void        (request_void),
     .grant               (grant),
-    .read_valid          (read_valid),
-    .read_context        (read_context),
+    .read_owner          (read_owner),
     .read_slot           (read_slot),
+    .decide_slot         (decide_slot),
+    .decide_child        (decide_child),
     .read_entry_valid    (read_entry_valid),
     .read_entry          (read_entry),
     .decide_claim        (decide_claim),
+    .decide_pass         (decide_pass),
     .decide_context      (decide_context),
     .decide_node         (decide_node),
     .free_available      (free_available),
@@ -263,17 +271,21 @@ module oba_slice
     .request_kind        (request_kind),
     .request_row         (request_row),
     .request_octant      (request_octant),
+    .request_merge       (request_merge),
     .request_value       (request_value),
     .request_entry       (request_entry),
     .request_level       (request_level),
     .request_evict       (request_evict),
+    .request_void        (request_void),
     .grant               (grant),
-    .result_valid        (read_valid),
-    .result_context      (read_context),
+    .result_owner        (read_owner),
     .result_slot         (read_slot),
+    .decide_slot         (decide_slot),
+    .decide_child        (decide_child),
     .result_entry_valid  (read_entry_valid),
     .result_entry        (read_entry),
     .decide_claim        (decide_claim),
+    .decide_pass         (decide_pass),
     .decide_context      (decide_context),
     .decide_node         (decide_node),
     .free_available      (free_available),

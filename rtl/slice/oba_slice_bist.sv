@@ -75,18 +75,25 @@ module oba_slice_bist
     end
   end
 
-  // Outputs
+  // Outputs. The flops hold the complement, so that their inverting
+  // outputs drive the pins with no gate between.
+  logic done_n;
+  logic fail_n;
+
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
-      bist_done <= 1'b0;
-      bist_fail <= 1'b0;
+      done_n <= 1'b1;
+      fail_n <= 1'b1;
     end else if (start_request && !running) begin
-      bist_done <= 1'b0;
-      bist_fail <= 1'b0;
+      done_n <= 1'b1;
+      fail_n <= 1'b1;
     end else if (march_done) begin
-      bist_fail <= bist_fail || march_fail;
-      bist_done <= (bank == 2'd3);
+      fail_n <= fail_n && !march_fail;
+      done_n <= (bank != 2'd3);
     end
   end
+
+  assign bist_done = !done_n;
+  assign bist_fail = !fail_n;
 
 endmodule

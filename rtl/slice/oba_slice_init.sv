@@ -9,10 +9,17 @@ module oba_slice_init (
   output logic [4:0] group
 );
 
+  // Reset of this unit
+  logic unit_rst_n;
+
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
   // Every bank writes its group head of the same group in the same cycle,
   // so 32 cycles link all four lists.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       active <= 1'b1;
       group  <= '0;
     end else if (active) begin
