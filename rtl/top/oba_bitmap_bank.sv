@@ -112,7 +112,7 @@ module oba_bitmap_bank
   end
 
   // A request is only made while its word is not being cleared
-  assert property (@(posedge clk) disable iff (!rst_n) !(request_valid && (clearing || !clean)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(request_valid && (clearing || !clean)));
 
   // ====================================================================
   // Background clear

@@ -141,7 +141,7 @@ module oba_brick_free_list
 
   // A slice holds at most three IDs and never returns more credits than it had
   for (genvar s = 0; s < SLICES; s++) begin : g_credit_check
-    assert property (@(posedge clk) disable iff (!rst_n) !(credit_in[s] && !grant_to[s] && credit[s] == 2'd3));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(credit_in[s] && !grant_to[s] && credit[s] == 2'd3));
   end
 
   // ====================================================================
@@ -172,6 +172,14 @@ module oba_brick_free_list
     end
   end
 
+  // Both counts are formed ahead of the read decision, which comes late
+  // from the grant choice.
+  logic [11:0] word_count_up;
+  logic [11:0] word_count_down;
+
+  assign word_count_up   = word_count + 12'(write_tail);
+  assign word_count_down = word_count_up - 1'b1;
+
   // Macro pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -192,7 +200,7 @@ module oba_brick_free_list
         if (write_tail) begin
           write_address <= write_address + 1'b1;
         end
-        word_count <= word_count + 12'(write_tail) - 12'(issue_read);
+        word_count <= issue_read ? word_count_down : word_count_up;
       end
     end
   end
@@ -228,7 +236,7 @@ module oba_brick_free_list
   end
 
   // The read ahead lands in an empty register
-  assert property (@(posedge clk) disable iff (!rst_n) !(read_pending && ahead_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_pending && ahead_valid));
 
   // ====================================================================
   // Free list macro
@@ -279,9 +287,16 @@ module oba_brick_free_list
   // ====================================================================
 
   logic [BRICK_BITS-1:0] free_next;
+  logic [BRICK_BITS-1:0] free_kept;
+  logic [BRICK_BITS-1:0] free_granted;
+  logic                  free_next_zero;
 
-  assign free_next = fill_last ? BRICK_BITS'(BRICK_COUNT)
-                               : free_ids + BRICK_BITS'(push) - BRICK_BITS'(grant);
+  // Count and its zero test are formed for both grant outcomes, since the
+  // grant decision comes late.
+  assign free_kept      = free_ids + BRICK_BITS'(push);
+  assign free_granted   = free_kept - 1'b1;
+  assign free_next      = fill_last ? BRICK_BITS'(BRICK_COUNT) : (grant ? free_granted : free_kept);
+  assign free_next_zero = !fill_last && (grant ? (free_granted == '0) : (free_kept == '0));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -305,7 +320,7 @@ module oba_brick_free_list
         if (grant_to[s]) begin
           brick_gnt_id[s] <= head_ids[0];
         end
-        brick_empty[s] <= (free_next == '0) && !grant_to[s];
+        brick_empty[s] <= free_next_zero && !grant_to[s];
       end
     end
   end

@@ -60,6 +60,6 @@ module oba_brick_quarantine
   // between the end of an eviction and a full quarantine.
   assign full = queue_full || ((count == 4'(DEPTH - 1)) && push && !release_valid);
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && queue_full));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && queue_full));
 
 endmodule

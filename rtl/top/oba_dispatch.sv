@@ -524,9 +524,9 @@ module oba_dispatch
   end
 
   // A held key never meets a pending entry again, and a new entry has room
-  assert property (@(posedge clk) disable iff (!rst_n) !(p2_valid && p2_item.replay && p2_pending));
-  assert property (@(posedge clk) disable iff (!rst_n) !(p2_create && entry_state[free_index] != ENTRY_FREE));
-  assert property (@(posedge clk) disable iff (!rst_n) !(hold_push && hold_full));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(p2_valid && p2_item.replay && p2_pending));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(p2_create && entry_state[free_index] != ENTRY_FREE));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(hold_push && hold_full));
 
   // ====================================================================
   // Root table store
@@ -785,10 +785,10 @@ module oba_dispatch
     assign {key_coord[s], key_root_ptr[s], key_alloc_root[s], key_evict[s], key_frame[s]} = link_data;
 
     // Reserved and queued keys never exceed the queue
-    assert property (@(posedge clk) disable iff (!rst_n) 4'(slice_credit[s]) + 4'(link_queued[s]) <= 4'(LINK_DEPTH));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) 4'(slice_credit[s]) + 4'(link_queued[s]) <= 4'(LINK_DEPTH));
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) 6'(hold_credit) + 6'(hold_count) <= 6'(HOLD_DEPTH));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) 6'(hold_credit) + 6'(hold_count) <= 6'(HOLD_DEPTH));
 
   // ====================================================================
   // Frames and in-flight counts
@@ -837,7 +837,7 @@ module oba_dispatch
   end
 
   // Keys of one frame arrive with one parity
-  assert property (@(posedge clk) disable iff (!rst_n) !(front_take && frame_open && (front.frame != frame_parity)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(front_take && frame_open && (front.frame != frame_parity)));
 
   // ====================================================================
   // Events and idle

@@ -71,6 +71,6 @@ module oba_dispatch_link #(
   end
 
   // Space is reserved before the push, so the queue never overflows
-  assert property (@(posedge clk) disable iff (!rst_n) !(queue_push && queue_full));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(queue_push && queue_full));
 
 endmodule

@@ -72,6 +72,6 @@ module oba_merge_input #(
   assign head_valid = !queue_empty;
   assign empty      = queue_empty && !capture_valid;
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(capture_valid && queue_full));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(capture_valid && queue_full));
 
 endmodule

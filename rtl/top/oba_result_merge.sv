@@ -255,7 +255,7 @@ module oba_result_merge
   end
 
   // The frame is drained before the close is requested
-  assert property (@(posedge clk) disable iff (!rst_n) !(close_go && (current_valid && !current.evicted)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(close_go && (current_valid && !current.evicted)));
 
   // ====================================================================
   // Output register and skid
@@ -298,7 +298,7 @@ module oba_result_merge
   end
 
   // A beat is pushed only while the skid register is free
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && skid_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && skid_valid));
 
   // ====================================================================
   // Frame close and idle
