@@ -102,6 +102,10 @@ set_input_delay {*}$tap_side  0 [get_ports trst_n]
 set_max_delay 1157 -ignore_clock_latency -from [get_ports core_rst_n]
 # The reset pin of the core is asynchronous, so its hold is not checked.
 set_false_path -hold -from [get_ports core_rst_n]
+# Assertion reaches depth_tready through the clear pins of the core
+# synchronizer, a path that no clock edge launches. The pin is held low
+# for at least four core periods, far longer than that path.
+set_false_path -setup -from [get_ports core_rst_n] -to [get_ports depth_tready]
 # APB reset pin, bounded by one APB period.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports apb_presetn]
 # The APB reset pin is asynchronous, so its hold is not checked.

@@ -674,8 +674,9 @@ during BIST aborts it, and the usual initialization follows.
 ======================
 
 Scan uses mux-D flops, swapped in after the floorplan and stitched by location
-after global placement. There are 20 chains of up to about 1,500 flops each,
-listed below. No chain crosses a clock domain or ends on a synchronizer's first
+after global placement. There are 20 chains, listed below. Each slice chain
+holds about 1,650 flops and each core chain of the top about 2,090; the exact
+lengths and the inversion of each chain follow from the final netlist. No chain crosses a clock domain or ends on a synchronizer's first
 stage. The reset synchronizers, the TAP flops, the TCK end of the BIST
 handshake and the TCK-side synchronizers are left out.
 

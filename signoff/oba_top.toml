@@ -2,8 +2,12 @@
 # oba_top.toml    Top level sign-off configuration
 # ----------------------------------------------------------------------
 
-include = "signoff/oba_top.limits.toml"
+include = ["signoff/oba_top.limits.toml", "signoff/oba_top_bumps.toml"]
 design  = "designs/oba_top.json"
+
+# The routed slice's views; early runs give the placed slice's abstract.
+[vars]
+slice_views = "build/slice/views"
 
 [[macro]]
 name  = "fakeram_256x128"
@@ -19,7 +23,9 @@ model = ["tb/models/fakeram7_2048x39.sv"]
 
 [[macro]]
 name = "oba_slice"
-lef  = "build/slice/oba_slice.lef"
+lef  = "$slice_views/oba_slice.lef"
+gds  = "build/slice/6_final.gds"
+lib  = { slow = "$slice_views/oba_slice_slow.lib", typical = "$slice_views/oba_slice_typ.lib", fast = "$slice_views/oba_slice_fast.lib" }
 
 # ----------------------------------------------------------------------
 # Modes
@@ -87,3 +93,24 @@ output_ns = [0.0, 2.0]
 workload = "test=workload"
 from_ns  = "window_start_ns"
 to_ns    = "window_end_ns"
+
+# ----------------------------------------------------------------------
+# Layout files
+# ----------------------------------------------------------------------
+
+[files]
+synth = "build/top/1_2_yosys.v"
+def   = "build/top/6_final.def"
+gds   = "build/top/6_final.gds"
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+# The top's own chains are stitched in the layout, as in the slices,
+# whose chains reach the top's scan ports through the RTL.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added in the layout, after synthesis"

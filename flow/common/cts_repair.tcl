@@ -56,16 +56,19 @@ report_clock_skew -digits 1 > $::env(REPORTS_DIR)/4_cts_skew.txt
 # Bank clock pins
 # ====================================================================
 
-# The banks' clock pins must hang on the register tree, so that their
+# Memory clock pins must hang on the register tree, so that their
 # address and data registers see no skew of a macro tree of their own.
-# A bank clocked more than 30 ps from the registers' mean, the least bar
-# that sign-off holds port registers to, stops the flow.
+# A memory clocked more than 30 ps from the registers' mean, the least
+# bar that sign-off holds port registers to, stops the flow. A hardened
+# block is clocked early by its own insertion delay, and is left to the
+# flat skew check.
 set stray {}
 foreach scene {slow fast} {
   set spread [clock_spread $scene]
   if {![dict exists $spread macros]} continue
   foreach macro [dict get $spread macros] {
-    lassign $macro name offset
+    lassign $macro name offset master_name
+    if {![string match $::env(MACRO_CLOCK_CHECK) $master_name]} continue
     if {abs($offset) > 30.0} {
       lappend stray [format "%s %+.1f ps at %s" $name $offset $scene]
     }

@@ -3,8 +3,10 @@
 # ----------------------------------------------------------------------
 
 # The flow's own -utilization counts the netlist as synthesized. The
-# outline here also counts each flop at the size of its scan twin, and the
-# taps, since the utilization target counts the placed design.
+# outline here also counts each flop at the size of its scan twin, the
+# taps, and the cell area that the clock tree and repairs add by the end
+# of routing (LAYOUT_GROWTH), since the utilization target counts the
+# routed design.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -47,6 +49,7 @@ set site_width  [expr {double([$site getWidth]) / $dbu}]
 set row_height  [expr {double([$site getHeight]) / $dbu}]
 set tap_area    [master_area [$db findMaster $::env(TAP_CELL_NAME)]]
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set growth      $::env(LAYOUT_GROWTH)
 set aspect      $::env(CORE_ASPECT_RATIO)
 set margin      $::env(CORE_MARGIN)
 
@@ -54,7 +57,7 @@ set margin      $::env(CORE_MARGIN)
 # rounds settle their count against the core size.
 set tap_count 0
 for {set round 0} {$round < 2} {incr round} {
-  set core_area   [expr {($cell_area + $macro_area + $tap_count * $tap_area) / $utilization}]
+  set core_area   [expr {($cell_area * $growth + $macro_area + $tap_count * $tap_area) / $utilization}]
   set core_width  [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
   set core_height [expr {ceil($core_width * $aspect / $row_height) * $row_height}]
   set rows        [expr {round($core_height / $row_height)}]
@@ -71,7 +74,7 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
                         [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 unset ::env(CORE_UTILIZATION)
 
-puts [format "Outline: cells %.1f um2 (%d scan flops), taps %.1f um2, macros %.1f um2" \
-        $cell_area $scan_flops [expr {$tap_count * $tap_area}] $macro_area]
+puts [format "Outline: cells %.1f um2 (%d scan flops), growth %.3f, taps %.1f um2, macros %.1f um2" \
+        $cell_area $scan_flops $growth [expr {$tap_count * $tap_area}] $macro_area]
 puts [format "Outline: core %.3f x %.3f um, die %.3f x %.3f um" \
         $core_width $core_height $die_width $die_height]

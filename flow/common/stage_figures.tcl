@@ -12,18 +12,28 @@ proc clock_arrival {pin scene} {
   return ""
 }
 
-# Spread of the register clock pins and the offset of every macro clock
-# pin from their mean, at one scene. Clock gates and macros are no
-# registers here, as at sign-off.
+# Spread of the register clock pins of the clock with the most
+# registers, and the offset of every macro clock pin on it from their
+# mean, at one scene. Clock gates and macros are no registers here, as at
+# sign-off.
 proc clock_spread {scene} {
+  set main ""
+  set most -1
+  foreach clock [all_clocks] {
+    set count [llength [all_registers -clock_pins -clock $clock]]
+    if {$count > $most} {
+      set main $clock
+      set most $count
+    }
+  }
   set registers {}
   set macros {}
-  foreach pin [all_registers -clock_pins] {
+  foreach pin [all_registers -clock_pins -clock $main] {
     set arrival [clock_arrival $pin $scene]
     if {$arrival eq ""} continue
     set master [[ord::get_db] findMaster [get_property [$pin instance] ref_name]]
     if {[$master isBlock]} {
-      lappend macros [list [get_full_name $pin] $arrival]
+      lappend macros [list [get_full_name $pin] $arrival [$master getName]]
     } else {
       lappend registers $arrival
     }
@@ -36,8 +46,8 @@ proc clock_spread {scene} {
   set result [dict create count $count mean $mean \
                 min [tcl::mathfunc::min {*}$registers] max [tcl::mathfunc::max {*}$registers]]
   foreach macro $macros {
-    lassign $macro name arrival
-    dict lappend result macros [list $name [expr {$arrival - $mean}]]
+    lassign $macro name arrival master_name
+    dict lappend result macros [list $name [expr {$arrival - $mean}] $master_name]
   }
   return $result
 }

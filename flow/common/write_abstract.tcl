@@ -12,4 +12,4 @@ estimate_parasitics -placement
 # Every layer the slice uses is blocked over its whole outline, so that
 # the top routes only in the channels and above M7.
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
-write_timing_model -library_name $::env(DESIGN_NAME) $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lib
+write_timing_model -library_name $::env(DESIGN_NAME) $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_slow.lib

@@ -30,6 +30,7 @@ export TIMING_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(abspath flow/common/cts_prepare.tcl)
 export POST_CTS_TCL           = $(abspath flow/common/cts_repair.tcl)
+export MACRO_CLOCK_CHECK      = fakeram*
 
 # The tree aims at 50 ps of skew against the 80 ps target, leaving room
 # for routing. Its slew aim of 70 ps holds at the slow corner; the

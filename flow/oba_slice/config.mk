@@ -37,6 +37,11 @@ export CORE_UTILIZATION  = 52
 export CORE_ASPECT_RATIO = 2
 export CORE_MARGIN       = 2.16
 
+# The clock tree, hold buffers and timing repair add about 11% to the
+# synthesized cell area with scan (4,781 um2 grew to 5,266 um2 by the end
+# of routing), which the outline reserves.
+export LAYOUT_GROWTH     = 1.11
+
 export PRE_FLOORPLAN_TCL  = $(abspath flow/common/outline.tcl)
 export POST_FLOORPLAN_TCL = $(abspath flow/common/scan_swap.tcl)
 export IO_CONSTRAINTS     = $(abspath flow/oba_slice/pins.tcl)

@@ -16,13 +16,14 @@ export SDC_FILE      = $(abspath constraints/oba_top_func.sdc)
 export CORNER       = WC
 export ASAP7_USE_VT = RVT LVT SLVT
 
-# Each slice is placed by the abstract of the placed slice.
+# Each slice is placed by the views of the routed slice.
+export SLICE_VIEWS     = $(abspath build/slice/views)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef \
-                         $(abspath build/slice/oba_slice.lef)
+                         $(SLICE_VIEWS)/oba_slice.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
-                         $(abspath build/slice/oba_slice.lib)
+                         $(SLICE_VIEWS)/oba_slice_slow.lib
 
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
                                  DFFHQx4_* DFFLQx4_*
@@ -36,6 +37,10 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
 export CORE_UTILIZATION  = 54
 export CORE_ASPECT_RATIO = 0.5
 export CORE_MARGIN       = 2.16
+
+# Room for the cell area that the clock tree and repairs add by the end
+# of routing, taken from the slice until the top is measured.
+export LAYOUT_GROWTH     = 1.12
 
 export PRE_FLOORPLAN_TCL  = $(abspath flow/common/outline.tcl)
 export POST_FLOORPLAN_TCL = $(abspath flow/common/scan_swap.tcl)

@@ -36,8 +36,10 @@ proc size_of {inst} {
   list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
 }
 
+# Each macro is moved onto the routing tracks of its pins, at most a
+# track pitch from where it is asked for.
 proc place {inst x y orientation} {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus LOCKED
 }
 
@@ -56,7 +58,9 @@ if {[llength $slices] != 4} {
   error "Expected four slices, found [llength $slices]."
 }
 lassign [size_of [lindex $slices 0]] slice_width slice_height
-set channel 12.0
+# The channels are asked for a little under 12 um, since the move onto
+# the tracks may widen them by up to a pitch.
+set channel 11.8
 
 set x [on_site [expr {$core_east - 4 * $slice_width - 3 * $channel}]]
 set column_east $x

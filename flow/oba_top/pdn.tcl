@@ -18,8 +18,9 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
-add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 0.800 -pitch 25.00 -offset 5.000
-add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 0.800 -pitch 25.00 -offset 5.000
+# Wires of 1 um and wider need 1 um to their neighbours on M8 and M9.
+add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 1.200 -pitch 25.00 -offset 5.000
+add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 1.200 -pitch 25.00 -offset 5.000
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
