@@ -24,13 +24,22 @@ TOP_RTL   ?= $(call design_files,oba_top)
 
 SYNTH_DIR := $(FLOW_BUILD)/synth
 
-$(SYNTH_DIR)/slice/oba_slice.v: tools/synth_slice.tcl $(SLICE_RTL) constraints/oba_slice_func.sdc constraints/oba_slice_ports.sdc
+# Stamps move only when their inputs' content changes (scripts/content_stamp.sh).
+STAMP = scripts/content_stamp.sh
+
+$(SYNTH_DIR)/slice/inputs.stamp: tools/synth_slice.tcl $(SLICE_RTL) constraints/oba_slice_func.sdc constraints/oba_slice_ports.sdc
+	$(STAMP) $@ -- $^
+
+$(SYNTH_DIR)/top/inputs.stamp: tools/synth_top.tcl $(TOP_RTL) constraints/oba_top_func.sdc constraints/oba_top_common.sdc
+	$(STAMP) $@ -- $^
+
+$(SYNTH_DIR)/slice/oba_slice.v: $(SYNTH_DIR)/slice/inputs.stamp
 	mkdir -p $(SYNTH_DIR)/slice
 	gatesyn tools/synth_slice.tcl $(SYNTH_DIR)/slice $(FLOW_THREADS) constraints/oba_slice_func.sdc \
 	  $(SLICE_RTL) > $(SYNTH_DIR)/slice/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/slice/synth.log; exit 1)
 	grep -E "FLOW-04[0-2]" $(SYNTH_DIR)/slice/synth.log
 
-$(SYNTH_DIR)/top/oba_top.v: tools/synth_top.tcl $(TOP_RTL) constraints/oba_top_func.sdc constraints/oba_top_common.sdc
+$(SYNTH_DIR)/top/oba_top.v: $(SYNTH_DIR)/top/inputs.stamp
 	mkdir -p $(SYNTH_DIR)/top
 	gatesyn tools/synth_top.tcl $(SYNTH_DIR)/top $(FLOW_THREADS) constraints/oba_top_func.sdc \
 	  $(TOP_RTL) > $(SYNTH_DIR)/top/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/top/synth.log; exit 1)
@@ -58,26 +67,22 @@ $(1)_ORFS  = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/$(3)/config.mk \
                SYNTH_NETLIST_FILES=$(SYNTH_DIR)/$(2)/$(3).v \
                -o $$($(1)_DIR)/1_2_yosys.v -o $$($(1)_DIR)/1_2_yosys.sdc
 
-$$($(1)_DIR)/1_2_yosys.v: $(SYNTH_DIR)/$(2)/$(3).v
-	mkdir -p $$($(1)_DIR)
-	cp $$< $$@
-	rm -f $$($(1)_DIR)/1_synth.odb
+$$($(1)_DIR)/netlist.stamp: $(SYNTH_DIR)/$(2)/$(3).v $(wildcard constraints/$(3)_*.sdc)
+	$(STAMP) $$@ $$($(1)_DIR)/1_synth.odb -- $$^
 
-$$($(1)_DIR)/1_2_yosys.sdc: $(wildcard constraints/$(3)_*.sdc)
-	mkdir -p $$($(1)_DIR)
+$$($(1)_DIR)/1_2_yosys.v: $$($(1)_DIR)/netlist.stamp
+	cp $(SYNTH_DIR)/$(2)/$(3).v $$@
+
+$$($(1)_DIR)/1_2_yosys.sdc: $$($(1)_DIR)/netlist.stamp
 	echo "source $(PROJECT)/constraints/$(3)_func.sdc" > $$@
-	rm -f $$($(1)_DIR)/1_synth.odb
 
 $$($(1)_DIR)/floorplan.hooks: flow/$(3)/config.mk flow/common/outline.tcl flow/common/scan_swap.tcl \
-                              flow/common/clock_domain.tcl
-	mkdir -p $$($(1)_DIR)
-	rm -f $$($(1)_DIR)/2_1_floorplan.odb
-	touch $$@
+                              flow/common/clock_domain.tcl flow/$(3)/macros.tcl flow/$(3)/pins.tcl \
+                              flow/$(3)/pdn.tcl flow/common/tapcell.tcl
+	$(STAMP) $$@ $$($(1)_DIR)/2_1_floorplan.odb -- $$^
 
 $$($(1)_DIR)/place.hooks: flow/common/scan_stitch.tcl flow/common/clock_domain.tcl
-	mkdir -p $$($(1)_DIR)
-	rm -f $$($(1)_DIR)/3_3_place_gp.odb
-	touch $$@
+	$(STAMP) $$@ $$($(1)_DIR)/3_3_place_gp.odb -- $$^
 
 $(1)_INPUTS = $$($(1)_DIR)/1_2_yosys.v $$($(1)_DIR)/1_2_yosys.sdc \
               $$($(1)_DIR)/floorplan.hooks $$($(1)_DIR)/place.hooks
@@ -112,19 +117,17 @@ slice-abstract: slice-place
 	if [ ! -f $(SLICE_DIR)/oba_slice.lef -o $(SLICE_DIR)/3_place.odb -nt $(SLICE_DIR)/oba_slice.lef ]; then \
 	  $(SLICE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=abstract; fi
 
-$(TOP_DIR)/floorplan.hooks: $(wildcard $(SLICE_DIR)/oba_slice.lef)
-
-top-floorplan: slice-abstract $(TOP_INPUTS)
+top-floorplan: $(TOP_INPUTS)
 	$(TOP_ORFS) floorplan
 	$(call write_def,$(TOP_DIR)/2_floorplan)
 
-top-place: slice-abstract $(TOP_INPUTS)
+top-place: $(TOP_INPUTS)
 	$(TOP_ORFS) place
 	$(call write_def,$(TOP_DIR)/2_floorplan)
 	$(call write_def,$(TOP_DIR)/3_place)
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/common/check_placed.tcl RUN_LOG_NAME_STEM=check_placed
 
-top-orfs: slice-abstract $(TOP_INPUTS)
+top-orfs: $(TOP_INPUTS)
 	$(TOP_ORFS) $(STEP)
 
 # ====================================================================
@@ -216,7 +219,7 @@ top-floorplan-check: top-place
 	$(check_floorplan) --level oba_top --def $(TOP_DIR)/3_place.def \
 	  --config flow/oba_top/config.mk --limits signoff/oba_top.limits.toml \
 	  --lef $(PLATFORM_LEF)/fakeram7_256x32.lef --lef $(PLATFORM_LEF)/fakeram7_2048x39.lef \
-	  --lef $(SLICE_DIR)/oba_slice.lef
+	  --lef $(SLICE_DIR)/views/oba_slice.lef
 
 # ====================================================================
 # Views for the early sign-off runs
@@ -241,61 +244,62 @@ ci-flow: slice-place
 	  echo "Constraints name objects that do not exist"; exit 1; fi
 
 # ====================================================================
-# Slice from clock tree to GDS
+# From clock tree to GDS
 # ====================================================================
-
-.PHONY: slice-cts slice-route slice-final slice-gds slice-views slice-signoff
 
 # The stages behind placement read backend.mk, which adds corners, hooks
 # and fill to the placement settings, and the layout tool aims its
 # repairs at the sign-off timer (PNR_AIM). A new netlist reruns
 # placement first, and every stage behind it follows. Hook stamps remove
 # the first stage that a changed script runs in.
-SLICE_BACK = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/oba_slice/backend.mk \
-               RESULTS_DIR=$(SLICE_DIR) LOG_DIR=$(SLICE_DIR)/logs \
-               REPORTS_DIR=$(SLICE_DIR)/reports OBJECTS_DIR=$(SLICE_DIR)/objects \
-               SYNTH_NETLIST_FILES=$(SYNTH_DIR)/slice/oba_slice.v \
-               -o $(SLICE_DIR)/1_2_yosys.v -o $(SLICE_DIR)/1_2_yosys.sdc \
-               PNR_AIM=1
+define backend_level
+$(1)_BACK = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/$(3)/backend.mk \
+              RESULTS_DIR=$$($(1)_DIR) LOG_DIR=$$($(1)_DIR)/logs \
+              REPORTS_DIR=$$($(1)_DIR)/reports OBJECTS_DIR=$$($(1)_DIR)/objects \
+              SYNTH_NETLIST_FILES=$(SYNTH_DIR)/$(2)/$(3).v \
+              -o $$($(1)_DIR)/1_2_yosys.v -o $$($(1)_DIR)/1_2_yosys.sdc \
+              PNR_AIM=1
 
-$(SLICE_DIR)/cts.hooks: flow/oba_slice/backend.mk flow/common/cts_prepare.tcl \
+$$($(1)_DIR)/cts.hooks: flow/$(3)/backend.mk flow/common/cts_prepare.tcl \
                         flow/common/cts_repair.tcl flow/common/stage_figures.tcl
-	mkdir -p $(SLICE_DIR)
-	rm -f $(SLICE_DIR)/4_1_cts.odb
-	touch $@
+	$(STAMP) $$@ $$($(1)_DIR)/4_1_cts.odb -- $$^
 
-$(SLICE_DIR)/route.hooks: flow/common/global_route_check.tcl flow/common/detail_route_check.tcl
-	mkdir -p $(SLICE_DIR)
-	rm -f $(SLICE_DIR)/5_1_grt.odb
-	touch $@
+$$($(1)_DIR)/route.hooks: flow/common/global_route_check.tcl flow/common/detail_route_check.tcl
+	$(STAMP) $$@ $$($(1)_DIR)/5_1_grt.odb -- $$^
 
-$(SLICE_DIR)/final.hooks: flow/common/final_timing.tcl
-	mkdir -p $(SLICE_DIR)/logs
-	rm -f $(SLICE_DIR)/logs/6_report.log
-	touch $@
+$$($(1)_DIR)/final.hooks: flow/common/final_timing.tcl
+	$(STAMP) $$@ $$($(1)_DIR)/logs/6_report.log -- $$^
 
-slice-cts: slice-place $(SLICE_DIR)/cts.hooks
-	$(SLICE_BACK) cts
+$(2)-cts: $(2)-place $$($(1)_DIR)/cts.hooks
+	$$($(1)_BACK) cts
 
 # Global routing stops on overflow and on a setup miss of over a tenth of
 # the period, before detailed routing starts.
-slice-route: slice-cts $(SLICE_DIR)/route.hooks
-	$(SLICE_BACK) route
-	grep -h -E "^5_(1_grt|2_route):" $(SLICE_DIR)/logs/5_1_grt.log $(SLICE_DIR)/logs/5_2_route.log
+$(2)-route: $(2)-cts $$($(1)_DIR)/route.hooks
+	$$($(1)_BACK) route
+	grep -h -E "^5_(1_grt|2_route):" $$($(1)_DIR)/logs/5_1_grt.log $$($(1)_DIR)/logs/5_2_route.log
 
-# Final database, DEF and SPEF, and a picture of the routed slice
-slice-final: slice-route $(SLICE_DIR)/final.hooks
-	$(SLICE_BACK) $(SLICE_DIR)/logs/6_report.log $(SLICE_DIR)/6_final.sdc
-	if [ ! -f $(SLICE_DIR)/6_final.png -o $(SLICE_DIR)/6_final.def -nt $(SLICE_DIR)/6_final.png ]; then \
-	  QT_QPA_PLATFORM=offscreen $(SLICE_BACK) run OPENROAD_EXE=$(OPENROAD) \
+# Final database, DEF and SPEF, and a picture of the routed level
+$(2)-final: $(2)-route $$($(1)_DIR)/final.hooks
+	$$($(1)_BACK) $$($(1)_DIR)/logs/6_report.log $$($(1)_DIR)/6_final.sdc
+	if [ ! -f $$($(1)_DIR)/6_final.png -o $$($(1)_DIR)/6_final.def -nt $$($(1)_DIR)/6_final.png ]; then \
+	  QT_QPA_PLATFORM=offscreen $$($(1)_BACK) run OPENROAD_EXE=$(OPENROAD) \
 	    RUN_SCRIPT=$(PROJECT)/flow/common/picture_routed.tcl RUN_LOG_NAME_STEM=picture_routed; fi
-	cat $(SLICE_DIR)/reports/6_final_figures.txt
+	cat $$($(1)_DIR)/reports/6_final_figures.txt
 
-# The stream merge reads the DEF with the kit's layer map. The bank macro
-# has no layout in the kit and stays an empty cell.
-slice-gds: slice-final
-	if [ ! -f $(SLICE_DIR)/6_final.gds -o $(SLICE_DIR)/6_final.def -nt $(SLICE_DIR)/6_final.gds ]; then \
-	  $(SLICE_BACK) do-gds; fi
+# The stream merge reads the DEF with the kit's layer map. Memories have
+# no layout in the kit and stay empty cells.
+$(2)-gds: $(2)-final
+	if [ ! -f $$($(1)_DIR)/6_final.gds -o $$($(1)_DIR)/6_final.def -nt $$($(1)_DIR)/6_final.gds \
+	     -o $(SLICE_DIR)/6_final.gds -nt $$($(1)_DIR)/6_final.gds ]; then \
+	  $$($(1)_BACK) do-gds; fi
+endef
+
+$(eval $(call backend_level,SLICE,slice,oba_slice))
+$(eval $(call backend_level,TOP,top,oba_top))
+
+.PHONY: slice-cts slice-route slice-final slice-gds slice-views slice-signoff \
+        top-cts top-route top-final top-gds top-signoff signoff
 
 # One Liberty view per corner, each in a session of its own, and the LEF
 # abstract, in build/slice/views.
@@ -312,6 +316,15 @@ slice-views: slice-final
 	  fi; \
 	done
 
-# A whole sign-off run takes most of the machine's memory: one at a time.
+# The top is laid out on the routed slice's views and stream. New views
+# remove the top's floorplan through its hooks stamp.
+$(TOP_DIR)/floorplan.hooks: $(wildcard $(SLICE_DIR)/views/oba_slice.lef $(SLICE_DIR)/views/oba_slice_*.lib)
+top-floorplan top-place top-orfs: slice-views slice-gds
+
+# A whole sign-off run takes most of the machine's memory: one at a time,
+# the slice first, since the top's run reads the slice's verdict.
 slice-signoff: slice-gds slice-views
 	signoff run signoff/oba_slice.toml -j $(FLOW_THREADS) --out $(FLOW_BUILD)/slice_signoff
+
+top-signoff: top-gds slice-signoff
+	signoff run signoff/oba_top.toml -j $(FLOW_THREADS) --out $(FLOW_BUILD)/top_signoff
