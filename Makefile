@@ -7,7 +7,7 @@ BUILD ?= build
 CORES ?= 12
 
 .PHONY: all help model test-model check-cases ci ci-function-slice ci-function-top ci-early-slice \
-        ci-early-top clean
+        ci-early-top clean top-bumps check-bumps
 
 all: help
 
@@ -15,12 +15,16 @@ help:
 	@echo "make ci          checks of every landing (README, section Checks)"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make test-model  unit tests of the reference model"
+	@echo "make signoff     every level from RTL to GDS, the sign-off command and the own checks"
 
 # ======================================================================
 # Tool steps (synthesis, layout, simulation, equivalence)
 # ======================================================================
 
 -include tools/flow.mk
+-include tools/netlist_sim.mk
+-include tools/flat_timing.mk
+include mk/physical.mk
 
 # ======================================================================
 # Protocol models
@@ -46,7 +50,7 @@ check-cases:
 # Sign-off groups run at every landing
 # ======================================================================
 
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 
 ci-function-slice:
 	signoff run signoff/oba_slice.toml -j $(CORES) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/ci/function/oba_slice
@@ -60,17 +64,40 @@ ci-early-slice: early-views
 	signoff run signoff/oba_slice.toml -j $(CORES) --early $(BUILD)/slice/3_place.def --out $(BUILD)/ci/early/oba_slice
 
 ci-early-top: early-views slice-abstract
-	signoff run signoff/oba_top.toml -j $(CORES) --early $(BUILD)/synth/top/oba_top.v --out $(BUILD)/ci/early/oba_top
+	signoff run signoff/oba_top.toml -j $(CORES) -D slice_views=$(BUILD)/slice --early $(BUILD)/synth/top/oba_top.v \
+	  --out $(BUILD)/ci/early/oba_top
 
 # ======================================================================
 # Checks of every landing
 # ======================================================================
 
 CI_TARGETS = test-model check-cases ci-function-slice ci-function-top ci-flow ci-eqcheck ci-floorplan \
-             ci-floorplan-bad ci-early-slice ci-early-top
+             ci-floorplan-bad check-physical-bad ci-early-slice ci-early-top
 
 ci:
 	scripts/run_checks.sh $(CI_TARGETS)
 
 clean:
 	rm -rf $(BUILD)/ci
+
+# ======================================================================
+# Sign-off of every level
+# ======================================================================
+
+# The sign-off command on each level, the slice first, then the checks
+# that it does not make. Each runs even if one before it failed, and the
+# summary lists every miss.
+SIGNOFF_STEPS = slice-signoff check-bumps top-signoff check-physical-slice check-physical-top \
+                flat-timing flat-timing-bad sim-netlist check-physical-bad
+
+signoff:
+	scripts/run_checks.sh $(SIGNOFF_STEPS)
+
+# The bump sites that the top's sign-off feeds the grid at are generated
+# from the mesh of the top's final DEF and committed.
+top-bumps: top-final
+	python3 scripts/bump_sites.py --def $(BUILD)/top/6_final.def --out signoff/oba_top_bumps.toml
+
+check-bumps: top-final
+	python3 scripts/bump_sites.py --def $(BUILD)/top/6_final.def --out $(BUILD)/top/oba_top_bumps.toml
+	diff signoff/oba_top_bumps.toml $(BUILD)/top/oba_top_bumps.toml

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
-# check_floorplan.py    Floorplan and scan checks of a placed level
+# check_floorplan.py    Floorplan, scan and Vt checks of a level
 # ----------------------------------------------------------------------
 
 import argparse
@@ -16,18 +16,25 @@ from pathlib import Path
 # Utilization counts placed cells with taps, plus macros (a hardened slice
 # by its outline), over the core; the aspect ratio is height over width.
 TARGETS = {
-    "oba_slice": {"utilization": 52.0, "aspect": 2.0, "chains": 4},
-    "oba_top": {"utilization": 54.0, "aspect": 0.5, "chains": 4},
+    "oba_slice": {"utilization": 52.0, "aspect": 2.0, "chains": 4, "skew_ps": 80.0},
+    "oba_top": {"utilization": 54.0, "aspect": 0.5, "chains": 4, "skew_ps": 100.0},
 }
 UTILIZATION_TOLERANCE = 3.0
 ASPECT_TOLERANCE = 0.02
 CHANNEL_MAX_UM = 12.0
+SLVT_MAX_PCT = 32.0
+
+# The routed layout is held to the targets as stated: utilization to the
+# whole percent, and the core height to the aspect ratio within the one
+# row that the outline rounds it up by.
+FINAL_UTILIZATION_TOLERANCE = 0.5
 
 PIN_TABLES = {
     "oba_slice": {"4.3": "north"},
     "oba_top": {"4.1": "north", "4.2": "south"},
 }
 PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP)")
+NOT_COUNTED_FOR_VT = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
 
 # ======================================================================
@@ -185,14 +192,23 @@ class Report:
         print(f"       {text}")
 
 
-def core_box(rows):
-    """Bounding box of the rows; the row height is the smallest step between rows."""
-    starts = sorted({round(r[1] + k * r[5], 4) for r in rows for k in range(r[3])})
+def row_starts(rows):
+    return sorted({round(r[1] + k * r[5], 4) for r in rows for k in range(r[3])})
+
+
+def row_height(rows):
+    """The smallest step between rows."""
+    starts = row_starts(rows)
     steps = [b - a for a, b in zip(starts, starts[1:]) if b > a]
-    height = min(steps) if steps else 0.27
+    return min(steps) if steps else 0.27
+
+
+def core_box(rows):
+    """Bounding box of the rows."""
+    starts = row_starts(rows)
     west = min(r[0] for r in rows)
     east = max(r[0] + r[2] * r[4] for r in rows)
-    return west, starts[0], east, starts[-1] + height
+    return west, starts[0], east, starts[-1] + row_height(rows)
 
 
 def placed_box(component, masters):
@@ -203,7 +219,7 @@ def placed_box(component, masters):
     return x, y, x + width, y + height
 
 
-def check_outline(design, level, settings, masters, report):
+def check_outline(design, level, settings, masters, report, stage="placed"):
     target = TARGETS[level]
     west, south, east, north = core_box(design["rows"])
     core_area = (east - west) * (north - south)
@@ -223,11 +239,17 @@ def check_outline(design, level, settings, masters, report):
     report.note(f"core {east - west:.2f} x {north - south:.2f} um, cells {cell_area:.1f} um2, "
                 f"macros {macro_area:.1f} um2, utilization {utilization:.1f}%, aspect {aspect:.3f}")
 
-    if abs(utilization - target["utilization"]) > UTILIZATION_TOLERANCE:
-        report.fault(f"utilization {utilization:.1f}% misses {target['utilization']}% "
-                     f"by more than {UTILIZATION_TOLERANCE} points")
-    if abs(aspect - target["aspect"]) > ASPECT_TOLERANCE * target["aspect"]:
-        report.fault(f"aspect ratio {aspect:.3f} misses {target['aspect']}")
+    if stage == "final":
+        if abs(utilization - target["utilization"]) >= FINAL_UTILIZATION_TOLERANCE:
+            report.fault(f"final utilization {utilization:.1f}% is not the target {target['utilization']}%")
+        if abs((north - south) - target["aspect"] * (east - west)) >= row_height(design["rows"]):
+            report.fault(f"final aspect ratio {aspect:.4f} is not the target {target['aspect']}")
+    else:
+        if abs(utilization - target["utilization"]) > UTILIZATION_TOLERANCE:
+            report.fault(f"utilization {utilization:.1f}% misses {target['utilization']}% "
+                         f"by more than {UTILIZATION_TOLERANCE} points")
+        if abs(aspect - target["aspect"]) > ASPECT_TOLERANCE * target["aspect"]:
+            report.fault(f"aspect ratio {aspect:.3f} misses {target['aspect']}")
     if float(settings.get("CORE_UTILIZATION", 0)) != target["utilization"]:
         report.fault(f"CORE_UTILIZATION is {settings.get('CORE_UTILIZATION')}, the target {target['utilization']}")
     if float(settings.get("CORE_ASPECT_RATIO", 0)) != target["aspect"]:
@@ -456,13 +478,54 @@ def check_chains(design, level, report):
         report.fault(f"{len(missed)} scan flops are in no chain, such as {sorted(missed)[0]}")
 
 
+def vt_counts(design, masters):
+    """Standard cells and SLVT cells by instance, with fill, taps and decaps left out."""
+    cells = slvt = 0
+    for name, component in design["components"].items():
+        master = component[0]
+        if master in masters and masters[master]["class"] == "BLOCK":
+            continue
+        if NOT_COUNTED_FOR_VT.match(master):
+            continue
+        cells += 1
+        if master.endswith("_SL"):
+            slvt += 1
+    return cells, slvt
+
+
+def check_vt(design, masters, report, block=None):
+    cells, slvt = vt_counts(design, masters)
+    if not cells:
+        report.fault("no standard cells to count for the SLVT share")
+        return
+    share = 100.0 * slvt / cells
+    report.note(f"SLVT {slvt} of {cells} standard-cell instances ({share:.1f}%)")
+    if share > SLVT_MAX_PCT:
+        report.fault(f"SLVT share {share:.1f}% is above {SLVT_MAX_PCT}%")
+
+    # Across the block each hardened slice counts once per instance
+    if block:
+        master, block_design = block
+        instances = sum(1 for c in design["components"].values() if c[0] == master)
+        block_cells, block_slvt = vt_counts(block_design, masters)
+        cells += instances * block_cells
+        slvt += instances * block_slvt
+        share = 100.0 * slvt / cells
+        report.note(f"SLVT {slvt} of {cells} standard-cell instances across the block with {instances} {master} ({share:.1f}%)")
+        if share > SLVT_MAX_PCT:
+            report.fault(f"SLVT share across the block {share:.1f}% is above {SLVT_MAX_PCT}%")
+
+
 # ======================================================================
 # Main
 # ======================================================================
 
 def main():
-    parser = argparse.ArgumentParser(description="Checks a placed level against its floorplan and scan targets.")
+    parser = argparse.ArgumentParser(description="Checks a placed or routed level against its floorplan targets.")
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
+    parser.add_argument("--stage", choices=("placed", "final"), default="placed",
+                        help="final: routed layout, targets as stated, SLVT share, no scan chains")
+    parser.add_argument("--slice-def", help="routed slice, for the SLVT share across the block")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True, help="flow settings of the level")
     parser.add_argument("--limits", required=True, help="sign-off limits of the level")
@@ -477,12 +540,21 @@ def main():
     limits = tomllib.loads(Path(args.limits).read_text())
     tables = read_pin_tables(args.interface)
 
-    print(f"Floorplan check of {args.level}: {args.def_file}")
-    core = check_outline(design, args.level, settings, masters, report)
+    if args.stage == "placed":
+        print(f"Floorplan check of {args.level}: {args.def_file}")
+    else:
+        print(f"Floorplan check of {args.level}, {args.stage} stage: {args.def_file}")
+    core = check_outline(design, args.level, settings, masters, report, args.stage)
     column_east = check_macros(design, args.level, settings, masters, core, report)
     check_pins(design, args.level, tables, column_east, report)
     check_layers(design, args.level, settings, limits, report)
-    check_chains(design, args.level, report)
+
+    # The routed netlist's chains are proved by the scan shift simulation.
+    if args.stage == "placed":
+        check_chains(design, args.level, report)
+    else:
+        block = ("oba_slice", read_def(args.slice_def)) if args.slice_def else None
+        check_vt(design, masters, report, block)
 
     if report.faults:
         print(f"Floorplan check failed: {len(report.faults)} faults")
