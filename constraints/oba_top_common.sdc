@@ -98,8 +98,10 @@ set_input_delay {*}$tap_side  0 [get_ports trst_n]
 
 # Each reset pin is asserted asynchronously and released through a
 # two-flop synchronizer; its paths are bounded by one period of its
-# own clock.
-set_max_delay 1157 -ignore_clock_latency -from [get_ports core_rst_n]
+# own clock in the mode. In shift mode test_mode passes the pins
+# straight to the registers, which the tester changes only at the shift
+# period.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # The reset pin of the core is asynchronous, so its hold is not checked.
 set_false_path -hold -from [get_ports core_rst_n]
 # Assertion reaches depth_tready through the clear pins of the core
@@ -107,7 +109,7 @@ set_false_path -hold -from [get_ports core_rst_n]
 # for at least four core periods, far longer than that path.
 set_false_path -setup -from [get_ports core_rst_n] -to [get_ports depth_tready]
 # APB reset pin, bounded by one APB period.
-set_max_delay 5000 -ignore_clock_latency -from [get_ports apb_presetn]
+set_max_delay $apb_period -ignore_clock_latency -from [get_ports apb_presetn]
 # The APB reset pin is asynchronous, so its hold is not checked.
 set_false_path -hold -from [get_ports apb_presetn]
 # TAP reset pin, bounded by one TCK period.

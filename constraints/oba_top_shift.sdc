@@ -6,8 +6,11 @@
 # Clocks
 # ====================================================================
 
-create_clock -name core_clk -period 10000 [get_ports core_clk]
-create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
+set core_period 10000
+set apb_period  10000
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name apb_pclk -period $apb_period  [get_ports apb_pclk]
 create_clock -name tck      -period 40000 [get_ports tck]
 
 set_clock_uncertainty -setup 35  [get_clocks core_clk]
