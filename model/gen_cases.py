@@ -824,6 +824,21 @@ def run_evict():
     script.settle()
     script.counters()
 
+    # Bricks with IDs far from the first words of the free list, evicted in
+    # one frame. Their IDs fill the first word written after the initial
+    # fill, which the list reads again only after it has granted every
+    # other ID.
+    far = singleton_frames(script, picker, 3)
+    holder = {pixel: depth for pixel, depth in common.items() if pixel[1] < 8}
+    script.image(dict(list(holder.items())[:1]), SINGLE, rows=range(8))
+    script.quiet()
+    for key in far:
+        assert script.evict(key)
+    script.quiet()
+    script.image({}, SINGLE, rows=range(8, 16), user=False)
+    script.settle()
+    script.counters()
+
     # Eviction and reallocation of one brick in one frame; eight other keys
     # between its two visits push it out of the recent-key filter.
     victim = singles[0]
@@ -1163,8 +1178,9 @@ def run_bist():
     script.settle()
     script.status_clear()
 
-    # The run is given a fault in the free-list macro (+ram_fault), so the
-    # test must report a failure and still reinitialize the block
+    # The run is given a fault in one word of the free-list macro near its
+    # end (+ram_fault), so the test must report a failure and still
+    # reinitialize the block
     script.op(OP_TAP_BIST_START)
     script.op(OP_TAP_BIST_WAIT, 1, 0)
     script.poll(STATUS_BIST_RUNNING, STATUS_BIST_RUNNING, 60)
@@ -1211,8 +1227,8 @@ def run_clear():
     script.counters()
     script.status()
 
-    # Memory test of an idle block. The run is given a fault in the node
-    # banks (+ram_fault), so the slices' tests must fail.
+    # Memory test of an idle block. The run is given a fault in one word of
+    # the banks of one slice (+ram_fault), so that slice's test must fail.
     script.status_clear()
     script.op(OP_TAP_BIST_START)
     script.op(OP_TAP_BIST_WAIT, 1, 0)

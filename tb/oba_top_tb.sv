@@ -198,6 +198,14 @@ module oba_top_tb;
     end
   endfunction
 
+  // The design's assertions are held off until the first core reset has
+  // been released, since before it the registers keep their start values.
+  initial begin
+    $assertoff;
+    wait (core_rst_n === 1'b1);
+    $asserton;
+  end
+
   initial begin
     #(RUN_LIMIT_NS * 1.0);
     $display("ERROR watchdog: run limit of %0d ns reached", RUN_LIMIT_NS);

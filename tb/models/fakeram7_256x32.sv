@@ -19,20 +19,45 @@ module fakeram7_256x32 (
 
   // With +ram_fault=fakeram7_256x32 every read of the last word returns bit 0
   // inverted, so that the memory test has a fault to find.
+  // +ram_fault_word=N moves the fault to word N, and +ram_fault_path=TEXT
+  // keeps it to the instances whose path contains TEXT. A fault inside the
+  // array and in one instance shows an engine that skips addresses, which
+  // the OR of the engines' results would otherwise hide.
   localparam logic [7:0] FAULT_ADDRESS = 8'd255;
 
   string       fault_name;
+  string       fault_path;
+  string       instance_path;
+  int          fault_word;
   bit          fault_active;
+  logic [7:0]  fault_address;
   logic [31:0] fault_mask;
 
+  function automatic bit path_contains(input string path, input string text);
+    for (int index = 0; index + text.len() <= path.len(); index++) begin
+      if (path.substr(index, index + text.len() - 1) == text) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   initial begin
-    fault_active = 1'b0;
+    fault_active  = 1'b0;
+    fault_address = FAULT_ADDRESS;
     if ($value$plusargs("ram_fault=%s", fault_name)) begin
       fault_active = (fault_name == "fakeram7_256x32");
     end
+    if ($value$plusargs("ram_fault_word=%d", fault_word)) begin
+      fault_address = 8'(fault_word);
+    end
+    if ($value$plusargs("ram_fault_path=%s", fault_path)) begin
+      instance_path = $sformatf("%m");
+      fault_active  = fault_active && path_contains(instance_path, fault_path);
+    end
   end
 
-  assign fault_mask = (fault_active && addr_in == FAULT_ADDRESS) ? 32'd1 : '0;
+  assign fault_mask = (fault_active && addr_in == fault_address) ? 32'd1 : '0;
 
   // ====================================================================
   // Access
