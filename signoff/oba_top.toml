@@ -25,7 +25,69 @@ model = ["tb/models/fakeram7_2048x39.sv"]
 name = "oba_slice"
 lef  = "$slice_views/oba_slice.lef"
 gds  = "build/slice/6_final.gds"
+report = "build/slice_signoff/report.json"
 lib  = { slow = "$slice_views/oba_slice_slow.lib", typical = "$slice_views/oba_slice_typ.lib", fast = "$slice_views/oba_slice_fast.lib" }
+
+# ----------------------------------------------------------------------
+# Inputs that no register reads
+# ----------------------------------------------------------------------
+
+# Registers are word aligned, and the widest register field is 21 bits
+# (EVICT_KEY), so the byte address bits and the top eleven data bits are
+# not read.
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "APB registers are word aligned and at most 21 bits wide"
+
+# ----------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------
+
+# Requests, acknowledges and BIST levels cross as toggles or levels into
+# two-flop synchronizers.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.u_apb_regs.clear_toggle", "u_control.u_apb_regs.commit_toggle",
+          "u_control.u_apb_regs.evict_toggle", "u_control.u_apb_regs.status_clear_toggle",
+          "u_control.u_apb_regs.u_snapshot_receive.reference", "u_control.u_bist_sequencer.bist_done",
+          "u_control.u_bist_sequencer.bist_fail", "u_control.u_bist_sequencer.bist_running",
+          "u_control.u_status_snapshot.snapshot_toggle", "u_control.u_tap.bist_start_toggle",
+          "u_init.core_ready"]
+reason = "toggles and levels, each into a two-flop synchronizer of its receiving clock"
+
+# Words held steady on the sending side are copied when the toggle that
+# announces them has passed the synchronizer.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.u_apb_regs.held_clear_mask", "u_control.u_apb_regs.held_config",
+          "u_control.u_apb_regs.held_evict_key", "u_control.u_status_snapshot.snapshot_*"]
+reason = "held words, copied by the receiving side once the synchronized toggle arrives"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "bist"]
+from   = ["core_rst_n"]
+to     = ["u_control.u_core_reset_apb.first_stage", "u_control.u_core_reset_apb.second_stage",
+          "u_core_reset.first_stage", "u_core_reset.second_stage"]
+reason = "the core reset pin is released through a synchronizer in each domain it resets"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "bist"]
+from   = ["apb_presetn"]
+to     = ["u_control.u_apb_reset.first_stage", "u_control.u_apb_reset.second_stage",
+          "u_control.u_apb_reset_core.first_stage", "u_control.u_apb_reset_core.second_stage"]
+reason = "the APB reset pin is released through a synchronizer in each domain it resets"
+
+# Each reset is asserted at once through the clear pins of its
+# synchronizers, which reaches every register behind them; only the
+# release is synchronized. The TAP is cleared by trst_n directly, as IEEE
+# 1149.1 asks, and leaves reset in Test-Logic-Reset, where TMS holds it.
+[[crossing]]
+scheme = "other"
+from   = ["apb_presetn", "core_rst_n", "trst_n"]
+reason = "asynchronous assertion of the resets; the release is synchronized, or held by TMS in the TAP"
 
 # ----------------------------------------------------------------------
 # Modes

@@ -18,17 +18,25 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
-# Wires of 1 um and wider need 1 um to their neighbours on M8 and M9.
-add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 1.200 -pitch 25.00 -offset 5.000
-add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 1.200 -pitch 25.00 -offset 5.000
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.192 -pitch 10.80 -offset 2.000
+
+# The mesh carries every slice's current from the bumps, so M8 and M9
+# are mostly supply: straps of 1.8 um (just under the width that needs
+# two cuts) every 6 um. Wires of 1 um and wider need 1 um to their
+# neighbours.
+add_pdn_stripe -grid top -layer M8 -width 1.800 -spacing 1.200 -pitch 6.00 -offset 2.000
+add_pdn_stripe -grid top -layer M9 -width 1.800 -spacing 1.200 -pitch 6.00 -offset 2.000
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 
-# Stacked cuts from M6 to M8 and between M8 and M9 are spread, because
-# the default cut pitch breaks the via spacing rules of the kit.
-add_pdn_connect -grid top -layers {M6 M8} -cut_pitch {0.078 0.078}
+# Cuts at the default pitch break the via spacing rules of the kit, so
+# they are spread: 0.34 by 0.08 um from M6 to M8, 0.114 um between M8 and
+# M9. M7 straps take the stack from M6, since a stacked via leaves M7
+# pads wider than the 640 nm that M7 allows across its direction.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ====================================================================
