@@ -114,8 +114,13 @@ slice-orfs: $(SLICE_INPUTS)
 # its outline, pins and blockages, and a slow-corner timing model. A new
 # abstract removes the top's floorplan through its hooks stamp.
 slice-abstract: slice-place
-	if [ ! -f $(SLICE_DIR)/oba_slice.lef -o $(SLICE_DIR)/3_place.odb -nt $(SLICE_DIR)/oba_slice.lef ]; then \
-	  $(SLICE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/common/write_abstract.tcl RUN_LOG_NAME_STEM=abstract; fi
+	for view in slow:WC typ:TC fast:BC; do \
+	  corner=$${view%%:*}; \
+	  if [ ! -f $(SLICE_DIR)/oba_slice_$$corner.lib -o $(SLICE_DIR)/3_place.odb -nt $(SLICE_DIR)/oba_slice_$$corner.lib ]; then \
+	    $(SLICE_ORFS) run CORNER=$${view##*:} VIEW_CORNER=$$corner RUN_SCRIPT=$(PROJECT)/flow/common/write_abstract.tcl \
+	      RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	  fi; \
+	done
 
 top-floorplan: $(TOP_INPUTS)
 	$(TOP_ORFS) floorplan
