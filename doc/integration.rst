@@ -83,11 +83,12 @@ them.
 =======
 
 The block's grid ends in an M8 and M9 mesh over its whole area, which the
-chip's bumps feed directly. VDD and VSS bump sites lie on a 50 um pitch over
-the whole block, alternating between VDD and VSS, and they are the sources of
-the block's IR analysis. The slices take power from the top's grid through
-their M7 straps. The IR-drop limit and its split between the levels are given
-in the specification, section 16.
+chip's bumps feed directly. VDD and VSS bumps each lie on a 50 um grid over
+the whole block, the two grids offset by 25 um in both directions, with a 16
+um pad over the M9 straps of its rail. The top's sign-off settings list the
+feed points, which are the sources of the block's IR analysis. The slices take
+power from the top's grid through their M7 straps. The IR-drop limit and its
+split between the levels are given in the specification, section 16.
 
 6 Port budgets
 ==============

@@ -713,41 +713,41 @@ free-list macro.
 ------------------
 
 The slice outline follows from its cells and banks. The plan estimated
-0.15 um2 a cell before synthesis. The trial synthesis at 13 contexts gave
-27,279 cells, and the placed slice of run R2 (runs of the project) holds
-about 5,100 um2 of cells with its taps, about 0.19 um2 a cell.
+0.15 um2 a cell before synthesis. Synthesis at 13 contexts gives 29,386
+cells, 4,781 um2 with the scan flops counted at their own size. The clock
+tree, hold buffers and repairs add about 11% of that by the end of
+routing, and the outline reserves it, so the routed slice stands at the
+target (run R5 of the project's runs).
 
 ==============================  ==============================================
 Item                            Value
 ==============================  ==============================================
-Cells, placed                   about 5,100 um2
+Cells at synthesis, with scan   4,781 um2
+Cells routed, with taps         5,372 um2
 Banks                           4 x 16.72 x 84.0 um = 5,618 um2
-Core area at 52%                about 20,600 um2 at the floorplan
-Core at 1:2                     99.3 x 198.7 um
+Core                            102.9 x 206.0 um, 21,203 um2
+Utilization, routed             51.7%
 Bank columns                    2 x 84.0 um = 168 um of the height
-Channel between columns         99.3 - 2 x 16.72 = 65.9 um
+Channel between columns         102.9 - 2 x 16.72 = 69.5 um
 ==============================  ==============================================
-
-Hold buffers added after the clock tree raise the routed slice to 54.7%,
-which is listed as an open item.
 
 15.3 Top outline
 ----------------
 
 The top outline follows from its own cells, its macros and the slice
-outlines. The placed top of run R2 is listed below.
+outlines, each slice counting as its die of 107.2 x 210.3 um. The routed
+top of run R6 is listed below.
 
 ==============================  ==============================================
 Item                            Value
 ==============================  ==============================================
-Cells, placed                   5,595 um2 (29,704 cells from synthesis)
-Macros and slices               86,882 um2 (four slice outlines of
-                                20,610 um2, the root table, bitmaps and
-                                free list)
-Core at 54%                     584.2 x 292.1 um, 54.2% placed
-Slice row                       4 x 102.6 + 3 x 12 = 446.4 um
-West column                     about 138 um
-Spine above the slices          about 91 um
+Cells at synthesis, with scan   4,851 um2 (29,810 cells)
+Macros and slices               94,667 um2 (four slices of 22,557 um2, the
+                                root table, bitmaps and free list)
+Core                            610.3 x 305.4 um, 54.0% routed
+Slice row                       4 x 107.2 + 3 x 11.8 = 464.3 um
+West column                     145.9 um
+Spine above the slices          95.0 um
 ==============================  ==============================================
 
 The free-list macro (20.3 x 166.6 um) stands upright in the west column and
@@ -765,9 +765,11 @@ SLVT cells make up at most 32% of the cells at each level.
 16.1 Clock trees
 ----------------
 
-The core clock enters at the north centre. The top builds a balanced trunk
-along the spine to each slice's clock pin, and each slice builds its own tree
-with its banks' clock pins on the register tree. The skew targets are 80 ps
+The core clock enters at the north centre. The top's tree reaches each
+slice's clock pin early by the slice's own insertion delay (about 285 ps at
+SS and 150 ps at FF), which the slice's timing views carry, so that the
+registers of both levels are clocked together. Each slice builds its own
+tree with its banks' clock pins on the register tree. The skew targets are 80 ps
 within a slice and 100 ps across the block. The APB and TCK trees stay in the
 west column. Clock gates (an ICG cell behind a wrapper) gate each context and
 queue.
@@ -778,9 +780,11 @@ queue.
 The slice grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps that form
 the slice's supply pins. The straps over the central channel are placed from
 the IR map of the bank rows, so that the read-modify-write buses keep their
-tracks. The top adds M5 and M6 straps over its own area and an M8 and M9 mesh
-over the whole block, fed at VDD and VSS bump sites on a 50 um pitch. These
-sites are the sources of the IR analysis.
+tracks. The top adds M5, M6 and M7 straps over its own area and an M8 and M9
+mesh over the whole block, with straps of 1.8 um every 6 um on both layers.
+VDD and VSS bumps each stand on a 50 um grid, the two grids offset by 25 um
+in both directions. Each bump's 16 um pad feeds the M9 straps of its rail
+beneath it, and these feed points are the sources of the IR analysis.
 
 16.3 IR budget
 --------------

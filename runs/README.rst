@@ -75,6 +75,26 @@ uncertainty. A record of each run is in the file named in the last column.
      - 0
      - 20,610 (die)
      - r04_slice_signoff.rst
+   * - R5 slice
+     - 6eeecfa, cf1ffa7
+     - GDS, whole sign-off
+     - +31.6
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 22,557 (die)
+     - r05_slice_signoff.rst
+   * - R6 top
+     - cf1ffa7
+     - GDS
+     - +108.4
+     - 0
+     - +14.0
+     - 0
+     - n/a
+     - 190,344 (die)
+     - r06_top_routed.rst
 
 Pictures of the layouts are in pictures/ and short report excerpts in
 excerpts/.
