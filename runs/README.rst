@@ -95,6 +95,26 @@ uncertainty. A record of each run is in the file named in the last column.
      - n/a
      - 190,344 (die)
      - r06_top_routed.rst
+   * - R7 top
+     - 346ac82
+     - whole sign-off
+     - -300.2
+     - -28,680
+     - +12.4
+     - 0
+     - 5,517
+     - 190,795 (die)
+     - r07_top_first_signoff.rst
+   * - R8 both
+     - cf1ffa7
+     - whole sign-off, own checks
+     - +116.6
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 190,344 (die)
+     - r08_signoff_both_levels.rst
 
 Pictures of the layouts are in pictures/ and short report excerpts in
 excerpts/.

@@ -14,3 +14,19 @@ oba_slice,setup_slack_ns,0.031616
 oba_slice,synth_cells,29386
 oba_slice,timed_endpoints,48024
 oba_slice,wire_length_um,286642
+oba_top,bench_keys_per_kcycle,651.5
+oba_top,bench_window_end_ns,4666.2
+oba_top,bench_window_start_ns,2922.2
+oba_top,cell_area_um2,5646.44
+oba_top,core_area_um2,186370
+oba_top,die_area_um2,190344
+oba_top,excepted_endpoints,21043
+oba_top,exceptions,20
+oba_top,hold_slack_ns,0.013588
+oba_top,max_delays_ns,56.157
+oba_top,period_ns,1.157
+oba_top,power_mw,151.783
+oba_top,setup_slack_ns,0.116634
+oba_top,synth_cells,29802
+oba_top,timed_endpoints,51379
+oba_top,wire_length_um,286575
