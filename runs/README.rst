@@ -116,5 +116,7 @@ uncertainty. A record of each run is in the file named in the last column.
      - 190,344 (die)
      - r08_signoff_both_levels.rst
 
-Pictures of the layouts are in pictures/ and short report excerpts in
-excerpts/.
+The RTL was frozen at commit 3892887, with the slice's liveness fix
+(6eeecfa) and the top's free-list timing fix as its last changes; R5 to
+R8 ran on it. Pictures of the layouts are in pictures/ and short report
+excerpts in excerpts/.
