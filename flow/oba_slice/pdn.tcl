@@ -18,7 +18,11 @@ add_pdn_stripe -grid slice -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid slice -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid slice -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
 add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
-add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 0.192 -pitch 10.80 -offset 2.000
+# The top feeds each slice only through these M7 pins, and its analysis
+# takes the slice's whole current in at their middle row. Straps every
+# 5.4 um, twice the pitch that the slice's own grid needs, halve the
+# current that each pin carries there.
+add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 0.192 -pitch 5.40  -offset 2.000
 
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}
