@@ -96,8 +96,10 @@ signoff:
 # The bump sites that the top's sign-off feeds the grid at are generated
 # from the mesh of the top's final DEF and committed.
 top-bumps: top-final
-	python3 scripts/bump_sites.py --def $(BUILD)/top/6_final.def --out signoff/oba_top_bumps.toml
+	python3 scripts/bump_sites.py --def $(BUILD)/top/6_final.def \
+	  --macro-lef $(BUILD)/slice/views/oba_slice.lef --out signoff/oba_top_bumps.toml
 
 check-bumps: top-final
-	python3 scripts/bump_sites.py --def $(BUILD)/top/6_final.def --out $(BUILD)/top/oba_top_bumps.toml
+	python3 scripts/bump_sites.py --def $(BUILD)/top/6_final.def \
+	  --macro-lef $(BUILD)/slice/views/oba_slice.lef --out $(BUILD)/top/oba_top_bumps.toml
 	diff signoff/oba_top_bumps.toml $(BUILD)/top/oba_top_bumps.toml

@@ -85,7 +85,10 @@ them.
 The block's grid ends in an M8 and M9 mesh over its whole area, which the
 chip's bumps feed directly. VDD and VSS bumps each lie on a 50 um grid over
 the whole block, the two grids offset by 25 um in both directions, with a 16
-um pad over the M9 straps of its rail. The top's sign-off settings list the
+um pad over the M9 straps of its rail. Counted from the block's origin, VDD
+bump rows stand at y = 44.825 um plus multiples of 50 um and VSS rows at
+19.825 um plus multiples of 50 um, which keeps the slices' middle row
+(y = 107.325 um) halfway between the two rails' rows. The top's sign-off settings list the
 feed points, which are the sources of the block's IR analysis. The slices take
 power from the top's grid through their M7 straps. The IR-drop limit and its
 split between the levels are given in the specification, section 16.

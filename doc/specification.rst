@@ -777,14 +777,17 @@ queue.
 16.2 Power grid
 ---------------
 
-The slice grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps that form
-the slice's supply pins. The straps over the central channel are placed from
+The slice grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps every
+5.4 um that form the slice's supply pins. The straps over the central channel are placed from
 the IR map of the bank rows, so that the read-modify-write buses keep their
 tracks. The top adds M5, M6 and M7 straps over its own area and an M8 and M9
 mesh over the whole block, with straps of 1.8 um every 6 um on both layers.
 VDD and VSS bumps each stand on a 50 um grid, the two grids offset by 25 um
 in both directions. Each bump's 16 um pad feeds the M9 straps of its rail
-beneath it, and these feed points are the sources of the IR analysis.
+beneath it, and these feed points are the sources of the IR analysis. The
+top's analysis takes each slice's current in at the middle row of the slice's
+M7 pins, so the bump rows of the two rails stand 12.5 um either side of that
+row (VDD below, VSS above), and both rails see the same distance to it.
 
 16.3 IR budget
 --------------

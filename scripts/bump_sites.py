@@ -46,9 +46,10 @@ def read_straps(path, layer):
 # ======================================================================
 
 
-def bump_sites(die_box, straps, pitch, pad):
+def bump_sites(die_box, straps, pitch, pad, middle_row):
     """Each rail on a square grid of the pitch, the two grids offset by
-    half a pitch both ways; a rail's columns stand on its own straps."""
+    half a pitch both ways; a rail's columns stand on its own straps, and
+    the middle row lies halfway between a VDD row and a VSS row."""
     x_min, y_min, x_max, y_max = die_box
     sites = {}
     for net, shift in (("VDD", 0.0), ("VSS", pitch / 2)):
@@ -61,7 +62,9 @@ def bump_sites(die_box, straps, pitch, pad):
             columns.append(x)
             x += pitch
         rows = []
-        y = y_min + pitch / 2 + shift
+        y = middle_row - pitch / 4 + shift
+        while y - pitch >= y_min + pad / 2:
+            y -= pitch
         while y <= y_max - pad / 2:
             rows.append(y)
             y += pitch
@@ -89,11 +92,36 @@ def source_points(sites, straps, pad, step):
 
 
 # ======================================================================
+# Slice rows
+# ======================================================================
+
+
+def middle_row(def_path, lef_path, macro):
+    """Mid height of the placed macros, which must share one row. The top's
+    drop analysis feeds each macro's current in at the middle of its supply
+    pins, so both rails' bumps are kept the same distance from there."""
+    text = Path(def_path).read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    places = re.findall(rf"-\s+\S+\s+{macro}\s+\+\s+(?:FIXED|PLACED)\s+\(\s*-?\d+\s+(-?\d+)\s*\)\s+(\S+)", text)
+    if not places:
+        sys.exit(f"bump_sites: no placed {macro} in {def_path}")
+    if any(orient not in ("N", "FN", "S", "FS") for _y, orient in places):
+        sys.exit(f"bump_sites: {macro} turned on its side in {def_path}")
+    bottoms = {int(y) for y, _orient in places}
+    if len(bottoms) != 1:
+        sys.exit(f"bump_sites: the {macro} instances stand in more than one row")
+    size = re.search(rf"MACRO {macro}\b.*?SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", Path(lef_path).read_text(), re.S)
+    if not size:
+        sys.exit(f"bump_sites: no SIZE of {macro} in {lef_path}")
+    return bottoms.pop() / units + float(size.group(2)) / 2
+
+
+# ======================================================================
 # Output
 # ======================================================================
 
 
-def write_toml(path, layer, pitch, pad, sites, points, source):
+def write_toml(path, layer, pitch, pad, middle, sites, points, source):
     lines = [
         "# " + "-" * 70,
         f"# {Path(path).name}    Supply bump sites, generated",
@@ -102,7 +130,9 @@ def write_toml(path, layer, pitch, pad, sites, points, source):
         f"# Written by scripts/bump_sites.py from the {layer} straps of {source};",
         "# make top-bumps writes it again, and the top's sign-off compares.",
         f"# Bumps of each rail stand on a {pitch:g} um grid, the two grids offset",
-        f"# by half a pitch, with a {pad:g} um pad over one strap of its rail.",
+        f"# by half a pitch, with a {pad:g} um pad over the straps of its rail.",
+        f"# The rows stand {pitch / 4:g} um either side of the slices' middle row",
+        f"# (y = {middle:.3f} um), where the analysis feeds each slice's current.",
         f"# VDD bumps: {len(sites['VDD'])}, VSS bumps: {len(sites['VSS'])}.",
         "",
         "[power]",
@@ -121,13 +151,16 @@ def main():
     parser.add_argument("--pad", type=float, default=16.0)
     parser.add_argument("--step", type=float, default=2.0)
     parser.add_argument("--source-name", default="the top's final DEF")
+    parser.add_argument("--macro", default="oba_slice")
+    parser.add_argument("--macro-lef", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     die_box, straps = read_straps(args.def_file, args.layer)
-    sites = bump_sites(die_box, straps, args.pitch, args.pad)
+    middle = middle_row(args.def_file, args.macro_lef, args.macro)
+    sites = bump_sites(die_box, straps, args.pitch, args.pad, middle)
     points = source_points(sites, straps, args.pad, args.step)
-    write_toml(args.out, args.layer, args.pitch, args.pad, sites, points, args.source_name)
+    write_toml(args.out, args.layer, args.pitch, args.pad, middle, sites, points, args.source_name)
     print(f"bump_sites: {len(sites['VDD'])} VDD and {len(sites['VSS'])} VSS bumps, "
           f"{len(points['VDD'])} and {len(points['VSS'])} feed points")
 
