@@ -327,9 +327,16 @@ $(TOP_DIR)/floorplan.hooks: $(wildcard $(SLICE_DIR)/views/oba_slice.lef $(SLICE_
 top-floorplan top-place top-orfs: slice-views slice-gds
 
 # A whole sign-off run takes most of the machine's memory: one at a time,
-# the slice first, since the top's run reads the slice's verdict.
-slice-signoff: slice-gds slice-views
-	signoff run signoff/oba_slice.toml -j $(FLOW_THREADS) --out $(FLOW_BUILD)/slice_signoff
+# the slice first, since the top's run reads the slice's verdict. The top
+# runs the slice only when no slice report exists, so that make signoff
+# runs it once. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
 
-top-signoff: top-gds slice-signoff
-	signoff run signoff/oba_top.toml -j $(FLOW_THREADS) --out $(FLOW_BUILD)/top_signoff
+slice-signoff: slice-gds slice-views
+	signoff run signoff/oba_slice.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS) --out $(FLOW_BUILD)/slice_signoff
+
+$(FLOW_BUILD)/slice_signoff/report.json:
+	$(MAKE) --no-print-directory slice-signoff || test -f $@
+
+top-signoff: top-gds | $(FLOW_BUILD)/slice_signoff/report.json
+	signoff run signoff/oba_top.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS) --out $(FLOW_BUILD)/top_signoff
