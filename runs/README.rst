@@ -115,8 +115,29 @@ uncertainty. A record of each run is in the file named in the last column.
      - 0
      - 190,344 (die)
      - r08_signoff_both_levels.rst
+   * - R9 slice
+     - e460406
+     - clean rebuild, whole sign-off
+     - +48.6
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 22,557 (die)
+     - r09_clean_signoff.rst
+   * - R9 top
+     - e460406
+     - clean rebuild, whole sign-off, own checks
+     - +104.6
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 190,344 (die)
+     - r09_clean_signoff.rst
 
 The RTL was frozen at commit 3892887, with the slice's liveness fix
 (6eeecfa) and the top's free-list timing fix as its last changes; R5 to
-R8 ran on it. Pictures of the layouts are in pictures/ and short report
+R9 ran on it. R9 is one ``make signoff`` from a clean checkout, and both
+levels ended with SIGNOFF PASS. Pictures of the layouts are in pictures/ and short report
 excerpts in excerpts/.
