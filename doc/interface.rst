@@ -223,7 +223,8 @@ lists, empties its brick buffer and returns no credits. The top then resets
 the slice.
 
 The slice is reset by core_rst_n low for at least four cycles. It then writes
-its group heads with key_ready low, which ends well within the top's
+its group heads with key_ready low. key_ready rises with the 35th rising edge
+of core_clk that samples core_rst_n high, well within the top's
 initialization.
 
 4 Pin order

@@ -20,6 +20,7 @@ module oba_slice_tb;
   localparam int RESET_CYCLES    = 4;
   localparam int START_RESET     = 8;
   localparam int INIT_LIMIT      = 4000;
+  localparam int INIT_CYCLES     = 35;
   localparam int BIST_LIMIT      = 16000;
   localparam int BIST_CYCLES     = 4 * 256 * 10;
   localparam int BIST_OVERHEAD   = 64;
@@ -530,6 +531,9 @@ module oba_slice_tb;
       if (key_ready === 1'b1) begin
         init_done      = 1'b1;
         init_end_cycle = cycle;
+        if (init_wait != INIT_CYCLES) begin
+          fail($sformatf("key_ready rose %0d cycles after reset, not %0d", init_wait, INIT_CYCLES));
+        end
       end else if (init_wait > INIT_LIMIT) begin
         fail("initialization did not end");
         finish_test();
