@@ -130,5 +130,12 @@ All nine steps of ``make signoff`` passed (excerpts/r09_own_checks.txt):
 ==========
 
 No run compared the locked limits inside the clean run, as said above.
-The mutant scores stay at the bar (14 of 20 control mutants on each
-level). The top's input-port hold margin of +4.6 ps was not widened.
+The top's input-port hold margin of +4.6 ps was not widened.
+
+After R9 the slice bench gained a check of the cycle at which key_ready
+rises after reset (interface specification, section 3.5). A run of the
+bench, gatesim, coverage and mutants groups on the slice, with that bench
+and R9's netlists, passed and caught 27 of 30 mutants (R9: 26, the reset
+bypass now caught). The control mutants stay at the bar, 14 of 20 on each
+level; the survivors are context wake terms, a context clock-gate enable
+and a bank capture-mask constant.
