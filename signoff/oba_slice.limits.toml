@@ -52,3 +52,13 @@ uncertainty_ns = [0.008, 0.035]
 [[goal]]
 figure = "bench_descents_per_kcycle"
 min    = 500
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# Fixed at RTL freeze: a 1:2 rectangle at 52% utilization, die 107.244 x 210.330 um.
+[[goal]]
+figure = "die_area_um2"
+min    = 22556
+max    = 22557

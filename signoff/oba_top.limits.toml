@@ -101,3 +101,13 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_keys_per_kcycle"
 min    = 500
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# Fixed at RTL freeze: a 2:1 rectangle at 54% utilization, die 614.628 x 309.690 um.
+[[goal]]
+figure = "die_area_um2"
+min    = 190343
+max    = 190345
