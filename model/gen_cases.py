@@ -42,6 +42,8 @@ OP_CORE_RESET = 0x50
 OP_APB_RESET = 0x51
 OP_TAP_RESET = 0x52
 OP_ALL_RESET = 0x53
+OP_STRADDLE_CORE = 0x54
+OP_STRADDLE_APB = 0x55
 OP_TCK = 0x58
 OP_TAP_IDCODE = 0x60
 OP_TAP_BYPASS = 0x61
@@ -59,6 +61,12 @@ ARG_DROP_SEEN = 1 << 17
 ARG_WAIT_IDLE = 1 << 17
 ARG_FREE_IDS = 1 << 0
 ARG_TIMED = 1 << 1
+ARG_AT_BEAT = 1 << 16
+
+# Accesses open at a reset
+ACCESS_WRITE = 0
+ACCESS_READ = 1
+ACCESS_COMMIT = 2
 
 STATUS_STICKY_BITS = STATUS_MAP_CLEARED | STATUS_FRAME_ERROR | STATUS_DROP_SEEN | STATUS_EVICT_MISS
 
@@ -257,10 +265,10 @@ class Script:
         self.poll(STATUS_CORE_READY, STATUS_CORE_READY, 20)
         self.status()
 
-    def core_reset(self, cycles=8, commit_delay=None):
+    def core_reset(self, cycles=8, commit_delay=None, at_beat=False):
         """Core reset; with commit_delay, a COMMIT first and the reset that many core cycles later."""
         self.block.core_reset()
-        arg = cycles | ((commit_delay if commit_delay is not None else 0) << 8)
+        arg = cycles | ((commit_delay if commit_delay is not None else 0) << 8) | (ARG_AT_BEAT if at_beat else 0)
         data = len(self.block.frames) | ((1 << 16) if commit_delay is not None else 0)
         self.op(OP_CORE_RESET, arg, data)
 
@@ -271,6 +279,17 @@ class Script:
         if clear_delay is not None:
             data |= (1 << 17) | (clear_delay << 20)
         self.op(OP_APB_RESET, arg, data)
+
+    def straddle_core(self, kind, offset):
+        """A COMMIT, then an access of kind whose start is offset core cycles before a core reset."""
+        self.block.core_reset()
+        self.op(OP_STRADDLE_CORE, offset | (kind << 8), len(self.block.frames))
+
+    def straddle_apb(self, kind, offset, staged=None):
+        """An access of kind (a second COMMIT after one that completes) met by an APB reset."""
+        if kind == ACCESS_COMMIT:
+            self.block.commit(staged)
+        self.op(OP_STRADDLE_APB, offset | (kind << 8))
 
     def tap_reset(self, cycles=4, stopped=False):
         self.op(OP_TAP_RESET, cycles | ((1 << 8) if stopped else 0))
@@ -1081,10 +1100,10 @@ def run_resets():
     script.settle()
 
     # Core reset alone in mid-traffic, with an open visible-list packet
-    script.vis_ready(85)
+    script.vis_ready(100)
     script.image(frame, SINGLE, rows=range(12))
     script.idle(40)
-    script.core_reset(8)
+    script.core_reset(8, at_beat=True)
     script.vis_ready(0)
     script.ready_after_reset()
     script.status()
@@ -1101,9 +1120,14 @@ def run_resets():
     tiny = config(WIDE, image_width=4, image_height=1)
     tiny_picker = Picker(tiny, 12)
     beat = random_frame(tiny_picker, 4, lambda keys: len(keys) == 1)
+    # Core reset at each core cycle of a commit handshake. A second access
+    # follows the COMMIT at once and meets the reset: an EVICT write or a
+    # KEYS read before and during its setup phase, otherwise a second COMMIT
+    # waiting for the acknowledgement.
     script.configure(tiny)
     for delay in range(0, 16):
-        script.core_reset(8, commit_delay=delay)
+        kind = ACCESS_WRITE if delay in (1, 3, 5) else ACCESS_READ if delay in (2, 4, 6) else ACCESS_COMMIT
+        script.straddle_core(kind, delay)
         script.ready_after_reset()
         script.configure(tiny)
         script.image(beat, tiny)
@@ -1111,13 +1135,18 @@ def run_resets():
     script.status()
     script.counters()
 
-    # APB reset at each APB cycle of a commit handshake
+    # APB reset at each APB cycle of a commit handshake, met by a second
+    # COMMIT waiting for the acknowledgement, then a write and a read met by
+    # the reset in their setup and access phases
     for delay in range(0, 6):
-        script.apb_reset(4, commit_delay=delay)
-        script.block.commit(tiny)
+        script.straddle_apb(ACCESS_COMMIT, delay, tiny)
         script.configure(tiny, commit=False)
         script.image(beat, tiny)
         script.settle(0)
+    for kind in (ACCESS_WRITE, ACCESS_READ):
+        for delay in range(0, 2):
+            script.straddle_apb(kind, delay)
+    script.configure(tiny, commit=False)
     script.configure(tiny)
     script.image(beat, tiny)
     script.settle()

@@ -46,6 +46,8 @@ module oba_top_tb;
   localparam logic [7:0] OP_APB_RESET      = 8'h51;
   localparam logic [7:0] OP_TAP_RESET      = 8'h52;
   localparam logic [7:0] OP_ALL_RESET      = 8'h53;
+  localparam logic [7:0] OP_STRADDLE_CORE  = 8'h54;
+  localparam logic [7:0] OP_STRADDLE_APB   = 8'h55;
   localparam logic [7:0] OP_TCK            = 8'h58;
   localparam logic [7:0] OP_TAP_IDCODE     = 8'h60;
   localparam logic [7:0] OP_TAP_BYPASS     = 8'h61;
@@ -627,6 +629,7 @@ module oba_top_tb;
   bit          monitor_armed     = 1'b0;
   int          cut_next_frame    = -1;
   int          reset_cycles      = 0;
+  bit          core_released     = 1'b0;
   bit          output_hold       = 1'b0;
   logic [63:0] held_data;
   logic [7:0]  held_keep;
@@ -644,13 +647,20 @@ module oba_top_tb;
     if (!core_rst_n) begin
       reset_cycles++;
       output_hold = 1'b0;
-      if (reset_cycles > 2) begin
-        if (vis_tvalid !== 1'b0) begin
-          fail("vis_tvalid is high during core reset");
+      // Power-on flops hold their start values until the reset has acted,
+      // so the first reset is judged from its third edge and every later
+      // one from its first.
+      if (core_released || reset_cycles > 2) begin
+        if (vis_tvalid === 1'b1 && vis_tready === 1'b1 && vis_tlast === 1'b1) begin
+          fail($sformatf("a beat with vis_tlast is taken at edge %0d of a core reset", reset_cycles));
+        end else if (vis_tvalid !== 1'b0) begin
+          fail($sformatf("vis_tvalid is %b at edge %0d of a core reset", vis_tvalid, reset_cycles));
         end
         if (depth_tready !== 1'b0) begin
-          fail("depth_tready is high during core reset");
+          fail($sformatf("depth_tready is %b at edge %0d of a core reset", depth_tready, reset_cycles));
         end
+      end
+      if (reset_cycles > 2) begin
         if (entry_id.size() > 0 || beats_in_frame > 0) begin
           entry_id.delete();
           entry_new.delete();
@@ -661,7 +671,8 @@ module oba_top_tb;
         end
       end
     end else if (monitor_armed) begin
-      reset_cycles = 0;
+      reset_cycles  = 0;
+      core_released = 1'b1;
 
       // Depth input held off
       if (expect_ready_low && depth_tready !== 1'b0) begin
@@ -760,6 +771,26 @@ module oba_top_tb;
   end
 
   // ====================================================================
+  // APB reset monitor
+  // ====================================================================
+
+  int apb_reset_edges   = 0;
+  bit apb_released_once = 1'b0;
+
+  always @(posedge apb_pclk) begin
+    if (!apb_presetn) begin
+      apb_reset_edges++;
+      if ((apb_released_once || apb_reset_edges > 2) && apb_pready !== 1'b0) begin
+        fail($sformatf("apb_pready is %b at edge %0d of an APB reset (psel %b, penable %b)", apb_pready,
+                       apb_reset_edges, apb_psel, apb_penable));
+      end
+    end else begin
+      apb_reset_edges   = 0;
+      apb_released_once = 1'b1;
+    end
+  end
+
+  // ====================================================================
   // APB master
   // ====================================================================
 
@@ -849,6 +880,55 @@ module oba_top_tb;
     end else if (!error && ((data & mask) !== (expected & mask))) begin
       fail($sformatf("read of %03h: %08h, %08h expected under mask %08h", address, data, expected, mask));
     end
+  endtask
+
+  // An access meets a reset when the reset is low at one of its apb_pclk
+  // edges. The master leaves an access that has not completed once
+  // leave_access is set, as a master in reset would.
+  bit leave_access = 1'b0;
+
+  task automatic straddle_transfer(input bit write, input logic [11:0] address, input logic [31:0] value,
+                                   output bit completed, output bit error, output logic [31:0] data,
+                                   output bit met_core, output bit met_apb);
+    int waits;
+    completed   = 1'b0;
+    error       = 1'b0;
+    data        = '0;
+    apb_aligned = 1'b0;
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = address;
+    apb_pwdata  = value;
+    @(posedge apb_pclk);
+    met_core = core_rst_n === 1'b0;
+    met_apb  = apb_presetn === 1'b0;
+    @(negedge apb_pclk);
+    apb_penable = 1'b1;
+    waits = 0;
+    forever begin
+      @(posedge apb_pclk);
+      met_core = met_core || core_rst_n === 1'b0;
+      met_apb  = met_apb || apb_presetn === 1'b0;
+      if (apb_pready === 1'b1) begin
+        completed = 1'b1;
+        data      = apb_prdata;
+        error     = apb_pslverr === 1'b1;
+        break;
+      end
+      if (leave_access) begin
+        break;
+      end
+      waits++;
+      if (waits > 4000) begin
+        fail($sformatf("APB access to %03h never completes", address));
+        break;
+      end
+    end
+    @(negedge apb_pclk);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
   endtask
 
   // STATUS readings wait for a fresh snapshot first
@@ -1106,6 +1186,18 @@ module oba_top_tb;
       apb_write(REG_COMMIT, 32'd1, 1'b0);
       repeat (argument[15:8]) @(negedge core_clk);
     end
+    // Reset while a visible-list beat waits for vis_tready
+    if (argument[16]) begin
+      int waited;
+      waited = 0;
+      do begin
+        @(posedge core_clk);
+        waited++;
+      end while (!(vis_tvalid === 1'b1 && vis_tready === 1'b0) && waited < 4000);
+      if (waited >= 4000) begin
+        fail("no visible-list beat waits before the core reset");
+      end
+    end
     cut_next_frame = int'(data[15:0]);
     core_reset_pulse(int'(argument[7:0]));
     after_core_reset(int'(data[15:0]));
@@ -1177,6 +1269,108 @@ module oba_top_tb;
     after_core_reset(next_frame);
     cut_next_frame = -1;
     tap_at_reset   = 1'b1;
+  endtask
+
+  // Straddled accesses: 0 a write, 1 a read, 2 a second COMMIT waiting for
+  // the acknowledgement of the first
+  function automatic string access_name(input int kind, input bit core_domain);
+    case (kind)
+      0:       return core_domain ? "EVICT write" : "EVICT_KEY write";
+      1:       return core_domain ? "KEYS read" : "ID read";
+      default: return "waiting COMMIT";
+    endcase
+  endfunction
+
+  task automatic straddle_core_reset(input int kind, input int offset, input int next_frame);
+    bit          completed;
+    bit          error;
+    bit          met_core;
+    bit          met_apb;
+    logic [31:0] data;
+    string       name;
+    name = access_name(kind, 1'b1);
+    apb_write(REG_COMMIT, 32'd1, 1'b0);
+    cut_next_frame = next_frame;
+    fork
+      begin
+        case (kind)
+          0:       straddle_transfer(1'b1, REG_EVICT, 32'd1, completed, error, data, met_core, met_apb);
+          1:       straddle_transfer(1'b0, REG_KEYS, 32'd0, completed, error, data, met_core, met_apb);
+          default: straddle_transfer(1'b1, REG_COMMIT, 32'd1, completed, error, data, met_core, met_apb);
+        endcase
+      end
+      begin
+        repeat (offset) @(negedge core_clk);
+        core_reset_pulse(8);
+      end
+    join
+
+    // A core-backed access that meets the reset answers with pslverr
+    if (!completed) begin
+      fail($sformatf("%s across a core reset (offset %0d) never completes", name, offset));
+    end else if (met_core && !error) begin
+      fail($sformatf("%s meeting a core reset (offset %0d) completes without pslverr", name, offset));
+    end else if (!met_core && error) begin
+      fail($sformatf("%s before a core reset (offset %0d) answers with pslverr", name, offset));
+    end else if (error && data !== 32'd0) begin
+      fail($sformatf("%s with pslverr returns %08h", name, data));
+    end
+    if (verbose) begin
+      $display("%0.1f ns %s, core reset at offset %0d: met %0b, pslverr %0b", $realtime, name, offset, met_core,
+               error);
+    end
+    after_core_reset(next_frame);
+    first_access_after_core_reset();
+    cut_next_frame = -1;
+  endtask
+
+  task automatic straddle_apb_reset(input int kind, input int offset);
+    bit          completed;
+    bit          error;
+    bit          met_core;
+    bit          met_apb;
+    logic [31:0] data;
+    string       name;
+    name = access_name(kind, 1'b0);
+    if (kind == 2) begin
+      apb_write(REG_COMMIT, 32'd1, 1'b0);
+    end else begin
+      @(negedge apb_pclk);
+    end
+    leave_access = 1'b0;
+    fork
+      begin
+        case (kind)
+          0:       straddle_transfer(1'b1, REG_EVICT_KEY, 32'h0001_2345, completed, error, data, met_core, met_apb);
+          1:       straddle_transfer(1'b0, REG_ID, 32'd0, completed, error, data, met_core, met_apb);
+          default: straddle_transfer(1'b1, REG_COMMIT, 32'd1, completed, error, data, met_core, met_apb);
+        endcase
+      end
+      begin
+        repeat (offset) @(negedge apb_pclk);
+        apb_presetn = 1'b0;
+        repeat (2) @(negedge apb_pclk);
+        leave_access = 1'b1;
+        repeat (2) @(negedge apb_pclk);
+        apb_presetn = 1'b1;
+      end
+    join
+    leave_access = 1'b0;
+
+    // An access that meets the reset never completes
+    if (met_apb && completed) begin
+      fail($sformatf("%s meeting an APB reset (offset %0d) completes", name, offset));
+    end
+    if (verbose) begin
+      $display("%0.1f ns %s, APB reset at offset %0d: met %0b, completed %0b", $realtime, name, offset, met_apb,
+               completed);
+    end
+
+    // The first access after the release waits, and the write had no effect
+    apb_aligned      = 1'b1;
+    apb_wait_allowed = 1'b1;
+    apb_read_check(REG_EVICT_KEY, 32'd0, 32'hFFFF_FFFF, 1'b0);
+    apb_wait_allowed = 1'b0;
   endtask
 
   // ====================================================================
@@ -1316,6 +1510,12 @@ module oba_top_tb;
         end
         OP_ALL_RESET: begin
           do_all_resets(int'(data[15:0]));
+        end
+        OP_STRADDLE_CORE: begin
+          straddle_core_reset(int'(argument[9:8]), int'(argument[7:0]), int'(data[15:0]));
+        end
+        OP_STRADDLE_APB: begin
+          straddle_apb_reset(int'(argument[9:8]), int'(argument[7:0]));
         end
         OP_TCK: begin
           tck_running = argument[0];
