@@ -482,12 +482,13 @@ APB reset.
      - WO, core
      - none
      - write 1 to bit 0 to evict EVICT_KEY, refused while evict_busy
+       (section 13)
    * - 0x018
      - MAP_CLEAR
      - WO, core
      - none
      - write 1 to bit 0 to drain and reinitialize, refused while
-       clear_busy
+       clear_busy or while an EVICT is outstanding (section 13)
    * - 0x020
      - KEYS
      - RO, core
@@ -580,7 +581,8 @@ Bit    Name             Kind    Meaning
 2      frame_error      sticky  a short or long frame was seen
 3      drop_seen        sticky  a key was dropped for want of a node or ID
 4      evict_busy       level   an eviction is in flight, the quarantine is
-                                full, or a map clear or BIST is in progress
+                                full, a map clear is outstanding or in
+                                progress, or BIST is in progress
 5      clear_busy       level   a map clear is in progress
 6      config_pending   level   a committed set is not yet active
 7      bist_running     level   a BIST start has been taken, and the run and
@@ -691,15 +693,19 @@ lengths are derived in the specification, section 11.
      - During the reset
      - After the reset
    * - core_rst_n
-     - depth_tready, vis_tvalid and the slices' key_ready are low. An open
-       visible-list packet is cut. Core registers answer with apb_pslverr, and
-       a COMMIT waiting for its acknowledgement completes with apb_pslverr.
+     - depth_tready, vis_tvalid and the slices' key_ready are low from the
+       first core_clk edge of the reset. An open visible-list packet is cut.
+       Core registers answer with apb_pslverr and have no effect, also in an
+       access that started before the reset, and a COMMIT waiting for its
+       acknowledgement completes with apb_pslverr.
      - Initialization runs with depth_tready low. Core registers answer once
        core_ready is high. depth_tready rises after a commit, and beats are
        discarded until one with depth_tuser.
    * - apb_presetn
-     - No APB access is answered. The depth input and the visible list go on
-       with the active set.
+     - No APB access is answered. apb_pready is low from the first apb_pclk
+       edge of the reset, so an access that meets the reset does not complete
+       until the master leaves it, and a write has no effect. The depth input
+       and the visible list go on with the active set.
      - apb_pready is low until the APB logic leaves reset. Staging registers
        and EVICT_KEY read 0.
    * - trst_n
@@ -774,7 +780,21 @@ resource. Where the order is free, any order listed is correct.
      - Core registers, COMMIT included, answer with apb_pslverr and have no
        effect. ID, EVICT_KEY and the staging registers answer normally.
    * - An eviction while another is busy, or during map clear or BIST
-     - EVICT answers with apb_pslverr and has no effect.
+     - EVICT answers with apb_pslverr and has no effect. A map clear counts
+       from its MAP_CLEAR write, while it is outstanding (written and not yet
+       acknowledged in a status snapshot), until it has ended.
+   * - A map clear against an eviction
+     - A MAP_CLEAR written while an EVICT is outstanding (accepted and not
+       yet acknowledged in a status snapshot) answers with apb_pslverr and
+       has no effect. Once acknowledged, the eviction has been taken by the
+       core, and a map clear taken later starts only after the eviction has
+       finished. The eviction therefore always acts on the map as it was
+       before the clear.
+   * - A BIST start against an eviction
+     - An eviction that the core has taken finishes before the test starts.
+       An EVICT that reaches the core after the BIST start was taken waits
+       until the test and the initialization after it have ended, then runs
+       on the cleared map and sets evict_miss.
    * - A map clear against traffic
      - The open frame is closed at once and ends with vis_tlast, without
        frame_error. In-flight keys complete, then the map is cleared. The

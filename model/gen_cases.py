@@ -37,6 +37,9 @@ OP_WAIT_FRAMES = 0x20
 OP_IDLE = 0x21
 OP_EVICT = 0x30
 OP_CLEAR = 0x31
+OP_CLEAR_EVICT = 0x32
+OP_EVICT_CLEAR = 0x33
+OP_EVICT_BIST = 0x34
 OP_VIS_READY = 0x40
 OP_CORE_RESET = 0x50
 OP_APB_RESET = 0x51
@@ -254,6 +257,27 @@ class Script:
         if not error:
             self.block.map_clear()
         self.op(OP_CLEAR, ARG_ERROR if error else 0)
+
+    def clear_then_evict(self, key, gap):
+        """MAP_CLEAR, then an EVICT gap APB cycles later, which is refused."""
+        assert not self.block.evict_miss
+        self.block.map_clear()
+        self.op(OP_CLEAR_EVICT, gap, key)
+
+    def evict_then_clear(self, key, gap):
+        """EVICT of the only brick, then a MAP_CLEAR gap APB cycles later, refused or taken after it."""
+        assert not self.block.evict_miss and self.block.map.ids_free().hi == BRICK_COUNT - 1
+        assert self.block.evict(key)
+        self.block.map_clear()
+        self.block.status_clear(STATUS_MAP_CLEARED)
+        self.op(OP_EVICT_CLEAR, gap, key)
+
+    def evict_at_bist(self, key, delay):
+        """A held brick evicted delay ns into the BIST start, before the test or missed after it."""
+        assert self.block.evict(key)
+        self.block.bist()
+        self.block.status_clear(STATUS_MAP_CLEARED | STATUS_EVICT_MISS)
+        self.op(OP_EVICT_BIST, delay, key)
 
     # ------------------------------------------------------------------
     # Resets and test access
@@ -498,12 +522,10 @@ def run_smoke():
     script.counters()
     script.status()
 
-    # Memory test of an idle block, without a fault
+    # Memory test without a fault, started while a brick is evicted
     script.status_clear()
-    script.op(OP_TAP_BIST_START)
-    script.op(OP_TAP_BIST_WAIT, 1, 0)
-    script.op(OP_TAP_BIST_WAIT, ARG_TIMED, 0)
-    script.block.bist()
+    victim = singleton_frames(script, picker, 1)[0]
+    script.evict_at_bist(victim, 100)
     script.poll(STATUS_CORE_READY, STATUS_CORE_READY | STATUS_BIST_RUNNING, 20)
     script.status()
     script.op(OP_TAP_BIST_STATUS, 0, 0x701)
@@ -941,6 +963,21 @@ def run_evict():
     script.settle()
     script.counters()
     script.status()
+
+    # EVICT at each APB cycle after a MAP_CLEAR, then MAP_CLEAR at each APB
+    # cycle after an accepted EVICT of the only brick in the map
+    script.status_clear()
+    lone = random_frame(picker, 1, lambda keys: len(keys) == 1)
+    lone_key = picker.keys(picker.index(*next(iter(lone))), next(iter(lone.values())))[0]
+    for gap in range(9):
+        script.clear_then_evict(lone_key, gap)
+    script.status()
+    for gap in range(9):
+        script.image(lone, SINGLE)
+        script.settle()
+        script.evict_then_clear(lone_key, gap)
+    script.status()
+    script.counters(free_ids=False)
     return script
 
 
@@ -1256,13 +1293,12 @@ def run_clear():
     script.counters()
     script.status()
 
-    # Memory test of an idle block. The run is given a fault in one word of
-    # the banks of one slice (+ram_fault), so that slice's test must fail.
+    # Memory test started while a brick is evicted. The run is given a fault
+    # in one word of the banks of one slice (+ram_fault), so that slice's
+    # test must fail.
     script.status_clear()
-    script.op(OP_TAP_BIST_START)
-    script.op(OP_TAP_BIST_WAIT, 1, 0)
-    script.op(OP_TAP_BIST_WAIT, ARG_TIMED, 0)
-    script.block.bist()
+    victim = singleton_frames(script, Picker(cfg, 14), 1)[0]
+    script.evict_at_bist(victim, 240)
     script.poll(STATUS_CORE_READY, STATUS_CORE_READY | STATUS_BIST_RUNNING, 20)
     script.status()
     script.op(OP_TAP_BIST_STATUS, 0, 0x701)

@@ -41,6 +41,9 @@ module oba_top_tb;
   localparam logic [7:0] OP_IDLE           = 8'h21;
   localparam logic [7:0] OP_EVICT          = 8'h30;
   localparam logic [7:0] OP_CLEAR          = 8'h31;
+  localparam logic [7:0] OP_CLEAR_EVICT    = 8'h32;
+  localparam logic [7:0] OP_EVICT_CLEAR    = 8'h33;
+  localparam logic [7:0] OP_EVICT_BIST     = 8'h34;
   localparam logic [7:0] OP_VIS_READY      = 8'h40;
   localparam logic [7:0] OP_CORE_RESET     = 8'h50;
   localparam logic [7:0] OP_APB_RESET      = 8'h51;
@@ -82,8 +85,10 @@ module oba_top_tb;
   localparam int STATUS_CORE_READY  = 0;
   localparam int STATUS_DROP_SEEN   = 3;
   localparam int STATUS_EVICT_BUSY  = 4;
+  localparam int STATUS_CLEAR_BUSY  = 5;
   localparam int STATUS_BIST_RUN    = 7;
   localparam int STATUS_BIST_FAIL   = 8;
+  localparam int STATUS_EVICT_MISS  = 9;
 
   localparam logic [3:0]  IR_IDCODE      = 4'b0001;
   localparam logic [3:0]  IR_BIST_START  = 4'b0010;
@@ -966,7 +971,8 @@ module oba_top_tb;
     data_out = tdo;
   endtask
 
-  bit tap_at_reset = 1'b1;
+  bit   tap_at_reset = 1'b1;
+  event tap_dr_scan;
 
   task automatic tap_scan(input bit instruction, input int length, input logic [63:0] data_in,
                           output logic [63:0] data_out);
@@ -977,6 +983,9 @@ module oba_top_tb;
       tap_quiet_step(1'b1);
       tap_quiet_step(1'b0);
       tap_at_reset = 1'b0;
+    end
+    if (!instruction) begin
+      -> tap_dr_scan;
     end
     tap_quiet_step(1'b1);
     if (instruction) begin
@@ -1374,6 +1383,114 @@ module oba_top_tb;
   endtask
 
   // ====================================================================
+  // Commands that meet
+  // ====================================================================
+
+  task automatic wait_commands_done();
+    status_settle();
+    poll_status(32'd1 << STATUS_CORE_READY, (32'd1 << STATUS_CORE_READY) | (32'd1 << STATUS_EVICT_BUSY)
+                | (32'd1 << STATUS_CLEAR_BUSY) | (32'd1 << STATUS_BIST_RUN), 100);
+    status_settle();
+  endtask
+
+  // The second write starts gap APB cycles after the first has completed
+  task automatic apb_gap(input int gap);
+    repeat (gap) @(negedge apb_pclk);
+    apb_aligned = 1'b1;
+  endtask
+
+  // An EVICT written while a map clear is outstanding is refused
+  task automatic clear_then_evict(input int gap, input logic [31:0] key);
+    logic [31:0] value;
+    bit          error;
+    apb_write(REG_EVICT_KEY, key, 1'b0);
+    apb_write(REG_MAP_CLEAR, 32'd1, 1'b0);
+    apb_gap(gap);
+    apb_write(REG_EVICT, 32'd1, 1'b1);
+    wait_commands_done();
+    apb_read(REG_STATUS, value, error);
+    if (error || value[STATUS_EVICT_MISS]) begin
+      fail($sformatf("EVICT %0d APB cycles after MAP_CLEAR: STATUS %08h, pslverr %0b", gap, value, error));
+    end
+    apb_write(REG_STATUS_CLEAR, 32'd1 << STATUS_EVICT_MISS, 1'b0);
+  endtask
+
+  // A MAP_CLEAR written after an accepted EVICT is refused, or taken after
+  // the eviction has finished. The map holds no other brick, so either way
+  // the brick's ID returns to the free list.
+  task automatic evict_then_clear(input int gap, input logic [31:0] key);
+    logic [31:0] value;
+    logic [31:0] unused;
+    bit          error;
+    bit          refused;
+    int          waits;
+    apb_write(REG_EVICT_KEY, key, 1'b0);
+    apb_write(REG_EVICT, 32'd1, 1'b0);
+    apb_gap(gap);
+    apb_transfer(1'b1, REG_MAP_CLEAR, 32'd1, unused, refused, waits);
+    wait_commands_done();
+    tally_evictions++;
+    apb_read(REG_STATUS, value, error);
+    if (error || value[STATUS_EVICT_MISS]) begin
+      fail($sformatf("MAP_CLEAR %0d APB cycles after EVICT (pslverr %0b): STATUS %08h", gap, refused, value));
+    end
+    apb_read_check(REG_EVICTIONS, tally_evictions, 32'hFFFF_FFFF, 1'b0);
+    apb_read_check(REG_FREE_IDS, FREE_AT_REST, 32'hFFFF_FFFF, 1'b0);
+    apb_write(REG_STATUS_CLEAR, (32'd1 << STATUS_EVICT_MISS) | (32'd1 << 1), 1'b0);
+    if (verbose) begin
+      $display("%0.1f ns MAP_CLEAR %0d APB cycles after EVICT: pslverr %0b", $realtime, gap, refused);
+    end
+  endtask
+
+  // A BIST start meets an accepted EVICT. Either the eviction finishes
+  // before the test, or it waits for the test and the initialization after
+  // it and then misses on the cleared map. The EVICT write starts delay ns
+  // after the BIST_START data scan begins, whose Update-DR comes four TCK
+  // cycles later.
+  task automatic evict_at_bist_start(input int delay, input logic [31:0] key);
+    logic [31:0] value;
+    bit          error;
+    bit          refused;
+    bit          miss;
+    int          waits;
+    logic [31:0] evictions;
+    string       outcome;
+    apb_write(REG_EVICT_KEY, key, 1'b0);
+    apb_read(REG_EVICTIONS, evictions, error);
+    fork
+      tap_bist_start();
+      begin
+        @(tap_dr_scan);
+        #(delay * 1.0);
+        @(negedge apb_pclk);
+        apb_aligned = 1'b1;
+        apb_transfer(1'b1, REG_EVICT, 32'd1, value, refused, waits);
+      end
+    join
+    tap_bist_wait(1'b0, 1'b1, 100);
+    wait_commands_done();
+    apb_read(REG_STATUS, value, error);
+    miss = value[STATUS_EVICT_MISS];
+    if (!refused && !miss) begin
+      evictions++;
+      tally_evictions++;
+    end
+    apb_read_check(REG_EVICTIONS, evictions, 32'hFFFF_FFFF, 1'b0);
+    if (refused && miss) begin
+      fail($sformatf("EVICT %0d ns into the BIST start refused, yet evict_miss is set", delay));
+    end
+    apb_write(REG_STATUS_CLEAR, (32'd1 << STATUS_EVICT_MISS) | (32'd1 << 1), 1'b0);
+    if (refused) begin
+      outcome = "refused";
+    end else if (miss) begin
+      outcome = "run after the test, missed";
+    end else begin
+      outcome = "run before the test";
+    end
+    $display("%0.1f ns EVICT %0d ns into the BIST start: %s", $realtime, delay, outcome);
+  endtask
+
+  // ====================================================================
   // Checks at rest
   // ====================================================================
 
@@ -1495,6 +1612,15 @@ module oba_top_tb;
         end
         OP_CLEAR: begin
           apb_write(REG_MAP_CLEAR, 32'd1, argument[16]);
+        end
+        OP_CLEAR_EVICT: begin
+          clear_then_evict(int'(argument[7:0]), data[31:0]);
+        end
+        OP_EVICT_CLEAR: begin
+          evict_then_clear(int'(argument[7:0]), data[31:0]);
+        end
+        OP_EVICT_BIST: begin
+          evict_at_bist_start(int'(argument[15:0]), data[31:0]);
         end
         OP_VIS_READY: begin
           ready_low_percent = int'(argument);
