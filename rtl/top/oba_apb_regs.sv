@@ -309,30 +309,40 @@ module oba_apb_regs
   // ended, so it waits instead of completing with reset values. A COMMIT
   // that must wait keeps pready low and is rechecked every cycle, and it
   // ends with pslverr if the core leaves the ready state meanwhile.
-  logic response_valid;
-  logic response_ready;
+  logic        response_valid;
+  logic        response_ready;
+  logic        response_error;
+  logic        response_core;
+  logic [31:0] response_data;
 
   always_ff @(posedge apb_pclk) begin
     if (!rst_n) begin
       response_valid <= 1'b0;
       response_ready <= 1'b0;
-      apb_pslverr    <= 1'b0;
-      apb_prdata     <= '0;
+      response_error <= 1'b0;
+      response_core  <= 1'b0;
+      response_data  <= '0;
     end else if (apb_psel && !response_valid) begin
       response_valid <= 1'b1;
       response_ready <= !(apb_pwrite && command_bit && (word == WORD_COMMIT)
                           && commit_outstanding && !access_error);
-      apb_pslverr    <= access_error;
-      apb_prdata     <= (apb_pwrite || access_error) ? 32'd0 : read_value;
+      response_error <= access_error;
+      response_core  <= core_backed;
+      response_data  <= (apb_pwrite || access_error) ? 32'd0 : read_value;
     end else if (!apb_psel || (access_phase && apb_pready)) begin
       response_valid <= 1'b0;
     end else if (access_phase && !response_ready) begin
       response_ready <= !commit_outstanding || !core_ready;
-      apb_pslverr    <= !core_ready;
+      response_error <= !core_ready;
     end
   end
 
-  assign apb_pready = response_valid && response_ready;
+  // The response flops clear on the first edge of a reset, so the reset
+  // itself holds pready low until then. A core reset that falls after the
+  // setup phase turns a core-backed response into an error at once.
+  assign apb_pready  = response_valid && response_ready && rst_n;
+  assign apb_pslverr = response_error || (response_core && !core_ready);
+  assign apb_prdata  = apb_pslverr ? 32'd0 : response_data;
 
   assign write_done = access_phase && apb_pready && apb_pwrite && !apb_pslverr;
 

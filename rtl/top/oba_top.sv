@@ -67,6 +67,7 @@ module oba_top
   logic                                 evict_request;
   logic [KEY_BITS-1:0]                  evict_key;
   logic                                 evict_busy;
+  logic                                 merge_tvalid;
   logic                                 clear_request;
   logic                                 clear_busy;
   logic                                 core_ready;
@@ -412,10 +413,14 @@ module oba_top
     .idle           (merge_idle),
     .vis_tdata      (vis_tdata),
     .vis_tkeep      (vis_tkeep),
-    .vis_tvalid     (vis_tvalid),
-    .vis_tready     (vis_tready),
+    .vis_tvalid     (merge_tvalid),
+    .vis_tready     (vis_tready && rst_n),
     .vis_tlast      (vis_tlast)
   );
+
+  // The merge is reset two edges after core_rst_n falls, so the
+  // synchronized reset closes the stream from the first edge
+  assign vis_tvalid = merge_tvalid && rst_n;
 
   // ====================================================================
   // Slices
