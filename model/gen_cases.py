@@ -32,6 +32,7 @@ OP_COMMIT_TWICE = 0x04
 OP_STATUS = 0x05
 OP_POLL = 0x06
 OP_COUNTERS = 0x07
+OP_SETTLED_READ = 0x08
 OP_BEAT = 0x10
 OP_WAIT_FRAMES = 0x20
 OP_IDLE = 0x21
@@ -529,7 +530,10 @@ def run_smoke():
     script.poll(STATUS_CORE_READY, STATUS_CORE_READY | STATUS_BIST_RUNNING, 20)
     script.status()
     script.op(OP_TAP_BIST_STATUS, 0, 0x701)
+
+    # FRAMES read at the stated settle time after the frame's last beat
     script.image(first, SINGLE)
+    script.op(OP_SETTLED_READ)
     script.settle()
     script.counters()
     return script

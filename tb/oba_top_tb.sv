@@ -27,6 +27,11 @@ module oba_top_tb;
   localparam int BIST_MIN_CYCLES = 20480 + 10240 + 2048;
   localparam int BIST_MAX_CYCLES = 38400 + 2048 + 2000;
 
+  // A status read returns final values this long after the core's state
+  // stops changing
+  localparam int SETTLE_APB_CYCLES  = 8;
+  localparam int SETTLE_CORE_CYCLES = 8;
+
   // Workload minimum
   localparam real KEYS_PER_KCYCLE_MIN = 500.0;
 
@@ -36,6 +41,7 @@ module oba_top_tb;
   localparam logic [7:0] OP_STATUS         = 8'h05;
   localparam logic [7:0] OP_POLL           = 8'h06;
   localparam logic [7:0] OP_COUNTERS       = 8'h07;
+  localparam logic [7:0] OP_SETTLED_READ   = 8'h08;
   localparam logic [7:0] OP_BEAT           = 8'h10;
   localparam logic [7:0] OP_WAIT_FRAMES    = 8'h20;
   localparam logic [7:0] OP_IDLE           = 8'h21;
@@ -647,6 +653,7 @@ module oba_top_tb;
   int          window_count      = 0;
   realtime     window_start      = 0;
   realtime     window_end        = 0;
+  realtime     last_frame_end    = 0;
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -755,6 +762,7 @@ module oba_top_tb;
     end
     beats_in_frame++;
     if (vis_tlast) begin
+      last_frame_end = $realtime;
       tally_frames++;
       check_frame();
       entry_id.delete();
@@ -1516,6 +1524,34 @@ module oba_top_tb;
     end
   endtask
 
+  // FRAMES read with its setup phase at the first apb_pclk edge at least
+  // the settle time after the edge that took the next frame's last beat
+  task automatic settled_read();
+    int unsigned frames_before;
+    realtime     settled;
+    realtime     limit;
+    frames_before = tally_frames;
+    limit         = $realtime + 400000.0;
+    while (tally_frames == frames_before && $realtime < limit) begin
+      @(posedge core_clk);
+    end
+    if (tally_frames == frames_before) begin
+      fail("no frame closed before the settled read");
+      return;
+    end
+    settled = last_frame_end + SETTLE_APB_CYCLES * 5.0 + SETTLE_CORE_CYCLES * core_period;
+    @(negedge apb_pclk);
+    while ($realtime + 2.5 < settled) begin
+      @(negedge apb_pclk);
+    end
+    if (verbose) begin
+      $display("%0.1f ns FRAMES read, setup edge %0.1f ns after the last beat", $realtime,
+               $realtime + 2.5 - last_frame_end);
+    end
+    apb_aligned = 1'b1;
+    apb_read_check(REG_FRAMES, tally_frames, 32'hFFFF_FFFF, 1'b0);
+  endtask
+
   task automatic check_status(input logic [23:0] argument, input logic [63:0] data);
     logic [31:0] expected;
     logic [31:0] mask;
@@ -1592,6 +1628,9 @@ module oba_top_tb;
         end
         OP_COUNTERS: begin
           check_counters(argument, data);
+        end
+        OP_SETTLED_READ: begin
+          settled_read();
         end
         OP_BEAT: begin
           send_beat(data, argument[0], argument[1], int'(argument[15:8]), argument[2]);
