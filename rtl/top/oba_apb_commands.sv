@@ -14,6 +14,8 @@ module oba_apb_commands (
   output logic        evict_request,
   output logic [20:0] evict_key,
   input  logic        evict_busy,
+  input  logic        evict_active,
+  output logic        evict_running,
   output logic        evict_ack,
   output logic        evict_busy_status,
 
@@ -71,11 +73,17 @@ module oba_apb_commands (
   assign evict_busy_status = evict_busy || (evict_hold != '0) || evict_request
                              || clear_busy_status || bist_busy;
 
+  // A taken eviction runs to its end before a map clear or BIST starts, so
+  // it always acts on the map as it was when it was taken. Eviction wins a
+  // tie with a clear taken in the same cycle.
+  assign evict_running = evict_take || evict_request || (evict_hold != '0) || evict_active;
+
   // ====================================================================
   // Map clear
   // ====================================================================
 
-  assign clear_take = clear_pending && core_ready && !clear_busy && !bist_busy && (clear_hold == '0);
+  assign clear_take = clear_pending && core_ready && !clear_busy && !bist_busy && (clear_hold == '0)
+                      && !evict_running;
 
   oba_toggle_receive u_clear_receive (
     .clk        (core_clk),

@@ -184,7 +184,9 @@ module oba_apb_regs
   assign clear_outstanding        = clear_toggle != copy_clear_ack;
   assign status_clear_outstanding = status_clear_toggle != copy_status_clear_ack;
 
-  assign evict_busy     = evict_outstanding || copy_status[4];
+  // An eviction waits for a clear not yet seen in a snapshot, or it would
+  // run on the cleared map
+  assign evict_busy     = evict_outstanding || clear_outstanding || copy_status[4];
   assign clear_busy     = clear_outstanding || copy_status[5];
   assign config_pending = commit_outstanding || copy_status[6];
 
@@ -299,7 +301,7 @@ module oba_apb_regs
     if (apb_pwrite && command_bit && (word == WORD_EVICT) && evict_busy) begin
       access_error = 1'b1;
     end
-    if (apb_pwrite && command_bit && (word == WORD_MAP_CLEAR) && clear_busy) begin
+    if (apb_pwrite && command_bit && (word == WORD_MAP_CLEAR) && (clear_busy || evict_outstanding)) begin
       access_error = 1'b1;
     end
   end

@@ -11,6 +11,7 @@ module oba_bist_sequencer
 
   input  logic        start_toggle_far,
   input  logic        core_idle,
+  input  logic        evict_running,
   input  logic        core_ready,
   input  logic        clear_busy,
 
@@ -161,7 +162,7 @@ module oba_bist_sequencer
         end
 
         WAIT_IDLE: begin
-          if (core_idle && core_ready && !clear_busy) begin
+          if (core_idle && core_ready && !clear_busy && !evict_running) begin
             state          <= RUN_TOP;
             march_start    <= 1'b1;
             march_finished <= '0;

@@ -36,6 +36,7 @@ module oba_control
   output logic        evict_request,
   output logic [20:0] evict_key,
   input  logic        evict_busy,
+  input  logic        evict_active,
   output logic        clear_request,
   input  logic        clear_busy,
 
@@ -187,6 +188,7 @@ module oba_control
   logic evict_ack;
   logic clear_ack;
   logic evict_busy_status;
+  logic evict_running;
   logic clear_busy_status;
   logic bist_running;
   logic bist_done;
@@ -215,6 +217,8 @@ module oba_control
     .evict_request      (evict_request),
     .evict_key          (evict_key),
     .evict_busy         (evict_busy),
+    .evict_active       (evict_active),
+    .evict_running      (evict_running),
     .evict_ack          (evict_ack),
     .evict_busy_status  (evict_busy_status),
     .clear_toggle_far   (clear_toggle),
@@ -287,6 +291,7 @@ module oba_control
     .core_idle        (core_idle),
     .core_ready       (core_ready),
     .clear_busy       (clear_busy_status),
+    .evict_running    (evict_running),
     .bist_request     (bist_request),
     .bist_active      (bist_active),
     .bist_finished    (bist_finished),

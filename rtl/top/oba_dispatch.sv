@@ -27,6 +27,7 @@ module oba_dispatch
   input  logic                                  quarantine_full,
   input  logic                                  eviction_done,
   output logic                                  evict_busy,
+  output logic                                  evict_active,
   output logic                                  evict_miss,
 
   // Frames
@@ -272,6 +273,7 @@ module oba_dispatch
 
   assign evict_ready = evict_command_valid && !evict_in_flight && !quarantine_full;
   assign evict_busy  = evict_command_valid || evict_in_flight || quarantine_full;
+  assign evict_active = evict_command_valid || evict_in_flight;
 
   // ====================================================================
   // Frame state

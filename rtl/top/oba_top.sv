@@ -67,6 +67,7 @@ module oba_top
   logic                                 evict_request;
   logic [KEY_BITS-1:0]                  evict_key;
   logic                                 evict_busy;
+  logic                                 evict_active;
   logic                                 merge_tvalid;
   logic                                 clear_request;
   logic                                 clear_busy;
@@ -198,6 +199,7 @@ module oba_top
     .evict_request     (evict_request),
     .evict_key         (evict_key),
     .evict_busy        (evict_busy),
+    .evict_active      (evict_active),
     .clear_request     (clear_request),
     .clear_busy        (clear_busy),
     .core_ready        (core_ready),
@@ -301,6 +303,7 @@ module oba_top
     .quarantine_full (quarantine_full),
     .eviction_done   (eviction_done),
     .evict_busy      (evict_busy),
+    .evict_active    (evict_active),
     .evict_miss      (dispatch_evict_miss),
     .result_done     (result_done),
     .result_frame    (result_frame),
