@@ -41,6 +41,7 @@ OP_CLEAR = 0x31
 OP_CLEAR_EVICT = 0x32
 OP_EVICT_CLEAR = 0x33
 OP_EVICT_BIST = 0x34
+OP_EVICT_BIST_END = 0x35
 OP_VIS_READY = 0x40
 OP_CORE_RESET = 0x50
 OP_APB_RESET = 0x51
@@ -273,12 +274,17 @@ class Script:
         self.block.status_clear(STATUS_MAP_CLEARED)
         self.op(OP_EVICT_CLEAR, gap, key)
 
-    def evict_at_bist(self, key, delay):
-        """A held brick evicted delay ns into the BIST start, before the test or missed after it."""
+    def evict_at_bist(self, key, delay, running=False):
+        """A held brick evicted delay ns into a BIST start, before the test or missed after it."""
         assert self.block.evict(key)
         self.block.bist()
         self.block.status_clear(STATUS_MAP_CLEARED | STATUS_EVICT_MISS)
         self.op(OP_EVICT_BIST, delay, key)
+        self.op(OP_TAP_BIST_WAIT, 1, 0)
+        if running:
+            self.poll(STATUS_BIST_RUNNING, STATUS_BIST_RUNNING, 60)
+        self.op(OP_TAP_BIST_WAIT, ARG_TIMED, 0)
+        self.op(OP_EVICT_BIST_END)
 
     # ------------------------------------------------------------------
     # Resets and test access
@@ -1250,12 +1256,9 @@ def run_bist():
 
     # The run is given a fault in one word of the free-list macro near its
     # end (+ram_fault), so the test must report a failure and still
-    # reinitialize the block
-    script.op(OP_TAP_BIST_START)
-    script.op(OP_TAP_BIST_WAIT, 1, 0)
-    script.poll(STATUS_BIST_RUNNING, STATUS_BIST_RUNNING, 60)
-    script.op(OP_TAP_BIST_WAIT, ARG_TIMED, 0)
-    script.block.bist()
+    # reinitialize the block. It starts while a brick is evicted.
+    victim = singleton_frames(script, picker, 1)[0]
+    script.evict_at_bist(victim, 240, running=True)
     script.poll(STATUS_CORE_READY, STATUS_CORE_READY | STATUS_BIST_RUNNING, 20)
     script.status()
     script.op(OP_TAP_BIST_STATUS, 0, 0x701)
@@ -1297,19 +1300,9 @@ def run_clear():
     script.counters()
     script.status()
 
-    # Memory test started while a brick is evicted. The run is given a fault
-    # in one word of the banks of one slice (+ram_fault), so that slice's
-    # test must fail.
-    script.status_clear()
-    victim = singleton_frames(script, Picker(cfg, 14), 1)[0]
-    script.evict_at_bist(victim, 240)
-    script.poll(STATUS_CORE_READY, STATUS_CORE_READY | STATUS_BIST_RUNNING, 20)
-    script.status()
-    script.op(OP_TAP_BIST_STATUS, 0, 0x701)
-    script.image(sparse, cfg)
-    script.settle()
-
-    # A map clear and a memory test start meet, and both run
+    # A map clear and a memory test start meet, and both run. The run is
+    # given a fault in one word of the banks of one slice (+ram_fault), so
+    # that slice's test must fail.
     script.status_clear()
     script.map_clear()
     script.op(OP_TAP_BIST_START)
@@ -1317,6 +1310,9 @@ def run_clear():
     script.block.bist()
     script.poll(STATUS_CORE_READY, STATUS_CORE_READY | STATUS_CLEAR_BUSY | STATUS_BIST_RUNNING, 20)
     script.status()
+    script.op(OP_TAP_BIST_STATUS, 0, 0x701)
+    script.image(sparse, cfg)
+    script.settle()
     script.image(dense, cfg)
     script.settle()
     script.counters()

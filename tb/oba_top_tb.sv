@@ -50,6 +50,7 @@ module oba_top_tb;
   localparam logic [7:0] OP_CLEAR_EVICT    = 8'h32;
   localparam logic [7:0] OP_EVICT_CLEAR    = 8'h33;
   localparam logic [7:0] OP_EVICT_BIST     = 8'h34;
+  localparam logic [7:0] OP_EVICT_BIST_END = 8'h35;
   localparam logic [7:0] OP_VIS_READY      = 8'h40;
   localparam logic [7:0] OP_CORE_RESET     = 8'h50;
   localparam logic [7:0] OP_APB_RESET      = 8'h51;
@@ -946,7 +947,7 @@ module oba_top_tb;
 
   // STATUS readings wait for a fresh snapshot first
   task automatic status_settle();
-    repeat (40) @(posedge apb_pclk);
+    repeat (SETTLE_APB_CYCLES + 8) @(posedge apb_pclk);
   endtask
 
   task automatic poll_status(input logic [31:0] expected, input logic [31:0] mask, input int limit_us);
@@ -1455,16 +1456,17 @@ module oba_top_tb;
   // it and then misses on the cleared map. The EVICT write starts delay ns
   // after the BIST_START data scan begins, whose Update-DR comes four TCK
   // cycles later.
+  int          bist_evict_delay;
+  bit          bist_evict_refused;
+  logic [31:0] bist_evict_count;
+
   task automatic evict_at_bist_start(input int delay, input logic [31:0] key);
     logic [31:0] value;
     bit          error;
-    bit          refused;
-    bit          miss;
     int          waits;
-    logic [31:0] evictions;
-    string       outcome;
+    bist_evict_delay = delay;
     apb_write(REG_EVICT_KEY, key, 1'b0);
-    apb_read(REG_EVICTIONS, evictions, error);
+    apb_read(REG_EVICTIONS, bist_evict_count, error);
     fork
       tap_bist_start();
       begin
@@ -1472,30 +1474,37 @@ module oba_top_tb;
         #(delay * 1.0);
         @(negedge apb_pclk);
         apb_aligned = 1'b1;
-        apb_transfer(1'b1, REG_EVICT, 32'd1, value, refused, waits);
+        apb_transfer(1'b1, REG_EVICT, 32'd1, value, bist_evict_refused, waits);
       end
     join
-    tap_bist_wait(1'b0, 1'b1, 100);
+  endtask
+
+  // Outcome once the test has ended
+  task automatic evict_at_bist_end();
+    logic [31:0] value;
+    bit          error;
+    bit          miss;
+    string       outcome;
     wait_commands_done();
     apb_read(REG_STATUS, value, error);
     miss = value[STATUS_EVICT_MISS];
-    if (!refused && !miss) begin
-      evictions++;
+    if (!bist_evict_refused && !miss) begin
+      bist_evict_count++;
       tally_evictions++;
     end
-    apb_read_check(REG_EVICTIONS, evictions, 32'hFFFF_FFFF, 1'b0);
-    if (refused && miss) begin
-      fail($sformatf("EVICT %0d ns into the BIST start refused, yet evict_miss is set", delay));
+    apb_read_check(REG_EVICTIONS, bist_evict_count, 32'hFFFF_FFFF, 1'b0);
+    if (bist_evict_refused && miss) begin
+      fail($sformatf("EVICT %0d ns into the BIST start refused, yet evict_miss is set", bist_evict_delay));
     end
     apb_write(REG_STATUS_CLEAR, (32'd1 << STATUS_EVICT_MISS) | (32'd1 << 1), 1'b0);
-    if (refused) begin
+    if (bist_evict_refused) begin
       outcome = "refused";
     end else if (miss) begin
       outcome = "run after the test, missed";
     end else begin
       outcome = "run before the test";
     end
-    $display("%0.1f ns EVICT %0d ns into the BIST start: %s", $realtime, delay, outcome);
+    $display("%0.1f ns EVICT %0d ns into the BIST start: %s", $realtime, bist_evict_delay, outcome);
   endtask
 
   // ====================================================================
@@ -1660,6 +1669,9 @@ module oba_top_tb;
         end
         OP_EVICT_BIST: begin
           evict_at_bist_start(int'(argument[15:0]), data[31:0]);
+        end
+        OP_EVICT_BIST_END: begin
+          evict_at_bist_end();
         end
         OP_VIS_READY: begin
           ready_low_percent = int'(argument);
