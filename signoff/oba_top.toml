@@ -176,3 +176,29 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added in the layout, after synthesis"
+
+# ----------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------
+
+# Each patch breaks one rule of the interface specification, and the run
+# named must fail on it.
+[[fault]]
+patch = "tests/cases/faults/evicted_id_unquarantined.patch"
+fails = "bench:run/test=evict"
+
+[[fault]]
+patch = "tests/cases/faults/short_frame_no_marker.patch"
+fails = "bench:run/test=short_frame"
+
+[[fault]]
+patch = "tests/cases/faults/tap_reset_synchronous.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/cases/faults/vis_tvalid_in_reset.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/cases/faults/evict_during_clear.patch"
+fails = "bench:run/test=evict"
