@@ -24,6 +24,7 @@ help:
 -include tools/flow.mk
 -include tools/netlist_sim.mk
 -include tools/flat_timing.mk
+-include tools/rtl_sim.mk
 include mk/physical.mk
 
 # ======================================================================
