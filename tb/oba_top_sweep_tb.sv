@@ -846,7 +846,7 @@ module oba_top_sweep_tb;
 
   // Starts the transfer, marks its start and keeps the bus busy with
   // reads until the window and the longest reset have passed.
-  task automatic issue(input int kind, input bit stop_tck);
+  task automatic issue(input int kind, input int which, input bit stop_tck);
     logic [31:0] data;
     bit          error;
     bit          answered;
@@ -891,6 +891,19 @@ module oba_top_sweep_tb;
     finish = start_time + (window_cycles[kind] + 2) * CORE_PERIOD + TAP_RESET_CYCLES * TCK_PERIOD + 20.0;
     while ($realtime < finish) begin
       apb_access(1'b0, kind == XFER_SNAPSHOT ? REG_KEYS : REG_STATUS, '0, data, error, answered);
+      if (kind == XFER_SNAPSHOT) begin
+        window_read_check(which, data, error, answered);
+      end
+    end
+  endtask
+
+  // The core's counters stand still during the snapshot sweep, so every
+  // KEYS read answered without error returns the count from before the
+  // point, or zero once a core reset has cleared it.
+  task automatic window_read_check(input int which, input logic [31:0] data, input bit error,
+                                   input bit answered);
+    if (answered && !error && data !== base_keys && !(which == RESET_CORE && data == 32'd0)) begin
+      fail($sformatf("KEYS read %0d during the window, %0d expected", data, base_keys));
     end
   endtask
 
@@ -1055,7 +1068,7 @@ module oba_top_sweep_tb;
     point_begin({transfer_name(kind), " window"});
     prepare(kind);
     fork
-      issue(kind, 1'b0);
+      issue(kind, -1, 1'b0);
       begin
         @(start_event);
         wait_acknowledged(kind);
@@ -1083,7 +1096,7 @@ module oba_top_sweep_tb;
                             0.1 + offset * step));
       prepare(kind);
       fork
-        issue(kind, which == RESET_TAP_STOPPED);
+        issue(kind, which, which == RESET_TAP_STOPPED);
         begin
           @(start_event);
           #(0.1 + offset * step);
