@@ -41,15 +41,20 @@ sim-sweep: $(CELL_MODELS)
 # run and the summary judges them all.
 sweep_record = > $(1) 2>&1; echo "EXIT $$?" >> $(1); grep -hE "^(SWEEP|BENCH) " $(1) || echo "$(notdir $(1)): no summary"
 
+# The file lists are long, so only the run's name is echoed
+
 $(SWEEP_DIR)/top_%.log:
-	$(RTL_SIM) --top oba_top_sweep_tb $(SWEEP_TOP_FILES) +sweep=$* $(call sweep_record,$@)
+	@echo "run $(notdir $@)"
+	@$(RTL_SIM) --top oba_top_sweep_tb $(SWEEP_TOP_FILES) +sweep=$* $(call sweep_record,$@)
 
 $(SWEEP_DIR)/random_%.log:
-	$(RTL_SIM) --two-state=random:$(lastword $(subst _, ,$*)) --two-state-module oba_top \
+	@echo "run $(notdir $@)"
+	@$(RTL_SIM) --two-state=random:$(lastword $(subst _, ,$*)) --two-state-module oba_top \
 	  --top oba_top_sweep_tb $(SWEEP_TOP_FILES) +random=$(firstword $(subst _, ,$*)) $(call sweep_record,$@)
 
 $(SWEEP_DIR)/slice_%.log:
-	$(RTL_SIM) --two-state=random:$* --two-state-module oba_slice \
+	@echo "run $(notdir $@)"
+	@$(RTL_SIM) --two-state=random:$* --two-state-module oba_slice \
 	  --top oba_slice_random_tb $(SWEEP_SLICE_FILES) +test=resets $(call sweep_record,$@)
 
 # ====================================================================
@@ -64,7 +69,8 @@ sim-sweep-bad: $(CELL_MODELS)
 	sed '0,/reference <= toggle_sync;/s//reference <= 1\x27b0;/' rtl/top/oba_toggle_receive.sv \
 	  > $(SWEEP_BAD_DIR)/oba_toggle_receive.sv
 	! cmp -s rtl/top/oba_toggle_receive.sv $(SWEEP_BAD_DIR)/oba_toggle_receive.sv
-	$(RTL_SIM) --top oba_top_sweep_tb $(filter-out rtl/top/oba_toggle_receive.sv,$(SWEEP_TOP_FILES)) \
+	@echo "run top_bist.log with the bad receiver"
+	@$(RTL_SIM) --top oba_top_sweep_tb $(filter-out rtl/top/oba_toggle_receive.sv,$(SWEEP_TOP_FILES)) \
 	  $(SWEEP_BAD_DIR)/oba_toggle_receive.sv +sweep=bist $(call sweep_record,$(SWEEP_BAD_DIR)/top_bist.log)
 	grep -m4 -E "^(ERROR|MISS)" $(SWEEP_BAD_DIR)/top_bist.log
 	python3 scripts/sweep_summary.py --expect-failures $(SWEEP_BAD_DIR)/top_bist.log
