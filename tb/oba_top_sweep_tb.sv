@@ -891,19 +891,25 @@ module oba_top_sweep_tb;
     finish = start_time + (window_cycles[kind] + 2) * CORE_PERIOD + TAP_RESET_CYCLES * TCK_PERIOD + 20.0;
     while ($realtime < finish) begin
       apb_access(1'b0, kind == XFER_SNAPSHOT ? REG_KEYS : REG_STATUS, '0, data, error, answered);
-      if (kind == XFER_SNAPSHOT) begin
-        window_read_check(which, data, error, answered);
-      end
+      window_read_check(kind, which, data, error, answered);
     end
   endtask
 
   // The core's counters stand still during the snapshot sweep, so every
   // KEYS read answered without error returns the count from before the
-  // point, or zero once a core reset has cleared it.
-  task automatic window_read_check(input int which, input logic [31:0] data, input bit error,
+  // point, or zero once a core reset has cleared it. A status clear shows
+  // both of its bits cleared or neither, unless a core reset has set
+  // map_cleared again.
+  task automatic window_read_check(input int kind, input int which, input logic [31:0] data, input bit error,
                                    input bit answered);
-    if (answered && !error && data !== base_keys && !(which == RESET_CORE && data == 32'd0)) begin
+    if (!answered || error) begin
+      return;
+    end
+    if (kind == XFER_SNAPSHOT && data !== base_keys && !(which == RESET_CORE && data == 32'd0)) begin
       fail($sformatf("KEYS read %0d during the window, %0d expected", data, base_keys));
+    end
+    if (kind == XFER_SCLEAR && which != RESET_CORE && data[BIT_MAP_CLEARED] != data[BIT_EVICT_MISS]) begin
+      fail($sformatf("STATUS %08h during the window: status clear seen in part", data));
     end
   endtask
 
