@@ -67,6 +67,8 @@ module oba_top
   logic                                 evict_request;
   logic [KEY_BITS-1:0]                  evict_key;
   logic                                 evict_busy;
+  logic                                 evict_active;
+  logic                                 merge_tvalid;
   logic                                 clear_request;
   logic                                 clear_busy;
   logic                                 core_ready;
@@ -197,6 +199,7 @@ module oba_top
     .evict_request     (evict_request),
     .evict_key         (evict_key),
     .evict_busy        (evict_busy),
+    .evict_active      (evict_active),
     .clear_request     (clear_request),
     .clear_busy        (clear_busy),
     .core_ready        (core_ready),
@@ -300,6 +303,7 @@ module oba_top
     .quarantine_full (quarantine_full),
     .eviction_done   (eviction_done),
     .evict_busy      (evict_busy),
+    .evict_active    (evict_active),
     .evict_miss      (dispatch_evict_miss),
     .result_done     (result_done),
     .result_frame    (result_frame),
@@ -412,10 +416,14 @@ module oba_top
     .idle           (merge_idle),
     .vis_tdata      (vis_tdata),
     .vis_tkeep      (vis_tkeep),
-    .vis_tvalid     (vis_tvalid),
-    .vis_tready     (vis_tready),
+    .vis_tvalid     (merge_tvalid),
+    .vis_tready     (vis_tready && rst_n),
     .vis_tlast      (vis_tlast)
   );
+
+  // The merge is reset two edges after core_rst_n falls, so the
+  // synchronized reset closes the stream from the first edge
+  assign vis_tvalid = merge_tvalid && rst_n;
 
   // ====================================================================
   // Slices
