@@ -249,6 +249,20 @@ module oba_top_sweep_tb;
     end
   end
 
+  // After a core reset depth_tready stays low until a COMMIT has been
+  // answered without error.
+  bit no_set_since_reset = 1'b1;
+
+  always @(negedge core_rst_n) begin
+    no_set_since_reset = 1'b1;
+  end
+
+  always @(posedge core_clk) begin
+    if (monitor_armed && core_rst_n === 1'b1 && no_set_since_reset && depth_tready !== 1'b0) begin
+      fail("depth_tready is high after a core reset before any commit");
+    end
+  end
+
   always @(posedge apb_pclk) begin
     if (monitor_armed && apb_presetn === 1'b0 && apb_psel && apb_penable && apb_pready !== 1'b0) begin
       fail("apb_pready answers an access during APB reset");
@@ -372,6 +386,9 @@ module oba_top_sweep_tb;
       end
       if (!error && !write && address == REG_STATUS && data[BIT_CORE_READY] !== 1'b1) begin
         fail($sformatf("STATUS answers %08h without pslverr", data));
+      end
+      if (!error && write && address == REG_COMMIT && value[0]) begin
+        no_set_since_reset = 1'b0;
       end
     end
     @(negedge apb_pclk);
