@@ -234,8 +234,9 @@ module oba_top_sweep_tb;
   // Handshakes during reset
   // ====================================================================
 
-  // From the first edge that samples a reset low, no handshake is offered.
-  // Before the first reset has ended the outputs hold their start values.
+  // From the first edge that samples a reset low, no handshake is offered,
+  // also on the slices' key links. Before the first reset has ended the
+  // outputs hold their start values.
   bit monitor_armed = 1'b0;
 
   always @(posedge core_clk) begin
@@ -245,6 +246,11 @@ module oba_top_sweep_tb;
       end
       if (vis_tvalid !== 1'b0) begin
         fail("vis_tvalid is high during core reset");
+      end
+      if ((dut.key_valid & dut.key_ready) !== '0) begin
+        fail($sformatf("slice key link transfers during core reset (key_valid %04b)", dut.key_valid));
+      end else if (dut.key_ready !== '0) begin
+        fail($sformatf("slice key_ready %04b during core reset", dut.key_ready));
       end
     end
   end
