@@ -25,7 +25,7 @@ module oba_top_sweep_tb;
   localparam real   FRAME_LIMIT_NS   = 20000.0;
   localparam real   BIST_LIMIT_NS    = 80000.0;
   localparam real   RUN_LIMIT_NS     = 50.0e6;
-  localparam int    POINT_MESSAGES   = 4;
+  localparam int    POINT_MESSAGES   = 6;
   localparam int    FREE_AT_REST     = 6132;
   localparam int    FRAME_KEYS       = 8;
 
@@ -742,21 +742,24 @@ module oba_top_sweep_tb;
     endcase
   endtask
 
+  // The port monitors rest during the recovery of a failed point
   task automatic hard_reset();
-    tck_running  = 1'b1;
-    vis_tready   = 1'b1;
-    depth_tvalid = 1'b0;
-    tms          = 1'b1;
-    core_rst_n   = 1'b0;
-    apb_presetn  = 1'b0;
-    trst_n       = 1'b0;
+    monitor_armed = 1'b0;
+    tck_running   = 1'b1;
+    vis_tready    = 1'b1;
+    depth_tvalid  = 1'b0;
+    tms           = 1'b1;
+    core_rst_n    = 1'b0;
+    apb_presetn   = 1'b0;
+    trst_n        = 1'b0;
     #(4 * TCK_PERIOD);
-    core_rst_n   = 1'b1;
-    apb_presetn  = 1'b1;
-    trst_n       = 1'b1;
-    tap_at_reset = 1'b1;
+    core_rst_n    = 1'b1;
+    apb_presetn   = 1'b1;
+    trst_n        = 1'b1;
+    tap_at_reset  = 1'b1;
     wait_core_ready();
     frames_consumed = frames_seen;
+    monitor_armed   = 1'b1;
   endtask
 
   // ====================================================================
