@@ -63,7 +63,9 @@ $(SWEEP_DIR)/slice_%.log:
 
 # A toggle receiver whose reference resets to zero instead of following
 # the far end. A core reset then turns a TCK toggle left at one into a
-# false BIST start, which the BIST sweep must report.
+# false BIST start, which the BIST sweep must report as such, since other
+# misses may stand in the same run.
+SWEEP_BAD_MESSAGE = BIST_STATUS 1.. after a core reset|a second memory test started
 sim-sweep-bad: $(CELL_MODELS)
 	rm -rf $(SWEEP_BAD_DIR) && mkdir -p $(SWEEP_BAD_DIR)
 	sed '0,/reference <= toggle_sync;/s//reference <= 1\x27b0;/' rtl/top/oba_toggle_receive.sv \
@@ -72,5 +74,6 @@ sim-sweep-bad: $(CELL_MODELS)
 	@echo "run top_bist.log with the bad receiver"
 	@$(RTL_SIM) --top oba_top_sweep_tb $(filter-out rtl/top/oba_toggle_receive.sv,$(SWEEP_TOP_FILES)) \
 	  $(SWEEP_BAD_DIR)/oba_toggle_receive.sv +sweep=bist $(call sweep_record,$(SWEEP_BAD_DIR)/top_bist.log)
-	grep -m4 -E "^(ERROR|MISS)" $(SWEEP_BAD_DIR)/top_bist.log
 	python3 scripts/sweep_summary.py --expect-failures $(SWEEP_BAD_DIR)/top_bist.log
+	@grep -m4 -E "$(SWEEP_BAD_MESSAGE)" $(SWEEP_BAD_DIR)/top_bist.log \
+	  || { echo "BAD INPUT NOT CAUGHT: no false BIST start reported"; exit 1; }
