@@ -977,6 +977,7 @@ module oba_top_sweep_tb;
     if (must_start && value[2] !== 1'b1) begin
       fail($sformatf("memory test never started, BIST_STATUS %03b", value));
     end
+    note_outcome(XFER_BIST, which, value[2] === 1'b1);
 
     if (value[2] === 1'b1 && full_runs < 3) begin
       full_runs++;
@@ -1001,6 +1002,27 @@ module oba_top_sweep_tb;
     end
   endtask
 
+  // Taken and dropped commands, by transfer and reset
+  int taken_count   [string];
+  int dropped_count [string];
+
+  function automatic void note_outcome(input int kind, input int which, input bit taken);
+    string key;
+    if (which < 0) begin
+      return;
+    end
+    key = {transfer_name(kind), " ", reset_name[which]};
+    if (!taken_count.exists(key)) begin
+      taken_count[key]   = 0;
+      dropped_count[key] = 0;
+    end
+    if (taken) begin
+      taken_count[key]++;
+    end else begin
+      dropped_count[key]++;
+    end
+  endfunction
+
   task automatic outcome(input int kind, input int which);
     logic [31:0] data;
     bit          received;
@@ -1019,6 +1041,7 @@ module oba_top_sweep_tb;
         if (must_happen(which) && !data[BIT_PENDING]) begin
           fail("commit lost");
         end
+        note_outcome(kind, which, data[BIT_PENDING]);
         if (data[BIT_PENDING]) begin
           empty_frame_check();
         end else begin
@@ -1039,6 +1062,7 @@ module oba_top_sweep_tb;
         if (must_happen(which) && evicted != 1) begin
           fail("eviction lost");
         end
+        note_outcome(kind, which, evicted == 1);
         frame_check(evicted == 1 ? 1 : 0);
       end
 
@@ -1052,6 +1076,7 @@ module oba_top_sweep_tb;
         if (must_happen(which) && !data[BIT_MAP_CLEARED]) begin
           fail("map clear lost");
         end
+        note_outcome(kind, which, data[BIT_MAP_CLEARED]);
         frame_check(data[BIT_MAP_CLEARED] ? FRAME_KEYS : 0);
       end
 
@@ -1065,6 +1090,7 @@ module oba_top_sweep_tb;
         if (must_happen(which) && data[BIT_MAP_CLEARED]) begin
           fail("status clear lost");
         end
+        note_outcome(kind, which, !data[BIT_MAP_CLEARED]);
         if ((data & STATUS_MASK & ~32'h202) !== (STATUS_REST & ~32'h2)) begin
           fail($sformatf("STATUS %08h after status clear", data));
         end
@@ -1314,6 +1340,10 @@ module oba_top_sweep_tb;
       end
     end
 
+    foreach (taken_count[key]) begin
+      $display("OUTCOME %s reset: taken at %0d points, dropped at %0d", key, taken_count[key],
+               dropped_count[key]);
+    end
     $display("SWEEP %s: %0d points, %0d failures, %0.1f us simulated", sweep_name, points, failures,
              $realtime / 1000.0);
     if (failures > 0) begin
