@@ -240,13 +240,14 @@ module oba_descent_engine
   // No read is made of a node that another context has claimed. The
   // fields of an access are checked in the cycle after its grant, against
   // the claims of the grant cycle, and a void read makes no access.
-  function automatic logic claimed_elsewhere(input int                   reader,
-                                             input logic [NODE_BITS-1:0] target,
-                                             input logic [CONTEXTS-1:0]  claims);
+  function automatic logic claimed_elsewhere(input int                                  reader,
+                                             input logic [NODE_BITS-1:0]                target,
+                                             input logic [CONTEXTS-1:0]                 claims,
+                                             input logic [CONTEXTS-1:0][NODE_BITS-1:0] nodes);
     logic found;
     found = 1'b0;
     for (int c = 0; c < CONTEXTS; c++) begin
-      if ((c != reader) && claims[c] && (node[c] == target)) begin
+      if ((c != reader) && claims[c] && (nodes[c] == target)) begin
         found = 1'b1;
       end
     end
@@ -257,7 +258,7 @@ module oba_descent_engine
     for (genvar c = 0; c < CONTEXTS; c++) begin : g_context_check
       assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
           grant[b][c] |=> (request_kind[c] != 2'd0) || request_void[c]
-                          || !claimed_elsewhere(c, {request_row[c], 2'(b)}, $past(claim_valid)));
+                          || !claimed_elsewhere(c, {request_row[c], 2'(b)}, $past(claim_valid), $past(node)));
     end
   end
 
