@@ -96,6 +96,7 @@ module oba_top
   // Initialization
   logic                                 datapath_rst_n;
   logic [SLICES-1:0]                    slice_rst_n;
+  logic [SLICES-1:0]                    slice_port_rst_n;
   logic                                 fill_active;
   logic [10:0]                          fill_index;
   logic                                 init_active;
@@ -429,9 +430,14 @@ module oba_top
   // Slices
   // ====================================================================
 
+  // The slice reset is a registered output of the initialization, one edge
+  // behind core_rst_n. The synchronized reset reaches the slices at once,
+  // so that no key is handed over from the first edge of a core reset.
+  assign slice_port_rst_n = slice_rst_n & {SLICES{rst_n}};
+
   oba_slice u_slice0 (
     .core_clk        (core_clk),
-    .core_rst_n      (slice_rst_n[0]),
+    .core_rst_n      (slice_port_rst_n[0]),
     .key_valid       (key_valid[0]),
     .key_ready       (key_ready[0]),
     .key_coord       (key_coord[0]),
@@ -465,7 +471,7 @@ module oba_top
 
   oba_slice u_slice1 (
     .core_clk        (core_clk),
-    .core_rst_n      (slice_rst_n[1]),
+    .core_rst_n      (slice_port_rst_n[1]),
     .key_valid       (key_valid[1]),
     .key_ready       (key_ready[1]),
     .key_coord       (key_coord[1]),
@@ -499,7 +505,7 @@ module oba_top
 
   oba_slice u_slice2 (
     .core_clk        (core_clk),
-    .core_rst_n      (slice_rst_n[2]),
+    .core_rst_n      (slice_port_rst_n[2]),
     .key_valid       (key_valid[2]),
     .key_ready       (key_ready[2]),
     .key_coord       (key_coord[2]),
@@ -533,7 +539,7 @@ module oba_top
 
   oba_slice u_slice3 (
     .core_clk        (core_clk),
-    .core_rst_n      (slice_rst_n[3]),
+    .core_rst_n      (slice_port_rst_n[3]),
     .key_valid       (key_valid[3]),
     .key_ready       (key_ready[3]),
     .key_coord       (key_coord[3]),
