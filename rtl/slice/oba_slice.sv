@@ -62,10 +62,11 @@ module oba_slice
 
   // core_rst_n arrives from a flop at the top and is registered once more
   // before it fans out. The output flops also take it straight from the
-  // pin, so that every output is low from the first cycle of reset. In
-  // test mode the pin drives the reset directly, so scan controls it. The
-  // logic behind the node banks is held in reset for the whole memory
-  // test, which then ends in a fresh initialization.
+  // pin, and the pin gates every valid and ready, so that none is offered
+  // at the first edge of a reset. In test mode the pin drives the reset
+  // directly, so scan controls it. The logic behind the node banks is held
+  // in reset for the whole memory test, which then ends in a fresh
+  // initialization.
   logic reset_register;
   logic slice_rst_n;
   logic bist_running;
@@ -81,6 +82,16 @@ module oba_slice
   assign logic_rst_n     = slice_rst_n && !bist_running;
   assign port_rst_n      = core_rst_n && logic_rst_n;
   assign bist_port_rst_n = core_rst_n && slice_rst_n;
+
+  logic queue_key_ready;
+  logic queue_res_valid;
+  logic engine_root_valid;
+  logic buffer_brick_credit;
+
+  assign key_ready    = queue_key_ready && port_rst_n;
+  assign res_valid    = queue_res_valid && port_rst_n;
+  assign root_valid   = engine_root_valid && port_rst_n;
+  assign brick_credit = buffer_brick_credit && port_rst_n;
 
   // ====================================================================
   // Initialization and memory test
@@ -131,7 +142,7 @@ module oba_slice
     .scan_en         (scan_en),
     .enable          (!init_active),
     .key_valid       (key_valid),
-    .key_ready       (key_ready),
+    .key_ready       (queue_key_ready),
     .key_coord       (key_coord),
     .key_root_ptr    (key_root_ptr),
     .key_alloc_root  (key_alloc_root),
@@ -243,7 +254,7 @@ module oba_slice
     .push_drop           (push_drop),
     .push_evicted        (push_evicted),
     .result_full         (result_full),
-    .root_valid          (root_valid),
+    .root_valid          (engine_root_valid),
     .root_fail           (root_fail),
     .root_index          (root_index),
     .root_ptr            (root_ptr)
@@ -305,7 +316,7 @@ module oba_slice
     .rst_n           (logic_rst_n),
     .port_rst_n      (port_rst_n),
     .scan_en         (scan_en),
-    .brick_credit    (brick_credit),
+    .brick_credit    (buffer_brick_credit),
     .brick_gnt_valid (brick_gnt_valid),
     .brick_gnt_id    (brick_gnt_id),
     .brick_empty     (brick_empty),
@@ -327,7 +338,7 @@ module oba_slice
     .push_drop    (push_drop),
     .push_evicted (push_evicted),
     .full         (result_full),
-    .res_valid    (res_valid),
+    .res_valid    (queue_res_valid),
     .res_ready    (res_ready),
     .res_brick    (res_brick),
     .res_new      (res_new),
