@@ -492,6 +492,36 @@ module oba_slice_tb;
   endfunction
 
   // ====================================================================
+  // Handshakes in reset
+  // ====================================================================
+
+  // Every core edge that samples core_rst_n low, the first one included,
+  // must leave each valid and ready output of the slice low. The outputs
+  // are judged at the falling edge that follows it.
+  bit reset_sampled      = 1'b0;
+  int reset_edges        = 0;
+  int offered_at_reset [4] = '{default: 0};
+
+  always @(posedge core_clk) begin
+    reset_sampled = core_rst_n === 1'b0;
+  end
+
+  always @(negedge core_clk) begin
+    if (reset_sampled) begin
+      reset_edges++;
+      if (key_ready !== 1'b0)    fail("key_ready offered at an edge that sampled core_rst_n low");
+      if (res_valid !== 1'b0)    fail("res_valid offered at an edge that sampled core_rst_n low");
+      if (root_valid !== 1'b0)   fail("root_valid offered at an edge that sampled core_rst_n low");
+      if (brick_credit !== 1'b0) fail("brick_credit offered at an edge that sampled core_rst_n low");
+    end else if (core_rst_n === 1'b0) begin
+      offered_at_reset[0] += int'(key_ready === 1'b1);
+      offered_at_reset[1] += int'(res_valid === 1'b1);
+      offered_at_reset[2] += int'(root_valid === 1'b1);
+      offered_at_reset[3] += int'(brick_credit === 1'b1);
+    end
+  end
+
+  // ====================================================================
   // Cycle process
   // ====================================================================
 
@@ -517,10 +547,6 @@ module oba_slice_tb;
       init_done  = 1'b0;
       init_wait  = 0;
       bist_phase = 0;
-      if (key_ready !== 1'b0)    fail("key_ready high in reset");
-      if (res_valid !== 1'b0)    fail("res_valid high in reset");
-      if (root_valid !== 1'b0)   fail("root_valid high in reset");
-      if (brick_credit !== 1'b0) fail("brick_credit high in reset");
       if (bist_done !== 1'b0)    fail("bist_done high in reset");
       if (bist_fail !== 1'b0)    fail("bist_fail high in reset");
     end else if (reset_seen && !init_done && bist_phase == 0) begin
@@ -2898,6 +2924,32 @@ module oba_slice_tb;
       short_traffic();
       check_map();
     end
+
+    // Reset at each of the first cycles of an allocating stream, so that
+    // every valid and ready output is high in the cycle before some reset
+    // edge
+    for (int offset = 0; offset < 24; offset++) begin
+      random_patterns();
+      if (offset % 3 == 2) begin
+        ready_mode = READY_LOW;
+      end
+      plan_random(16, roots);
+      begin_stream();
+      step(offset);
+      reset_slice(RESET_CYCLES);
+      default_patterns();
+      wait_ready();
+      step(2);
+    end
+    note($sformatf("offered before a reset edge: key_ready %0d, res_valid %0d, root_valid %0d, brick_credit %0d",
+                   offered_at_reset[0], offered_at_reset[1], offered_at_reset[2], offered_at_reset[3]));
+    foreach (offered_at_reset[index]) begin
+      if (offered_at_reset[index] == 0) begin
+        fail("reset sweep left an output of the slice low before every reset edge");
+      end
+    end
+    short_traffic();
+    check_map();
 
     // Reset again during initialization
     reset_slice(RESET_CYCLES);
