@@ -99,6 +99,9 @@ module oba_slice
     .group  (init_group)
   );
 
+  // No key is taken while the node lists are linked
+  assert property (@(posedge core_clk) disable iff (port_rst_n !== 1'b1) !(init_active && key_ready));
+
   oba_slice_bist u_bist (
     .clk        (core_clk),
     .rst_n      (slice_rst_n),
