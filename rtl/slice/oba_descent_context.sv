@@ -451,6 +451,18 @@ module oba_descent_context
   assign woken_next = reading && blocked && !turn && !node_event
                    && !claim_held[wait_on] && !granted_q;
 
+  // Wake order of the waiters of one claim. A release wakes every waiter,
+  // only the oldest then asks for the node, and the others keep their
+  // turn until a bank decides on the node without a claim.
+  assert property (@(posedge clk) disable iff (unit_rst_n !== 1'b1)
+                   (reading && blocked && !turn && !node_event && !claim_held[wait_on] && !granted_q) |=> woken);
+  assert property (@(posedge clk) disable iff (unit_rst_n !== 1'b1)
+                   (reading && woken && !node_event && first_waiter) |=> (reading && !blocked));
+  assert property (@(posedge clk) disable iff (unit_rst_n !== 1'b1)
+                   (reading && woken && !node_event && !first_waiter) |=> (blocked && turn));
+  assert property (@(posedge clk) disable iff (unit_rst_n !== 1'b1)
+                   (reading && turn && !node_pass) |=> blocked);
+
   always_comb begin
     state_next        = state;
     node_next         = node;
