@@ -2309,6 +2309,75 @@ module oba_slice_tb;
     end
     restore_bricks();
     check_map();
+
+    bank_rounds();
+    wake_rounds();
+  endtask
+
+  // Five leaf nodes of each bank under root 370, as leaf * 8 + octant
+  // of make_key(370, 0, leaf, octant, 0). The bench cannot see node
+  // indices, so these were read once from a freshly reset slice, whose
+  // allocation order is fixed, and the rounds below start from one.
+  localparam int BANK_LEAVES [4][5] = '{'{0, 4, 7, 9, 12},
+                                        '{1, 8, 10, 13, 16},
+                                        '{2, 5, 11, 14, 19},
+                                        '{3, 6, 15, 17, 20}};
+
+  // Five missing keys on five leaf nodes of one bank, whose slot 0 is
+  // present, claim at once with their bricks withheld. The bank then
+  // holds a word in every entry and the fifth key waits for one. A word
+  // kept in the wrong entry rewrites a leaf with the slots of another,
+  // which the map check finds.
+  task automatic bank_rounds();
+    start_slice();
+    for (int leaf = 0; leaf < 24; leaf++) begin
+      serial(make_key(370, 0, leaf / 8, leaf % 8, 0));
+    end
+    withhold_bricks(361);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int round = 0; round < 2; round++) begin
+        begin_batch();
+        for (int index = 0; index < 5; index++) begin
+          int leaf;
+          leaf = BANK_LEAVES[bank][round == 0 ? index : 4 - index];
+          send_key(make_key(370, 0, leaf / 8, leaf % 8, 1 + round));
+        end
+        step(HELD_WAIT);
+        if (inflight.size() != 5) begin
+          fail($sformatf("%0d of 5 allocations finished while no brick was granted", 5 - inflight.size()));
+        end
+        grant_bricks(5);
+        empty_mode = EMPTY_AUTO;
+        end_stream();
+        empty_mode = EMPTY_LOW;
+      end
+      check_map();
+    end
+    restore_bricks();
+  endtask
+
+  // One missing leaf key from every context but one, its brick withheld.
+  // The first claims the leaf node and the others wait on that claim, so
+  // its release wakes them all in one cycle.
+  task automatic wake_rounds();
+    withhold_bricks(361);
+    for (int round = 0; round < 3; round++) begin
+      begin_batch();
+      for (int index = 0; index < CONTEXTS - 1; index++) begin
+        send_key(make_key(370, 0, round, 0, 3));
+      end
+      step(HELD_WAIT);
+      if (inflight.size() != CONTEXTS - 1) begin
+        fail($sformatf("%0d of %0d repeats finished while no brick was granted",
+                       CONTEXTS - 1 - inflight.size(), CONTEXTS - 1));
+      end
+      grant_bricks(1);
+      empty_mode = EMPTY_AUTO;
+      end_stream();
+      empty_mode = EMPTY_LOW;
+    end
+    restore_bricks();
+    check_map();
   endtask
 
   // --------------------------------------------------------------------
@@ -2948,6 +3017,25 @@ module oba_slice_tb;
         fail("reset sweep left an output of the slice low before every reset edge");
       end
     end
+    short_traffic();
+    check_map();
+
+    // Reset at its minimum length from a busy slice: contexts waiting on
+    // claims and bricks, results held and the key queue full
+    withhold_bricks(93);
+    ready_mode = READY_LOW;
+    for (int index = 0; index < 3 * CONTEXTS; index++) begin
+      plan(make_key(90, index % 2, index % 3, 0, index % 5), 1'b0, index % 2);
+    end
+    begin_stream();
+    step(HELD_WAIT);
+    if (key_ready !== 1'b0) begin
+      fail("slice still takes keys before the reset from a busy state");
+    end
+    reset_slice(RESET_CYCLES);
+    default_patterns();
+    wait_ready();
+    step(2);
     short_traffic();
     check_map();
 
