@@ -237,6 +237,10 @@ def trace(netlist, port_chains):
 # The SI pin of the middle flop of one chain is moved to the net that the
 # flop two places before it drives, so that one flop drops out of the
 # chain and the scan path forks.
+def spell(name):
+    return name if re.match(r"^[A-Za-z_][A-Za-z0-9_$]*(\[\d+\])?$", name) else "\\" + name + " "
+
+
 def break_chain(path, netlist, chains, index, output):
     chain = next((item for item in chains if item["index"] == index), None)
     if chain is None or chain["blocks"]:
@@ -261,9 +265,6 @@ def break_chain(path, netlist, chains, index, output):
         raise ChainError(f"{target} not found in {path}")
     statement = text[start:end]
 
-    def spell(name):
-        return name if re.match(r"^[A-Za-z_][A-Za-z0-9_$]*(\[\d+\])?$", name) else "\\" + name + " "
-
     changed, count = re.subn(r"\.SI\(\s*" + re.escape(spell(old_net)) + r"\s*\)",
                              ".SI(" + spell(new_net) + ")", statement)
     if count != 1:
@@ -271,6 +272,29 @@ def break_chain(path, netlist, chains, index, output):
     with open(output, "w") as handle:
         handle.write(text[:start] + changed + text[end:])
     return target, old_net, new_net
+
+
+def live_macro_enable(path, netlist, instance, output):
+    if instance not in netlist.pins or "ce_in" not in netlist.pins[instance]:
+        raise ChainError(f"no macro {instance} with a ce_in pin in {path}")
+    first = scan_sinks(netlist, "scan_in[0]", {})[0][1]
+    new_net = netlist.pins[first]["QN"]
+    old_net = netlist.pins[instance]["ce_in"]
+
+    with open(path) as handle:
+        text = handle.read()
+    start = text.find(" " + spell(instance))
+    end = text.find(";", start)
+    if start < 0 or end < 0:
+        raise ChainError(f"{instance} not found in {path}")
+    statement = text[start:end]
+    changed, count = re.subn(r"\.ce_in\(\s*" + re.escape(spell(old_net)) + r"\s*\)",
+                             ".ce_in(" + spell(new_net) + ")", statement)
+    if count != 1:
+        raise ChainError(f"ce_in of {instance} not found in {path}")
+    with open(output, "w") as handle:
+        handle.write(text[:start] + changed + text[end:])
+    return old_net, new_net
 
 
 # ====================================================================
@@ -288,6 +312,9 @@ def main():
     parser.add_argument("--plusargs", help="write the chains as simulator plusargs here")
     parser.add_argument("--break-chain", type=int, metavar="INDEX",
                         help="write a copy with one SI pin of this chain moved, to --output")
+    parser.add_argument("--live-macro-enable", metavar="INSTANCE",
+                        help="write a copy whose macro INSTANCE takes ce_in from the first flop of chain 0, "
+                             "to --output")
     parser.add_argument("--output")
     arguments = parser.parse_args()
 
@@ -307,6 +334,11 @@ def main():
             target, old_net, new_net = break_chain(arguments.netlist, netlist, chains,
                                                    arguments.break_chain, arguments.output)
             print(f"{arguments.output}: SI of {target} moved from {old_net} to {new_net}")
+            return 0
+        if arguments.live_macro_enable is not None:
+            old_net, new_net = live_macro_enable(arguments.netlist, netlist, arguments.live_macro_enable,
+                                                 arguments.output)
+            print(f"{arguments.output}: ce_in of {arguments.live_macro_enable} moved from {old_net} to {new_net}")
             return 0
     except ChainError as error:
         print(f"SCAN FAIL {arguments.netlist}: {error}")

@@ -11,7 +11,9 @@ module oba_scan_shift #(
   output logic              scan_en,
   output logic              test_mode,
   output logic [CHAINS-1:0] scan_in,
-  input  logic [CHAINS-1:0] scan_out
+  input  logic [CHAINS-1:0] scan_out,
+  output logic              done,
+  output logic              passed
 );
 
   // Each pattern is one chain length plus this many bits long.
@@ -95,6 +97,8 @@ module oba_scan_shift #(
     scan_en     = 1'b1;
     test_mode   = 1'b1;
     scan_in     = '0;
+    done        = 1'b0;
+    passed      = 1'b0;
     #1;
     if (!ready) begin
       $error("scan chain list incomplete");
@@ -151,13 +155,19 @@ module oba_scan_shift #(
         end
       end
       if (failed == 0) begin
-        $display("SCAN PASS: %0d chains", CHAINS);
+        $display("SCAN shift of %0d chains passed", CHAINS);
+        passed = 1'b1;
       end else begin
         $display("SCAN FAIL: %0d of %0d chains", failed, CHAINS);
         $error("scan shift mismatches");
       end
     end
-    $finish;
+
+    // The testbench leaves shift, resets the design and runs traffic.
+    scan_en   = 1'b0;
+    test_mode = 1'b0;
+    scan_in   = '0;
+    done      = 1'b1;
   end
 
 endmodule
