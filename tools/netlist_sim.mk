@@ -22,7 +22,7 @@ NETSIM_SLICE_RTL = $(call netsim_rtl,oba_slice)
 NETSIM_TOP_RTL   = $(call netsim_rtl,oba_top)
 
 .PHONY: sim-netlist sim-scan-slice sim-scan-top sim-bist-slice sim-bist-top sim-xcheck-slice \
-        sim-xcheck-top sim-netlist-bad
+        sim-xcheck-top sim-netlist-bad sim-scan-bad
 
 sim-netlist: sim-scan-slice sim-scan-top sim-bist-slice sim-bist-top sim-xcheck-slice sim-xcheck-top \
              sim-netlist-bad
@@ -140,6 +140,8 @@ sim-xcheck-top: $(CELL_MODELS)
 # Each check must fail on its bad input, with the message given:
 #   scan     a slice netlist in which one SI pin of chain 1 skips a flop;
 #            the trace and the shift both fail
+#   enable   a slice netlist whose bank 0 ce_in is driven by the first flop
+#            of chain 0, so the macro is enabled in shift
 #   memory   the slice's memory test with a faulty bank reports bist_fail 1,
 #            so the fault-free check fails
 #   unknown  RTL copies whose res_valid (slice) or apb_pslverr (top) is
@@ -154,7 +156,20 @@ define netsim_bad
 	echo "$(notdir $(1)): failed as expected, exit $$status: $$(grep -m1 -E "$(2)" $(1))"
 endef
 
-sim-netlist-bad: $(CELL_MODELS)
+BAD_ENABLE_DIR = $(NETSIM_DIR)/bad_enable
+
+sim-scan-bad: $(CELL_MODELS)
+	@$(call need_file,$(SLICE_NETLIST),slice netlist)
+	rm -rf $(BAD_ENABLE_DIR) && mkdir -p $(BAD_ENABLE_DIR)
+	python3 scripts/scan_chains.py $(SLICE_NETLIST) --chains 4 --plusargs $(BAD_ENABLE_DIR)/chains.args \
+	  > $(BAD_ENABLE_DIR)/trace.log
+	python3 scripts/scan_chains.py $(SLICE_NETLIST) --live-macro-enable "u_pool.g_bank[0].u_bank.u_sram.u_macro" \
+	  --output $(BAD_ENABLE_DIR)/slice_live_enable.v
+	@$(call netsim_bad,$(BAD_ENABLE_DIR)/scan_live_enable.log,^SCAN FAIL: macro ce_in 0001 ,\
+	  $(POPPY_GATE) --top oba_slice_scan_tb -f $(BAD_ENABLE_DIR)/chains.args \
+	  $(CELL_MODELS) $(SLICE_MODELS) $(BAD_ENABLE_DIR)/slice_live_enable.v tb/oba_scan_shift.sv tb/oba_slice_scan_tb.sv)
+
+sim-netlist-bad: $(CELL_MODELS) sim-scan-bad
 	@$(call need_file,$(SLICE_NETLIST),slice netlist)
 	rm -rf $(BAD_DIR) && mkdir -p $(BAD_DIR)
 
