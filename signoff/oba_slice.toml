@@ -73,3 +73,15 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added in the layout, after synthesis"
+
+# ----------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------
+
+# The slice has no clear input. A map clear reaches it as a reset from the
+# top, which must empty the brick buffer, since the top counts three
+# credits again. The hazard run resets a slice that holds IDs before its
+# last rounds.
+[[fault]]
+patch = "tests/cases/faults/bricks_kept_over_clear.patch"
+fails = "bench:run/test=hazard"
