@@ -496,28 +496,19 @@ module oba_slice_tb;
   // ====================================================================
 
   // Every core edge that samples core_rst_n low, the first one included,
-  // must leave each valid and ready output of the slice low. The outputs
-  // are judged at the falling edge that follows it.
-  bit reset_sampled      = 1'b0;
-  int reset_edges        = 0;
+  // must find each valid and ready output of the slice low. core_rst_n
+  // changes just after a rising edge, so the outputs are judged at the
+  // falling edge before each rising edge that samples it low.
+  int reset_edges          = 0;
   int offered_at_reset [4] = '{default: 0};
 
-  always @(posedge core_clk) begin
-    reset_sampled = core_rst_n === 1'b0;
-  end
-
   always @(negedge core_clk) begin
-    if (reset_sampled) begin
+    if (core_rst_n === 1'b0) begin
       reset_edges++;
-      if (key_ready !== 1'b0)    fail("key_ready offered at an edge that sampled core_rst_n low");
-      if (res_valid !== 1'b0)    fail("res_valid offered at an edge that sampled core_rst_n low");
-      if (root_valid !== 1'b0)   fail("root_valid offered at an edge that sampled core_rst_n low");
-      if (brick_credit !== 1'b0) fail("brick_credit offered at an edge that sampled core_rst_n low");
-    end else if (core_rst_n === 1'b0) begin
-      offered_at_reset[0] += int'(key_ready === 1'b1);
-      offered_at_reset[1] += int'(res_valid === 1'b1);
-      offered_at_reset[2] += int'(root_valid === 1'b1);
-      offered_at_reset[3] += int'(brick_credit === 1'b1);
+      if (key_ready !== 1'b0)    fail("key_ready offered at an edge that samples core_rst_n low");
+      if (res_valid !== 1'b0)    fail("res_valid offered at an edge that samples core_rst_n low");
+      if (root_valid !== 1'b0)   fail("root_valid offered at an edge that samples core_rst_n low");
+      if (brick_credit !== 1'b0) fail("brick_credit offered at an edge that samples core_rst_n low");
     end
   end
 
@@ -1047,6 +1038,10 @@ module oba_slice_tb;
 
   // Reset of the slice as the top applies it
   task automatic reset_slice(input int length);
+    offered_at_reset[0] += int'(key_ready === 1'b1);
+    offered_at_reset[1] += int'(res_valid === 1'b1);
+    offered_at_reset[2] += int'(root_valid === 1'b1);
+    offered_at_reset[3] += int'(brick_credit === 1'b1);
     core_rst_n = 1'b0;
     clear_epoch();
     step(length);
@@ -2995,8 +2990,8 @@ module oba_slice_tb;
     end
 
     // Reset at each of the first cycles of an allocating stream, so that
-    // every valid and ready output is high in the cycle before some reset
-    // edge
+    // every valid and ready output is high as core_rst_n falls in some
+    // trial
     for (int offset = 0; offset < 24; offset++) begin
       random_patterns();
       if (offset % 3 == 2) begin
@@ -3010,11 +3005,11 @@ module oba_slice_tb;
       wait_ready();
       step(2);
     end
-    note($sformatf("offered before a reset edge: key_ready %0d, res_valid %0d, root_valid %0d, brick_credit %0d",
+    note($sformatf("high as core_rst_n fell: key_ready %0d, res_valid %0d, root_valid %0d, brick_credit %0d",
                    offered_at_reset[0], offered_at_reset[1], offered_at_reset[2], offered_at_reset[3]));
     foreach (offered_at_reset[index]) begin
       if (offered_at_reset[index] == 0) begin
-        fail("reset sweep left an output of the slice low before every reset edge");
+        fail("reset sweep never met a valid or ready output high as core_rst_n fell");
       end
     end
     short_traffic();
