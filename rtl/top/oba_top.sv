@@ -67,6 +67,8 @@ module oba_top
   logic                                 evict_request;
   logic [KEY_BITS-1:0]                  evict_key;
   logic                                 evict_busy;
+  logic                                 evict_active;
+  logic                                 merge_tvalid;
   logic                                 clear_request;
   logic                                 clear_busy;
   logic                                 core_ready;
@@ -94,6 +96,7 @@ module oba_top
   // Initialization
   logic                                 datapath_rst_n;
   logic [SLICES-1:0]                    slice_rst_n;
+  logic [SLICES-1:0]                    slice_port_rst_n;
   logic                                 fill_active;
   logic [10:0]                          fill_index;
   logic                                 init_active;
@@ -197,6 +200,7 @@ module oba_top
     .evict_request     (evict_request),
     .evict_key         (evict_key),
     .evict_busy        (evict_busy),
+    .evict_active      (evict_active),
     .clear_request     (clear_request),
     .clear_busy        (clear_busy),
     .core_ready        (core_ready),
@@ -300,6 +304,7 @@ module oba_top
     .quarantine_full (quarantine_full),
     .eviction_done   (eviction_done),
     .evict_busy      (evict_busy),
+    .evict_active    (evict_active),
     .evict_miss      (dispatch_evict_miss),
     .result_done     (result_done),
     .result_frame    (result_frame),
@@ -412,18 +417,27 @@ module oba_top
     .idle           (merge_idle),
     .vis_tdata      (vis_tdata),
     .vis_tkeep      (vis_tkeep),
-    .vis_tvalid     (vis_tvalid),
-    .vis_tready     (vis_tready),
+    .vis_tvalid     (merge_tvalid),
+    .vis_tready     (vis_tready && rst_n),
     .vis_tlast      (vis_tlast)
   );
+
+  // The merge is reset two edges after core_rst_n falls, so the
+  // synchronized reset closes the stream from the first edge
+  assign vis_tvalid = merge_tvalid && rst_n;
 
   // ====================================================================
   // Slices
   // ====================================================================
 
+  // The slice reset is a registered output of the initialization, one edge
+  // behind core_rst_n. The synchronized reset reaches the slices at once,
+  // so that no key is handed over from the first edge of a core reset.
+  assign slice_port_rst_n = slice_rst_n & {SLICES{rst_n}};
+
   oba_slice u_slice0 (
     .core_clk        (core_clk),
-    .core_rst_n      (slice_rst_n[0]),
+    .core_rst_n      (slice_port_rst_n[0]),
     .key_valid       (key_valid[0]),
     .key_ready       (key_ready[0]),
     .key_coord       (key_coord[0]),
@@ -457,7 +471,7 @@ module oba_top
 
   oba_slice u_slice1 (
     .core_clk        (core_clk),
-    .core_rst_n      (slice_rst_n[1]),
+    .core_rst_n      (slice_port_rst_n[1]),
     .key_valid       (key_valid[1]),
     .key_ready       (key_ready[1]),
     .key_coord       (key_coord[1]),
@@ -491,7 +505,7 @@ module oba_top
 
   oba_slice u_slice2 (
     .core_clk        (core_clk),
-    .core_rst_n      (slice_rst_n[2]),
+    .core_rst_n      (slice_port_rst_n[2]),
     .key_valid       (key_valid[2]),
     .key_ready       (key_ready[2]),
     .key_coord       (key_coord[2]),
@@ -525,7 +539,7 @@ module oba_top
 
   oba_slice u_slice3 (
     .core_clk        (core_clk),
-    .core_rst_n      (slice_rst_n[3]),
+    .core_rst_n      (slice_port_rst_n[3]),
     .key_valid       (key_valid[3]),
     .key_ready       (key_ready[3]),
     .key_coord       (key_coord[3]),
