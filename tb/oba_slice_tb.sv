@@ -492,6 +492,27 @@ module oba_slice_tb;
   endfunction
 
   // ====================================================================
+  // Handshakes in reset
+  // ====================================================================
+
+  // Every core edge that samples core_rst_n low, the first one included,
+  // must find each valid and ready output of the slice low. core_rst_n
+  // changes just after a rising edge, so the outputs are judged at the
+  // falling edge before each rising edge that samples it low.
+  int reset_edges          = 0;
+  int offered_at_reset [4] = '{default: 0};
+
+  always @(negedge core_clk) begin
+    if (core_rst_n === 1'b0) begin
+      reset_edges++;
+      if (key_ready !== 1'b0)    fail("key_ready offered at an edge that samples core_rst_n low");
+      if (res_valid !== 1'b0)    fail("res_valid offered at an edge that samples core_rst_n low");
+      if (root_valid !== 1'b0)   fail("root_valid offered at an edge that samples core_rst_n low");
+      if (brick_credit !== 1'b0) fail("brick_credit offered at an edge that samples core_rst_n low");
+    end
+  end
+
+  // ====================================================================
   // Cycle process
   // ====================================================================
 
@@ -517,10 +538,6 @@ module oba_slice_tb;
       init_done  = 1'b0;
       init_wait  = 0;
       bist_phase = 0;
-      if (key_ready !== 1'b0)    fail("key_ready high in reset");
-      if (res_valid !== 1'b0)    fail("res_valid high in reset");
-      if (root_valid !== 1'b0)   fail("root_valid high in reset");
-      if (brick_credit !== 1'b0) fail("brick_credit high in reset");
       if (bist_done !== 1'b0)    fail("bist_done high in reset");
       if (bist_fail !== 1'b0)    fail("bist_fail high in reset");
     end else if (reset_seen && !init_done && bist_phase == 0) begin
@@ -1021,6 +1038,10 @@ module oba_slice_tb;
 
   // Reset of the slice as the top applies it
   task automatic reset_slice(input int length);
+    offered_at_reset[0] += int'(key_ready === 1'b1);
+    offered_at_reset[1] += int'(res_valid === 1'b1);
+    offered_at_reset[2] += int'(root_valid === 1'b1);
+    offered_at_reset[3] += int'(brick_credit === 1'b1);
     core_rst_n = 1'b0;
     clear_epoch();
     step(length);
@@ -2283,6 +2304,75 @@ module oba_slice_tb;
     end
     restore_bricks();
     check_map();
+
+    bank_rounds();
+    wake_rounds();
+  endtask
+
+  // Five leaf nodes of each bank under root 370, as leaf * 8 + octant
+  // of make_key(370, 0, leaf, octant, 0). The bench cannot see node
+  // indices, so these were read once from a freshly reset slice, whose
+  // allocation order is fixed, and the rounds below start from one.
+  localparam int BANK_LEAVES [4][5] = '{'{0, 4, 7, 9, 12},
+                                        '{1, 8, 10, 13, 16},
+                                        '{2, 5, 11, 14, 19},
+                                        '{3, 6, 15, 17, 20}};
+
+  // Five missing keys on five leaf nodes of one bank, whose slot 0 is
+  // present, claim at once with their bricks withheld. The bank then
+  // holds a word in every entry and the fifth key waits for one. A word
+  // kept in the wrong entry rewrites a leaf with the slots of another,
+  // which the map check finds.
+  task automatic bank_rounds();
+    start_slice();
+    for (int leaf = 0; leaf < 24; leaf++) begin
+      serial(make_key(370, 0, leaf / 8, leaf % 8, 0));
+    end
+    withhold_bricks(361);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int round = 0; round < 2; round++) begin
+        begin_batch();
+        for (int index = 0; index < 5; index++) begin
+          int leaf;
+          leaf = BANK_LEAVES[bank][round == 0 ? index : 4 - index];
+          send_key(make_key(370, 0, leaf / 8, leaf % 8, 1 + round));
+        end
+        step(HELD_WAIT);
+        if (inflight.size() != 5) begin
+          fail($sformatf("%0d of 5 allocations finished while no brick was granted", 5 - inflight.size()));
+        end
+        grant_bricks(5);
+        empty_mode = EMPTY_AUTO;
+        end_stream();
+        empty_mode = EMPTY_LOW;
+      end
+      check_map();
+    end
+    restore_bricks();
+  endtask
+
+  // One missing leaf key from every context but one, its brick withheld.
+  // The first claims the leaf node and the others wait on that claim, so
+  // its release wakes them all in one cycle.
+  task automatic wake_rounds();
+    withhold_bricks(361);
+    for (int round = 0; round < 3; round++) begin
+      begin_batch();
+      for (int index = 0; index < CONTEXTS - 1; index++) begin
+        send_key(make_key(370, 0, round, 0, 3));
+      end
+      step(HELD_WAIT);
+      if (inflight.size() != CONTEXTS - 1) begin
+        fail($sformatf("%0d of %0d repeats finished while no brick was granted",
+                       CONTEXTS - 1 - inflight.size(), CONTEXTS - 1));
+      end
+      grant_bricks(1);
+      empty_mode = EMPTY_AUTO;
+      end_stream();
+      empty_mode = EMPTY_LOW;
+    end
+    restore_bricks();
+    check_map();
   endtask
 
   // --------------------------------------------------------------------
@@ -2898,6 +2988,51 @@ module oba_slice_tb;
       short_traffic();
       check_map();
     end
+
+    // Reset at each of the first cycles of an allocating stream, so that
+    // every valid and ready output is high as core_rst_n falls in some
+    // trial
+    for (int offset = 0; offset < 24; offset++) begin
+      random_patterns();
+      if (offset % 3 == 2) begin
+        ready_mode = READY_LOW;
+      end
+      plan_random(16, roots);
+      begin_stream();
+      step(offset);
+      reset_slice(RESET_CYCLES);
+      default_patterns();
+      wait_ready();
+      step(2);
+    end
+    note($sformatf("high as core_rst_n fell: key_ready %0d, res_valid %0d, root_valid %0d, brick_credit %0d",
+                   offered_at_reset[0], offered_at_reset[1], offered_at_reset[2], offered_at_reset[3]));
+    foreach (offered_at_reset[index]) begin
+      if (offered_at_reset[index] == 0) begin
+        fail("reset sweep never met a valid or ready output high as core_rst_n fell");
+      end
+    end
+    short_traffic();
+    check_map();
+
+    // Reset at its minimum length from a busy slice: contexts waiting on
+    // claims and bricks, results held and the key queue full
+    withhold_bricks(93);
+    ready_mode = READY_LOW;
+    for (int index = 0; index < 3 * CONTEXTS; index++) begin
+      plan(make_key(90, index % 2, index % 3, 0, index % 5), 1'b0, index % 2);
+    end
+    begin_stream();
+    step(HELD_WAIT);
+    if (key_ready !== 1'b0) begin
+      fail("slice still takes keys before the reset from a busy state");
+    end
+    reset_slice(RESET_CYCLES);
+    default_patterns();
+    wait_ready();
+    step(2);
+    short_traffic();
+    check_map();
 
     // Reset again during initialization
     reset_slice(RESET_CYCLES);
