@@ -75,7 +75,8 @@ below. Bench runs are named as top or slice test=NAME.
      - serious
      - IDs return only by eviction of a brick key, which clears the leaf slot
        under a claim before the ID is freed.
-     - top test=evict, slice test=evict
+     - top test=evict (planted fault evicted_id_unquarantined), slice
+       test=evict
    * - L2
      - Configuration copied at a frame start mixes old and new pose, and a
        reset of one domain alone creates or loses a toggle edge.
@@ -112,8 +113,9 @@ below. Bench runs are named as top or slice test=NAME.
      - BIST only when idle, with initialization after it or its abort. BIST
        start as a toggle. Macro enables held low by scan_en in shift, and a
        reset after shift.
-     - top test=bist, slice test=bist, scan shift simulation of the final
-       netlists
+     - top test=bist, slice test=bist, scan runs of the final netlists
+       (sim-scan-slice, sim-scan-top: ce_in checked in shift, resets and
+       traffic after it; sim-scan-bad must fail)
    * - B1
      - One node taken ahead per bank refills one node every three cycles, so
        four banks give 1.33 nodes a cycle against the 2 needed at one fully
@@ -158,7 +160,7 @@ below. Bench runs are named as top or slice test=NAME.
      - TAP flops and the TCK end of the handshake reset asynchronously from
        trst_n and left out of the scan chains. The core end follows the
        synchronized toggle while the core reset or trst_n is active.
-     - top test=resets, top test=bist
+     - top test=resets (planted fault tap_reset_synchronous), top test=bist
    * - R3
      - One lost depth row hangs the block. 479 of 480 rows arrive and then a
        beat with depth_tuser. The frame never gets its marker, dispatch holds
@@ -168,7 +170,8 @@ below. Bench runs are named as top or slice test=NAME.
      - depth_tuser before the last row closes the open frame with an
        inserted marker. Beats after the last row are discarded until
        depth_tuser. Both set the sticky frame_error bit.
-     - top test=short_frame
+     - top test=short_frame (planted fault short_frame_no_marker, caught by
+       the dispatch's frame-parity assertion)
    * - R4
      - Map clear and BIST leave granted IDs in the brick buffers. Slice 0
        holds IDs 100 to 102, the free list is refilled with 0 to 6,143, and
@@ -178,7 +181,8 @@ below. Bench runs are named as top or slice test=NAME.
      - Map clear and the end of BIST reset every slice through its
        core_rst_n and restore the credit counters to three before the free
        list is refilled.
-     - top test=clear, top test=bist
+     - top test=clear, top test=bist, slice test=hazard (planted fault
+       bricks_kept_over_clear, caught by the brick buffer's assertion)
    * - R5
      - Under output backpressure a repeat overtakes the allocating result.
        Context A allocates brick K, releases its claim and waits at a full
@@ -189,7 +193,10 @@ below. Bench runs are named as top or slice test=NAME.
      - An allocating descent releases its claims only after its result has
        entered the result queue. The pipeline model checks that a brick's
        first result carries the new-brick flag.
-     - slice test=hazard, slice test=backpressure, pipeline model
+     - slice test=hazard, slice test=backpressure, pipeline model. No
+       planted fault: a claim released before its result is queued passed
+       every slice run, because results leave the queue oldest first and a
+       waiter's result can never pass the allocating one.
    * - R6
      - The slice's throughput minimum equals the banks' peak. A fully
        allocating descent needs eight accesses, so 500 descents a kcycle needs
