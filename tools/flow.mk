@@ -76,7 +76,7 @@ $$($(1)_DIR)/1_2_yosys.v: $$($(1)_DIR)/netlist.stamp
 $$($(1)_DIR)/1_2_yosys.sdc: $$($(1)_DIR)/netlist.stamp
 	echo "source $(PROJECT)/constraints/$(3)_func.sdc" > $$@
 
-$$($(1)_DIR)/floorplan.hooks: flow/$(3)/config.mk flow/common/outline.tcl flow/common/scan_swap.tcl \
+$$($(1)_DIR)/floorplan.hooks: flow/$(3)/config.mk flow/common/scan_swap.tcl \
                               flow/common/clock_domain.tcl flow/$(3)/macros.tcl flow/$(3)/pins.tcl \
                               flow/$(3)/pdn.tcl flow/common/tapcell.tcl
 	$(STAMP) $$@ $$($(1)_DIR)/2_1_floorplan.odb -- $$^
