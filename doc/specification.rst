@@ -129,7 +129,7 @@ table, brick buffer and result queue sit at the north end beside the pins.
 The slices route on M1 to M6 and have their supply pins on M7. The top routes
 on M1 to M7. Because M7 is vertical and the slices own M1 to M6 below it,
 horizontal wiring of the top runs only in the spine. M8 and M9 carry power.
-The outline arithmetic is in section 15.
+The outline arithmetic and the frozen outlines are in section 15.
 
 3.2 Clocks
 ----------
@@ -754,7 +754,33 @@ The free-list macro (20.3 x 166.6 um) stands upright in the west column and
 leaves the space below it for the APB registers, the TAP and the top's BIST
 controller.
 
-15.4 Cell mix
+15.4 Frozen outlines
+--------------------
+
+The outlines were sized by the arithmetic above until run R9 and are now
+fixed as numbers in each level's layout settings (DIE_AREA and CORE_AREA),
+so that a new netlist cannot move them. A site is 0.054 um wide and a row
+0.270 um high, and the core keeps a margin of 2.160 um (40 sites, 8 rows)
+to the die on every side. The numbers follow from the core sizes of
+sections 15.2 and 15.3, rounded up to whole sites and rows, as the table
+below gives.
+
+==========  ===========================  ===========================  ==========================
+Level       Core, sites x rows           CORE_AREA (um)               DIE_AREA (um)
+==========  ===========================  ===========================  ==========================
+oba_slice   1,906 x 763                  2.160 2.160 105.084 208.170  0 0 107.244 210.330
+oba_top     11,302 x 1,131               2.160 2.160 612.468 307.530  0 0 614.628 309.690
+==========  ===========================  ===========================  ==========================
+
+The slice core is 102.924 x 206.010 um and its die 107.244 x 210.330 um.
+The top core is 610.308 x 305.370 um and its die 614.628 x 309.690 um.
+The floorplan check fails where a layout's die or row box differs from
+these numbers by a database unit, or where a utilization target is set
+beside them. Cells added later (a new netlist, an ECO) change the
+utilization, which the check holds within 0.5 points of the target on the
+routed level, and never the outline.
+
+15.5 Cell mix
 -------------
 
 SLVT cells make up at most 32% of the cells at each level.

@@ -29,6 +29,9 @@ SLVT_MAX_PCT = 32.0
 # row that the outline rounds it up by.
 FINAL_UTILIZATION_TOLERANCE = 0.5
 
+# Die and core are fixed in the settings and must match to the DEF's unit.
+OUTLINE_TOLERANCE_UM = 0.0005
+
 PIN_TABLES = {
     "oba_slice": {"4.3": "north"},
     "oba_top": {"4.1": "north", "4.2": "south"},
@@ -250,11 +253,35 @@ def check_outline(design, level, settings, masters, report, stage="placed"):
                          f"by more than {UTILIZATION_TOLERANCE} points")
         if abs(aspect - target["aspect"]) > ASPECT_TOLERANCE * target["aspect"]:
             report.fault(f"aspect ratio {aspect:.3f} misses {target['aspect']}")
-    if float(settings.get("CORE_UTILIZATION", 0)) != target["utilization"]:
-        report.fault(f"CORE_UTILIZATION is {settings.get('CORE_UTILIZATION')}, the target {target['utilization']}")
-    if float(settings.get("CORE_ASPECT_RATIO", 0)) != target["aspect"]:
-        report.fault(f"CORE_ASPECT_RATIO is {settings.get('CORE_ASPECT_RATIO')}, the target {target['aspect']}")
+    check_frozen_outline(design, settings, (west, south, east, north), report)
     return west, south, east, north
+
+
+def frozen_box(settings, name, report):
+    """Four coordinates in um from a setting, or None with a fault."""
+    words = settings.get(name, "").split()
+    try:
+        values = [float(word) for word in words]
+    except ValueError:
+        values = []
+    if len(values) != 4:
+        report.fault(f"{name} is not four numbers in the settings ({settings.get(name, 'missing')!r})")
+        return None
+    return values
+
+
+def check_frozen_outline(design, settings, core, report):
+    """The layout's die and core must be the settings' numbers, to the database unit."""
+    if "CORE_UTILIZATION" in settings:
+        report.fault("CORE_UTILIZATION is set, so the flow would size the outline from the netlist")
+    for name, actual in (("DIE_AREA", design["die"]), ("CORE_AREA", core)):
+        expected = frozen_box(settings, name, report)
+        if expected is None:
+            continue
+        if any(abs(a - e) > OUTLINE_TOLERANCE_UM for a, e in zip(actual, expected)):
+            report.fault(f"{name.lower().replace('_', ' ')} of the layout "
+                         f"{' '.join(f'{v:.3f}' for v in actual)} is not {name} "
+                         f"{' '.join(f'{v:.3f}' for v in expected)}")
 
 
 def check_macros(design, level, settings, masters, core, report):

@@ -31,18 +31,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
 # Floorplan
 # ====================================================================
 
-# Width to height 1:2 at 52% utilization, counting scan flops and taps;
-# outline.tcl turns these into the die and core areas.
-export CORE_UTILIZATION  = 52
-export CORE_ASPECT_RATIO = 2
-export CORE_MARGIN       = 2.16
+# Die and core as frozen from run R9, 1:2 at 52% utilization. The
+# specification's floorplan section derives them.
+export DIE_AREA  = 0 0 107.244 210.330
+export CORE_AREA = 2.160 2.160 105.084 208.170
 
-# The clock tree, hold buffers and timing repair add about 11% to the
-# synthesized cell area with scan (4,781 um2 grew to 5,266 um2 by the end
-# of routing), which the outline reserves.
-export LAYOUT_GROWTH     = 1.11
-
-export PRE_FLOORPLAN_TCL  = $(abspath flow/common/outline.tcl)
 export POST_FLOORPLAN_TCL = $(abspath flow/common/scan_swap.tcl)
 export IO_CONSTRAINTS     = $(abspath flow/oba_slice/pins.tcl)
 

@@ -32,17 +32,12 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
 # Floorplan
 # ====================================================================
 
-# Width to height 2:1 at 54% utilization, each slice counted by its
-# outline.
-export CORE_UTILIZATION  = 54
-export CORE_ASPECT_RATIO = 0.5
-export CORE_MARGIN       = 2.16
+# Die and core as frozen from run R9, 2:1 at 54% utilization with each
+# slice counted by its outline. The specification's floorplan section
+# derives them.
+export DIE_AREA  = 0 0 614.628 309.690
+export CORE_AREA = 2.160 2.160 612.468 307.530
 
-# Room for the cell area that the clock tree and repairs add by the end
-# of routing, taken from the slice until the top is measured.
-export LAYOUT_GROWTH     = 1.12
-
-export PRE_FLOORPLAN_TCL  = $(abspath flow/common/outline.tcl)
 export POST_FLOORPLAN_TCL = $(abspath flow/common/scan_swap.tcl)
 export IO_CONSTRAINTS     = $(abspath flow/oba_top/pins.tcl)
 
