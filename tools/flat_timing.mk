@@ -67,7 +67,9 @@ flat-timing-slice:
 	@$(call flat_sessions,$(FLAT_DIR)/slice,oba_slice,$(FLAT_SLICE_NETLIST),$(FLAT_SLICE_SPEF),)
 
 # The slice alone under a copy of its functional constraints with the
-# clock period cut from 1157 to 1000 ps. It must fail on setup.
+# clock period cut from 1157 to 1000 ps. It must fail on setup. Then the
+# slice at FF with the hold uncertainty raised from 8 to 20 ps, which
+# takes 12 ps from every hold slack. It must fail on the hold margin.
 FLAT_BAD_DIR := $(FLAT_DIR)/bad
 
 flat-timing-bad:
@@ -86,3 +88,18 @@ flat-timing-bad:
 	if [ $$result -ne 1 ] || ! grep -q "^FLAT-TIMING FAIL oba_slice func SS: setup -" $(FLAT_BAD_DIR)/run.log; then \
 	  echo "Flat timing did not fail on setup with the cut period (exit $$result)"; exit 1; fi
 	@echo "Flat timing failed on the cut period, as it must"
+	mkdir -p $(FLAT_BAD_DIR)/hold
+	cp constraints/oba_slice_ports.sdc $(FLAT_BAD_DIR)/hold/
+	sed -E 's/^(set_clock_uncertainty -hold) +8 /\1 20 /' constraints/oba_slice_func.sdc \
+	  > $(FLAT_BAD_DIR)/hold/oba_slice_func.sdc
+	grep -q -- "-hold 20 " $(FLAT_BAD_DIR)/hold/oba_slice_func.sdc
+	FLAT_DESIGN=oba_slice FLAT_MODE=func FLAT_CORNER=FF \
+	FLAT_SDC=$(FLAT_BAD_DIR)/hold/oba_slice_func.sdc FLAT_NETLISTS=$(FLAT_SLICE_NETLIST) \
+	FLAT_SPEF=$(FLAT_SLICE_SPEF)/FF.spef FLAT_OUT=$(FLAT_BAD_DIR)/func/FF \
+	  $(FLAT_TIMER) -exit -no_init -threads $(FLAT_THREADS) $(CURDIR)/scripts/flat_timing.tcl \
+	  > $(FLAT_BAD_DIR)/hold.log 2>&1; \
+	result=$$?; \
+	grep -h -E "^FLAT-TIMING (setup|hold|MARGIN|FAIL|PASS)" $(FLAT_BAD_DIR)/hold.log; \
+	if [ $$result -ne 1 ] || ! grep -q "^FLAT-TIMING MARGIN hold " $(FLAT_BAD_DIR)/hold.log; then \
+	  echo "Flat timing did not fail on the hold margin with 12 ps more uncertainty (exit $$result)"; exit 1; fi
+	@echo "Flat timing failed on the hold margin, as it must"

@@ -275,6 +275,9 @@ $$($(1)_DIR)/route.hooks: flow/common/global_route_check.tcl flow/common/detail_
 $$($(1)_DIR)/final.hooks: flow/common/final_timing.tcl
 	$(STAMP) $$@ $$($(1)_DIR)/logs/6_report.log -- $$^
 
+$$($(1)_DIR)/eco.hooks: flow/$(3)/backend.mk flow/common/eco.tcl $(wildcard constraints/$(3)_*.sdc)
+	$(STAMP) $$@ $$($(1)_DIR)/reports/5_4_eco.txt -- $$^
+
 $(2)-cts: $(2)-place $$($(1)_DIR)/cts.hooks
 	$$($(1)_BACK) cts
 
@@ -284,8 +287,19 @@ $(2)-route: $(2)-cts $$($(1)_DIR)/route.hooks
 	$$($(1)_BACK) route
 	grep -h -E "^5_(1_grt|2_route):" $$($(1)_DIR)/logs/5_1_grt.log $$($(1)_DIR)/logs/5_2_route.log
 
+# The post-route ECO reads the routed and filled database and writes
+# 5_route.odb over the flow's copy, so the final stages start from it.
+# It runs again when that database or its stamp is newer than its report.
+$(2)-eco: $(2)-route $$($(1)_DIR)/eco.hooks
+	if [ ! -f $$($(1)_DIR)/reports/5_4_eco.txt -o \
+	     $$($(1)_DIR)/5_3_fillcell.odb -nt $$($(1)_DIR)/reports/5_4_eco.txt ]; then \
+	  rm -f $$($(1)_DIR)/reports/5_4_eco.txt; \
+	  $$($(1)_BACK) run RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco || exit 1; \
+	  test -f $$($(1)_DIR)/reports/5_4_eco.txt; fi
+	cat $$($(1)_DIR)/reports/5_4_eco.txt
+
 # Final database, DEF and SPEF, and a picture of the routed level
-$(2)-final: $(2)-route $$($(1)_DIR)/final.hooks
+$(2)-final: $(2)-eco $$($(1)_DIR)/final.hooks
 	$$($(1)_BACK) $$($(1)_DIR)/logs/6_report.log $$($(1)_DIR)/6_final.sdc
 	if [ ! -f $$($(1)_DIR)/6_final.png -o $$($(1)_DIR)/6_final.def -nt $$($(1)_DIR)/6_final.png ]; then \
 	  QT_QPA_PLATFORM=offscreen $$($(1)_BACK) run OPENROAD_EXE=$(OPENROAD) \
@@ -303,8 +317,8 @@ endef
 $(eval $(call backend_level,SLICE,slice,oba_slice))
 $(eval $(call backend_level,TOP,top,oba_top))
 
-.PHONY: slice-cts slice-route slice-final slice-gds slice-views slice-signoff \
-        top-cts top-route top-final top-gds top-signoff signoff
+.PHONY: slice-cts slice-route slice-eco slice-final slice-gds slice-views slice-signoff \
+        top-cts top-route top-eco top-final top-gds top-signoff signoff
 
 # One Liberty view per corner, each in a session of its own, and the LEF
 # abstract, in build/slice/views.
