@@ -10,6 +10,15 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # ====================================================================
+# Clock paths
+# ====================================================================
+
+# 80 ps holds at SS on every pin of the tree, the port and the banks'
+# clock pins included. Above it the kit's tables step to 160 ps, and a
+# clock buffer's delay moves by 0.2 ps or more per ps of slew.
+set_max_transition -clock_path 80 [get_clocks core_clk]
+
+# ====================================================================
 # Link ports
 # ====================================================================
 

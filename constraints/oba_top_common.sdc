@@ -10,6 +10,14 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_inputs]
 set_load 4 [all_outputs]
 
+# ====================================================================
+# Clock paths
+# ====================================================================
+
+# The slices' limit holds on every tree of the top too, the slices'
+# clock pins included.
+set_max_transition -clock_path 80 [get_clocks {core_clk apb_pclk tck}]
+
 source /opt/signoff/sdc.tcl
 set core_side [at_mean_arrival core_clk]
 set apb_side  [at_mean_arrival apb_pclk]

@@ -800,7 +800,44 @@ within a slice and 100 ps across the block. The APB and TCK trees stay in the
 west column. Clock gates (an ICG cell behind a wrapper) gate each context and
 queue.
 
-16.2 Power grid
+16.2 Clock-path transition
+--------------------------
+
+Every pin of every clock tree (ports, buffers, clock gates, multiplexers,
+register and macro clock pins) is limited to 80 ps of transition at SS,
+by set_max_transition -clock_path in each level's constraints of every mode.
+The limit follows from the kit's SS tables, whose input slews step 5, 10,
+20, 40, 80, 160 and 320 ps, and from the skew budgets.
+
+The sharpest edges in the trees are about 20 ps. A slower edge at a pin
+delays the stage behind it, and routing moves that delay after the tree
+is balanced, so it must fit in the room that the tree leaves under the
+skew target. The table gives the added delay of typical clock loads over
+a 20 ps edge.
+
+=======================================  ==========  ==========  ==========
+Cell and load                            40 ps       80 ps       160 ps
+=======================================  ==========  ==========  ==========
+BUFx12f, 46 fF                           +6.6 ps     +16.2 ps    +29.6 ps
+BUFx16f, 92 fF                           +7.0 ps     +18.0 ps    +33.5 ps
+SDFHx1 clock to QN, 2.9 fF               +6.9 ps     +17.6 ps    +32.9 ps
+=======================================  ==========  ==========  ==========
+
+The trees aim at 50 ps of skew. That leaves 30 ps under the slice's 80 ps
+target, which one stage at 80 ps (about 18 ps) fits and one at 160 ps
+(about 33 ps) does not. Across the block the reserve is 50 ps under 100 ps,
+and a trunk stage and a leaf stage at 80 ps take about 36 ps of it.
+80 ps is also a point of the tables, so no clock pin is timed by
+interpolation across the wide step to 160 ps. At TT the same trees read
+about two thirds of their SS slew, under the 60 ps that sign-off allows
+at register clock pins.
+
+The tree builder aims at 60 ps at the register pins and leaves 20 ps for
+the routed wires. It builds with BUFx8 and stronger buffers only, since
+the weaker ones it had chosen for long trunk wires gave up to 108 ps at SS
+in run R9.
+
+16.3 Power grid
 ---------------
 
 The slice grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps every
@@ -815,7 +852,7 @@ top's analysis takes each slice's current in at the middle row of the slice's
 M7 pins, so the bump rows of the two rails stand 12.5 um either side of that
 row (VDD below, VSS above), and both rails see the same distance to it.
 
-16.3 IR budget
+16.4 IR budget
 --------------
 
 The static drop must stay within 3% of the supply on each rail at 1.25 times

@@ -215,11 +215,13 @@ set worst_pin    ""
 set over         0
 set worst_over   ""
 set worst_excess 0.0
+set unread       {}
 foreach pin $clock_pins {
   set clock_names [lmap clock [get_property $pin clocks] { get_name $clock }]
   foreach transition {rise fall} {
     set slew [get_property $pin slew_max_$transition]
-    if {$slew eq ""} {
+    if {![string is double -strict $slew]} {
+      lappend unread [get_full_name $pin]
       continue
     }
     set limit ""
@@ -254,6 +256,22 @@ if {![dict size $slew_limits]} {
           [llength $clock_pins] $worst_slew $worst_pin $listed]
   if {$over} {
     fault "clock slew over its limit at $over pin transitions, worst $worst_over"
+  }
+}
+
+if {[llength $unread]} {
+  fault "no slew read at [llength $unread] clock pin transitions, such as [lindex $unread 0]"
+}
+
+# A clock without a limit of its own would leave its tree unchecked.
+foreach clock [all_clocks] {
+  if {[$clock is_virtual]} {
+    continue
+  }
+  foreach transition {rise fall} {
+    if {![dict exists $slew_limits [list [get_name $clock] $transition]]} {
+      fault "no clock-path limit in the constraints for [get_name $clock] $transition"
+    }
   }
 }
 if {![llength $clock_pins]} {

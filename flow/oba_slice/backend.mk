@@ -33,9 +33,12 @@ export POST_CTS_TCL           = $(abspath flow/common/cts_repair.tcl)
 export MACRO_CLOCK_CHECK      = fakeram*
 
 # The tree aims at 50 ps of skew against the 80 ps target, leaving room
-# for routing. Its slew aim of 70 ps holds at the slow corner; the
-# typical corner reads about two thirds of that, under its 60 ps limit.
-export CTS_ARGS = -repair_clock_nets -max_skew 50 -max_slew 70
+# for routing. Its slew aim of 60 ps at the register pins leaves 20 ps
+# under the SDC's 80 ps for the routed wires. Buffers below x8 are kept
+# out of the tree: on long trunk wires they gave up to 108 ps at SS.
+CTS_BUFFERS = BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R \
+              BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
+export CTS_ARGS = -repair_clock_nets -max_skew 50 -max_slew 60 -buf_list {$(CTS_BUFFERS)}
 
 # Hold inside a block reads 4 to 6 ps worse when the top times it flat,
 # so the slice keeps a hold margin of its own.

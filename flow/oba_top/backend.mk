@@ -32,7 +32,10 @@ export PRE_CTS_TCL            = $(abspath flow/common/cts_prepare.tcl)
 export POST_CTS_TCL           = $(abspath flow/common/cts_repair.tcl)
 export MACRO_CLOCK_CHECK      = fakeram*
 
-export CTS_ARGS = -repair_clock_nets -max_skew 50 -max_slew 70
+# The slice's tree settings, for the same 80 ps clock-path limit
+CTS_BUFFERS = BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R \
+              BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
+export CTS_ARGS = -repair_clock_nets -max_skew 50 -max_slew 60 -buf_list {$(CTS_BUFFERS)}
 
 # Flat timing reads hold inside a slice a few ps worse than the slice's
 # own run, and the slice views carry none of the top's wire coupling.
