@@ -161,6 +161,25 @@ shift    scan_en = 1, test_mode = 1                  shift periods
 bist     BIST multiplexers select the controllers    core_clk at speed
 =======  ==========================================  ==========================
 
+3.4 Timing margins
+------------------
+
+Each level is handed off with the margins below in every mode, on
+extracted parasitics, and the top timed flat with its four slices must
+hold them as well. The slack already contains the uncertainty of section
+3.2 and the 5% derates, so the margins come on top of them.
+
+==========  ==========  ===============
+Check       Corner      Least slack
+==========  ==========  ===============
+Setup       SS          +25 ps
+Hold        FF          +10 ps
+==========  ==========  ===============
+
+A post-route ECO on each level repairs what falls below these margins. The
+slice's ECO aims hold at +15 ps, because flat timing reads hold inside a
+slice 4 to 6 ps worse than the slice alone.
+
 4 Units
 =======
 

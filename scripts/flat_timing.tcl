@@ -202,16 +202,28 @@ proc say {line} {
 say "design $design  mode $mode  corner $corner  blocks [llength $instances]"
 say ""
 say [format "%-6s %12s %14s %10s" check worst_ps tns_ps failing]
+# Hand-off margins on top of the uncertainty: setup at SS, hold at FF,
+# and no negative slack at any corner.
+set margins [dict create setup [expr {$corner eq "SS" ? 25.0 : 0.0}] \
+                         hold  [expr {$corner eq "FF" ? 10.0 : 0.0}]]
 set verdict pass
+set below {}
 foreach {check side} {setup max hold min} {
   set worst [worst_slack -$side]
   set total [total_negative_slack -$side]
   set failing [failing_endpoints $side]
   say [format "%-6s %12.1f %14.1f %10d" $check $worst $total $failing]
-  if {$worst < 0} {
+  if {![string is double -strict $worst]} {
     set verdict fail
+    lappend below "$check slack not read ($worst)"
+  } elseif {$worst < [dict get $margins $check]} {
+    set verdict fail
+    lappend below [format "%s %.1f ps under the margin of %.1f ps" $check $worst [dict get $margins $check]]
   }
   dict set figures $check $worst
+}
+foreach line $below {
+  say "MARGIN $line"
 }
 
 # Register to register, over the whole design and inside each block,

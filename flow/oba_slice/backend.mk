@@ -53,6 +53,22 @@ export POST_GLOBAL_ROUTE_TCL = $(abspath flow/common/global_route_check.tcl)
 export POST_DETAIL_ROUTE_TCL = $(abspath flow/common/detail_route_check.tcl)
 
 # ====================================================================
+# Post-route ECO
+# ====================================================================
+
+# The routed and filled database is timed on extracted wires in every
+# mode and repaired to the hand-off margins (ps). Its result replaces
+# 5_route.odb, from which the final stages follow.
+
+# Flat timing reads hold inside a slice 4 to 6 ps worse than the slice
+# alone, so the slice's ECO aims 5 ps above the +10 ps hand-off margin.
+export ECO_MODES        = func shift bist
+export ECO_INPUT        = 5_3_fillcell.odb
+export ECO_OUTPUT       = 5_route.odb
+export ECO_SETUP_MARGIN = 25
+export ECO_HOLD_MARGIN  = 15
+
+# ====================================================================
 # Fill
 # ====================================================================
 
