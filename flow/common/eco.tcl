@@ -114,10 +114,13 @@ if {[llength $missed_before]} {
   global_route -start_incremental
 
   # Existing cells keep their places; only new and resized cells are
-  # legalized.
+  # legalized. Only the cells locked here are released afterwards, since
+  # macros and taps are locked already and must stay so.
+  set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
 
@@ -126,10 +129,8 @@ if {[llength $missed_before]} {
   repair_timing -hold -hold_margin $hold_goal -verbose
 
   detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 
   # Nets of new, resized or moved cells lose their wires and are routed
