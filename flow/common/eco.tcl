@@ -20,7 +20,8 @@ set spef_file   [file join $results 5_4_eco.spef]
 # Libraries, database and scenes
 # ====================================================================
 
-# Each file is read once; the memories' typical views stand in both lists.
+# Each file is read once, since the memories' typical views stand in both
+# lists.
 set corner_files [dict create slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES)]
 set read_files {}
 dict for {corner files} $corner_files {
@@ -113,7 +114,7 @@ if {[llength $missed_before]} {
   remove_fillers
   global_route -start_incremental
 
-  # Existing cells keep their places; only new and resized cells are
+  # Existing cells keep their places, and only new and resized cells are
   # legalized. Only the cells locked here are released afterwards, since
   # macros and taps are locked already and must stay so.
   set locked {}
@@ -134,7 +135,7 @@ if {[llength $missed_before]} {
   }
 
   # Nets of new, resized or moved cells lose their wires and are routed
-  # again; all other wires stay as they are.
+  # again. All other wires stay as they are.
   dict for {name now} [cell_masters] {
     if {[dict exists $start_masters $name] && [dict get $start_masters $name] eq $now} continue
     set inst [$block findInst $name]
@@ -178,7 +179,12 @@ dict for {name values} $start_masters {
     incr removed
   }
 }
-set added [llength [lmap name $changed_cells { expr {[dict exists $start_masters $name] ? [continue] : $name} }]]
+set added 0
+foreach name $changed_cells {
+  if {![dict exists $start_masters $name]} {
+    incr added
+  }
+}
 set markers 0
 if {[file exists $reports/5_4_eco_drc.rpt]} {
   set channel [open $reports/5_4_eco_drc.rpt]
@@ -216,3 +222,10 @@ if {[llength $missed_after]} {
 close $channel
 
 orfs_write_db $output_db
+
+# A routed database with violations must not pass as the ECO's result, so
+# the report is set aside and the stage runs again next time.
+if {$markers} {
+  file rename -force $report_file [file join $reports 5_4_eco_failed.txt]
+  error "ECO: the router left $markers violations, see 5_4_eco_drc.rpt"
+}
