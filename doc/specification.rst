@@ -811,8 +811,8 @@ SLVT cells make up at most 32% of the cells at each level.
 ----------------
 
 The core clock enters at the north centre. The top's tree reaches each
-slice's clock pin early by the slice's own insertion delay (about 285 ps at
-SS and 150 ps at FF), which the slice's timing views carry, so that the
+slice's clock pin early by the slice's own insertion delay (about 300 ps at
+SS and 165 ps at FF), which the slice's timing views carry, so that the
 registers of both levels are clocked together. Each slice builds its own
 tree with its banks' clock pins on the register tree. The skew targets are 80 ps
 within a slice and 100 ps across the block. The APB and TCK trees stay in the
