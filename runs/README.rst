@@ -135,9 +135,42 @@ uncertainty. A record of each run is in the file named in the last column.
      - 0
      - 190,344 (die)
      - r09_clean_signoff.rst
+   * - R10a top
+     - R9's databases
+     - diagnosis of the port hold loss
+     - n/a
+     - n/a
+     - +5.2
+     - n/a
+     - n/a
+     - n/a
+     - r10_hold_diagnosis.rst
+   * - R10b slice
+     - e0ff30d
+     - GDS, sign-off slack, electrical, clocks, own checks
+     - +32.3
+     - 0
+     - +16.0
+     - 0
+     - n/a
+     - 22,557 (die)
+     - r10_rebuild_eco.rst
+   * - R10b top
+     - e0ff30d
+     - GDS, sign-off slack, electrical, clocks, own checks
+     - +57.1
+     - 0
+     - +14.8
+     - 0
+     - n/a
+     - 190,344 (die)
+     - r10_rebuild_eco.rst
 
 The RTL was frozen at commit 3892887, with the slice's liveness fix
 (6eeecfa) and the top's free-list timing fix as its last changes; R5 to
 R9 ran on it. R9 is one ``make signoff`` from a clean checkout, and both
-levels ended with SIGNOFF PASS. Pictures of the layouts are in pictures/ and short report
+levels ended with SIGNOFF PASS. R10b rebuilt both levels with frozen
+outlines, clock trees held to 80 ps of transition and a post-route ECO,
+and ran only the slack, electrical and clocks checks of the sign-off
+command. Pictures of the layouts are in pictures/ and short report
 excerpts in excerpts/.
