@@ -73,9 +73,13 @@ The slice's ECO added 957 cells and routed 1,908 nets again, the top's
 4 Sign-off figures
 ==================
 
-The table compares R9 with this run. The slice passed slack, electrical
-and clocks, and the top slack and electrical. The top's clocks check was
-still running when this record was written.
+The table compares R9 with this run. Both levels passed slack, electrical
+and clocks::
+
+    PASS  electrical   19 of 19 items passed, 2514 s
+    PASS  slack        63 of 63 items passed, 2515 s
+    PASS  clocks       33 of 33 items passed, 3444 s
+    SIGNOFF PARTIAL oba_top (not signed off): 3 passed; not run: lock, design, ...
 
 ==================================  ===============  ===============  ============
 Figure                              R9               R10b             Target
@@ -85,6 +89,8 @@ Slice hold slack, FF                +11.3 ps         +16.0 ps         +10 ps
 Slice clock skew                    21.6 ps          25.5 ps          80 ps
 Top setup slack, SS                 +104.6 ps        +57.1 ps         +25 ps
 Top hold slack, FF                  +4.6 ps          +14.8 ps         +10 ps
+Top clock skew                      37.4 ps          25.2 ps          100 ps
+Top clock slew at TT                48.3 ps          39.9 ps          60 ps
 Flat setup slack, SS (own check)    +84.5 ps         +56.6 ps         +25 ps
 Flat hold slack, FF (own check)     +9.4 ps          +14.8 ps         +10 ps
 Slice utilization                   51.7%            51.9%            52%
