@@ -847,9 +847,9 @@ target, which one stage at 80 ps (about 18 ps) fits and one at 160 ps
 (about 33 ps) does not. Across the block the reserve is 50 ps under 100 ps,
 and a trunk stage and a leaf stage at 80 ps take about 36 ps of it.
 80 ps is also a point of the tables, so no clock pin is timed by
-interpolation across the wide step to 160 ps. At TT the same trees read
-about two thirds of their SS slew, under the 60 ps that sign-off allows
-at register clock pins.
+interpolation across the wide step to 160 ps. Sign-off also holds the
+register clock pins to 60 ps at TT, where run R10b read 44 ps in the
+slice and 40 ps in the top.
 
 The tree builder aims at 60 ps at the register pins and leaves 20 ps for
 the routed wires. It builds with BUFx8 and stronger buffers only, since
