@@ -129,7 +129,7 @@ table, brick buffer and result queue sit at the north end beside the pins.
 The slices route on M1 to M6 and have their supply pins on M7. The top routes
 on M1 to M7. Because M7 is vertical and the slices own M1 to M6 below it,
 horizontal wiring of the top runs only in the spine. M8 and M9 carry power.
-The outline arithmetic is in section 15.
+The outline arithmetic and the frozen outlines are in section 15.
 
 3.2 Clocks
 ----------
@@ -160,6 +160,25 @@ func     scan_en = 0, test_mode = 0                  functional periods
 shift    scan_en = 1, test_mode = 1                  shift periods
 bist     BIST multiplexers select the controllers    core_clk at speed
 =======  ==========================================  ==========================
+
+3.4 Timing margins
+------------------
+
+Each level is handed off with the margins below in every mode, on
+extracted parasitics, and the top timed flat with its four slices must
+hold them as well. The slack already contains the uncertainty of section
+3.2 and the 5% derates, so the margins come on top of them.
+
+==========  ==========  ===============
+Check       Corner      Least slack
+==========  ==========  ===============
+Setup       SS          +25 ps
+Hold        FF          +10 ps
+==========  ==========  ===============
+
+A post-route ECO on each level repairs what falls below these margins. The
+slice's ECO aims hold at +15 ps, because flat timing reads hold inside a
+slice 4 to 6 ps worse than the slice alone.
 
 4 Units
 =======
@@ -754,7 +773,33 @@ The free-list macro (20.3 x 166.6 um) stands upright in the west column and
 leaves the space below it for the APB registers, the TAP and the top's BIST
 controller.
 
-15.4 Cell mix
+15.4 Frozen outlines
+--------------------
+
+The outlines were sized by the arithmetic above until run R9 and are now
+fixed as numbers in each level's layout settings (DIE_AREA and CORE_AREA),
+so that a new netlist cannot move them. A site is 0.054 um wide and a row
+0.270 um high, and the core keeps a margin of 2.160 um (40 sites, 8 rows)
+to the die on every side. The numbers follow from the core sizes of
+sections 15.2 and 15.3, rounded up to whole sites and rows, as the table
+below gives.
+
+==========  ===========================  ===========================  ==========================
+Level       Core, sites x rows           CORE_AREA (um)               DIE_AREA (um)
+==========  ===========================  ===========================  ==========================
+oba_slice   1,906 x 763                  2.160 2.160 105.084 208.170  0 0 107.244 210.330
+oba_top     11,302 x 1,131               2.160 2.160 612.468 307.530  0 0 614.628 309.690
+==========  ===========================  ===========================  ==========================
+
+The slice core is 102.924 x 206.010 um and its die 107.244 x 210.330 um.
+The top core is 610.308 x 305.370 um and its die 614.628 x 309.690 um.
+The floorplan check fails where a layout's die or row box differs from
+these numbers by a database unit, or where a utilization target is set
+beside them. Cells added later (a new netlist, an ECO) change the
+utilization, which the check holds within 0.5 points of the target on the
+routed level, and never the outline.
+
+15.5 Cell mix
 -------------
 
 SLVT cells make up at most 32% of the cells at each level.
@@ -766,15 +811,52 @@ SLVT cells make up at most 32% of the cells at each level.
 ----------------
 
 The core clock enters at the north centre. The top's tree reaches each
-slice's clock pin early by the slice's own insertion delay (about 285 ps at
-SS and 150 ps at FF), which the slice's timing views carry, so that the
+slice's clock pin early by the slice's own insertion delay (about 300 ps at
+SS and 165 ps at FF), which the slice's timing views carry, so that the
 registers of both levels are clocked together. Each slice builds its own
 tree with its banks' clock pins on the register tree. The skew targets are 80 ps
 within a slice and 100 ps across the block. The APB and TCK trees stay in the
 west column. Clock gates (an ICG cell behind a wrapper) gate each context and
 queue.
 
-16.2 Power grid
+16.2 Clock-path transition
+--------------------------
+
+Every pin of every clock tree (ports, buffers, clock gates, multiplexers,
+register and macro clock pins) is limited to 80 ps of transition at SS,
+by set_max_transition -clock_path in each level's constraints of every mode.
+The limit follows from the kit's SS tables, whose input slews step 5, 10,
+20, 40, 80, 160 and 320 ps, and from the skew budgets.
+
+The sharpest edges in the trees are about 20 ps. A slower edge at a pin
+delays the stage behind it, and routing moves that delay after the tree
+is balanced, so it must fit in the room that the tree leaves under the
+skew target. The table gives the added delay of typical clock loads over
+a 20 ps edge.
+
+=======================================  ==========  ==========  ==========
+Cell and load                            40 ps       80 ps       160 ps
+=======================================  ==========  ==========  ==========
+BUFx12f, 46 fF                           +6.6 ps     +16.2 ps    +29.6 ps
+BUFx16f, 92 fF                           +7.0 ps     +18.0 ps    +33.5 ps
+SDFHx1 clock to QN, 2.9 fF               +6.9 ps     +17.6 ps    +32.9 ps
+=======================================  ==========  ==========  ==========
+
+The trees aim at 50 ps of skew. That leaves 30 ps under the slice's 80 ps
+target, which one stage at 80 ps (about 18 ps) fits and one at 160 ps
+(about 33 ps) does not. Across the block the reserve is 50 ps under 100 ps,
+and a trunk stage and a leaf stage at 80 ps take about 36 ps of it.
+80 ps is also a point of the tables, so no clock pin is timed by
+interpolation across the wide step to 160 ps. Sign-off also holds the
+register clock pins to 60 ps at TT, where run R10b read 44 ps in the
+slice and 40 ps in the top.
+
+The tree builder aims at 60 ps at the register pins and leaves 20 ps for
+the routed wires. It builds with BUFx8 and stronger buffers only, since
+the weaker ones it had chosen for long trunk wires gave up to 108 ps at SS
+in run R9.
+
+16.3 Power grid
 ---------------
 
 The slice grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps every
@@ -789,7 +871,7 @@ top's analysis takes each slice's current in at the middle row of the slice's
 M7 pins, so the bump rows of the two rails stand 12.5 um either side of that
 row (VDD below, VSS above), and both rails see the same distance to it.
 
-16.3 IR budget
+16.4 IR budget
 --------------
 
 The static drop must stay within 3% of the supply on each rail at 1.25 times

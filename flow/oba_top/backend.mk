@@ -32,7 +32,10 @@ export PRE_CTS_TCL            = $(abspath flow/common/cts_prepare.tcl)
 export POST_CTS_TCL           = $(abspath flow/common/cts_repair.tcl)
 export MACRO_CLOCK_CHECK      = fakeram*
 
-export CTS_ARGS = -repair_clock_nets -max_skew 50 -max_slew 70
+# The slice's tree settings, for the same 80 ps clock-path limit
+CTS_BUFFERS = BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R \
+              BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
+export CTS_ARGS = -repair_clock_nets -max_skew 50 -max_slew 60 -buf_list {$(CTS_BUFFERS)}
 
 # Flat timing reads hold inside a slice a few ps worse than the slice's
 # own run, and the slice views carry none of the top's wire coupling.
@@ -45,6 +48,19 @@ export HOLD_SLACK_MARGIN  = 15
 
 export POST_GLOBAL_ROUTE_TCL = $(abspath flow/common/global_route_check.tcl)
 export POST_DETAIL_ROUTE_TCL = $(abspath flow/common/detail_route_check.tcl)
+
+# ====================================================================
+# Post-route ECO
+# ====================================================================
+
+# The routed and filled database is timed on extracted wires in every
+# mode and repaired to the hand-off margins (ps). Its result replaces
+# 5_route.odb, from which the final stages follow.
+export ECO_MODES        = func shift bist
+export ECO_INPUT        = 5_3_fillcell.odb
+export ECO_OUTPUT       = 5_route.odb
+export ECO_SETUP_MARGIN = 25
+export ECO_HOLD_MARGIN  = 10
 
 # ====================================================================
 # Fill
