@@ -24,7 +24,7 @@ export TIMING_SDC = $(SDC_FILE)
 # ====================================================================
 
 # The tree takes each slice's clock pin as a sink with the insertion
-# delay of its view (about 250 ps at the slow corner), so the slices'
+# delay of its view (about 300 ps at the slow corner), so the slices'
 # registers and the top's own arrive together. Only the memories are
 # held to the top's register tree by the check after the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
