@@ -293,25 +293,28 @@ module oba_top_scan_tb;
       $display("SCAN macro ce_in low in %0d shift cycles", enable_checks);
     end
 
-    // Each reset at its minimum length, all three together
+    // Resets at their minimum lengths
+    // All three fall at the same instant. No chain holds the TAP and nothing
+    // has reset it yet, so its BIST start toggle is still X, and trst_n must
+    // hold the core end of that handshake before the core reset ends. A
+    // trst_n that waited for a falling edge of TCK came after an 8-cycle
+    // core reset. Each reset rises after its own count of rising edges.
+    @(negedge core_clock);
+    core_rst_n  = 1'b0;
+    apb_presetn = 1'b0;
+    trst_n      = 1'b0;
     fork
       begin
-        @(negedge core_clock);
-        core_rst_n = 1'b0;
         repeat (CORE_RESET) @(posedge core_clock);
         #0.1;
         core_rst_n = 1'b1;
       end
       begin
-        @(negedge apb_clock);
-        apb_presetn = 1'b0;
         repeat (APB_RESET) @(posedge apb_clock);
         #0.1;
         apb_presetn = 1'b1;
       end
       begin
-        @(negedge tck);
-        trst_n = 1'b0;
         repeat (TAP_RESET) @(posedge tck);
         #0.1;
         trst_n = 1'b1;
