@@ -32,7 +32,7 @@ set link_inputs [get_ports {
   key_valid key_coord[*] key_root_ptr[*] key_alloc_root key_evict key_frame
   res_ready
   brick_gnt_valid brick_gnt_id[*] brick_empty
-  bist_start core_rst_n
+  bist_start
 }]
 set link_outputs [get_ports {
   key_ready
@@ -46,6 +46,13 @@ set_input_delay  {*}$outside -max 700 $link_inputs
 set_input_delay  {*}$outside -min 0   $link_inputs
 set_output_delay {*}$outside -max 700 $link_outputs
 set_output_delay {*}$outside -min 0   $link_outputs
+
+# The reset pin also gates every valid and ready of the links, so that
+# none is offered at the first edge of a reset. That path crosses the
+# slice into an output budget of 700 ps, so the top must deliver the
+# reset within 200 ps, from its register through one gate.
+set_input_delay  {*}$outside -max 200 [get_ports core_rst_n]
+set_input_delay  {*}$outside -min 0   [get_ports core_rst_n]
 
 # ====================================================================
 # Test ports

@@ -30,13 +30,20 @@ sdc  = ["constraints/oba_slice_bist.sdc"]
 # ----------------------------------------------------------------------
 
 # Both ends of every slice link are registered, so each port gets most of
-# the period on its own side of the boundary.
+# the period on its own side of the boundary. core_rst_n also gates the
+# link outputs inside the slice, so it gets 200 ps and every other input
+# 700 ps.
 [[timing.port]]
 name      = "*"
-input_ns  = [0.0, 0.7]
+input_ns  = [0.0, 0.2]
 output_ns = [0.0, 0.7]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
+
+[[timing.port]]
+name      = ["key_*", "res_ready", "brick_gnt_*", "brick_empty", "bist_start", "scan_en", "test_mode",
+             "scan_in*"]
+input_ns  = [0.0, 0.7]
 
 # ----------------------------------------------------------------------
 # Power window
