@@ -26,6 +26,14 @@ set_case_analysis 0 [get_ports scan_en]
 # The reset synchronizers are in use.
 set_case_analysis 0 [get_ports test_mode]
 
+# With test_mode low, core_rst_n reaches the slices' gated valids and
+# readies, and through them the dispatch's link registers, only by the
+# clear pins of the core synchronizer, as an assertion that no clock
+# edge launches. The release leaves the synchronizer from a clock edge
+# and is timed as a register path.
+set_false_path -setup -from [get_ports core_rst_n] \
+  -through [get_pins {u_slice*/key_ready u_slice*/res_valid u_slice*/root_valid u_slice*/brick_credit}]
+
 # The scan ports carry nothing in this mode, so the chip keeps most of the
 # period for the long wires from the west column to the slices.
 set scan_budget 100

@@ -112,10 +112,14 @@ set_input_delay {*}$tap_side  0 [get_ports trst_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # The reset pin of the core is asynchronous, so its hold is not checked.
 set_false_path -hold -from [get_ports core_rst_n]
-# Assertion reaches depth_tready through the clear pins of the core
-# synchronizer, a path that no clock edge launches. The pin is held low
-# for at least four core periods, far longer than that path.
-set_false_path -setup -from [get_ports core_rst_n] -to [get_ports depth_tready]
+# Assertion reaches depth_tready and vis_tvalid, and apb_pslverr and
+# apb_prdata of a core-backed access, through the clear pins of the
+# synchronizers, a path that no clock edge launches. The pin is held low
+# for at least eight core periods, far longer than that path, and the
+# resets run of the top testbench checks each of these ports from the
+# first edge of the reset.
+set_false_path -setup -from [get_ports core_rst_n] \
+  -to [get_ports {depth_tready vis_tvalid apb_pslverr apb_prdata[*]}]
 # APB reset pin, bounded by one APB period.
 set_max_delay $apb_period -ignore_clock_latency -from [get_ports apb_presetn]
 # The APB reset pin is asynchronous, so its hold is not checked.
