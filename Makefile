@@ -25,6 +25,7 @@ help:
 -include tools/netlist_sim.mk
 -include tools/flat_timing.mk
 include mk/physical.mk
+include mk/handoff.mk
 
 # ======================================================================
 # Protocol models
@@ -88,7 +89,7 @@ clean:
 # that it does not make. Each runs even if one before it failed, and the
 # summary lists every miss.
 SIGNOFF_STEPS = slice-signoff check-bumps top-signoff check-physical-slice check-physical-top \
-                flat-timing flat-timing-bad sim-netlist check-physical-bad
+                flat-timing flat-timing-bad sim-netlist check-physical-bad ir-maps ir-maps-bad
 
 signoff:
 	scripts/run_checks.sh $(SIGNOFF_STEPS)

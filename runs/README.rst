@@ -141,3 +141,9 @@ The RTL was frozen at commit 3892887, with the slice's liveness fix
 R9 ran on it. R9 is one ``make signoff`` from a clean checkout, and both
 levels ended with SIGNOFF PASS. Pictures of the layouts are in pictures/ and short report
 excerpts in excerpts/.
+
+The drop maps in pictures/ (``LEVEL_ir_RAIL.png``) are written by
+``make ir-maps`` (scripts/ir_maps.py) from the voltage files of the sign-off
+runs' ir check, so they hold the signed-off currents and bump sites. Those
+now committed were made from R9's files. The worst point of each map is
+marked, and the script fails unless it equals the sign-off report's.

@@ -46,14 +46,15 @@ def read_straps(path, layer):
 # ======================================================================
 
 
-def bump_sites(die_box, straps, pitch, pad, middle_row):
+def bump_sites(die_box, straps, pitch, pad, middle_row, phase=(0.0, 0.0)):
     """Each rail on a square grid of the pitch, the two grids offset by
     half a pitch both ways; a rail's columns stand on its own straps, and
-    the middle row lies halfway between a VDD row and a VSS row."""
+    the middle row lies halfway between a VDD row and a VSS row. The phase
+    moves both grids off that point."""
     x_min, y_min, x_max, y_max = die_box
     sites = {}
     for net, shift in (("VDD", 0.0), ("VSS", pitch / 2)):
-        first = straps[net][0][0] + shift
+        first = straps[net][0][0] + shift + phase[0]
         while first - pitch >= x_min + pad / 2:
             first -= pitch
         columns = []
@@ -62,7 +63,7 @@ def bump_sites(die_box, straps, pitch, pad, middle_row):
             columns.append(x)
             x += pitch
         rows = []
-        y = middle_row - pitch / 4 + shift
+        y = middle_row - pitch / 4 + shift + phase[1]
         while y - pitch >= y_min + pad / 2:
             y -= pitch
         while y <= y_max - pad / 2:
@@ -121,7 +122,7 @@ def middle_row(def_path, lef_path, macro):
 # ======================================================================
 
 
-def write_toml(path, layer, pitch, pad, middle, sites, points, source):
+def write_toml(path, layer, pitch, pad, middle, sites, points, source, phase=(0.0, 0.0)):
     lines = [
         "# " + "-" * 70,
         f"# {Path(path).name}    Supply bump sites, generated",
@@ -134,9 +135,10 @@ def write_toml(path, layer, pitch, pad, middle, sites, points, source):
         f"# The rows stand {pitch / 4:g} um either side of the slices' middle row",
         f"# (y = {middle:.3f} um), where the analysis feeds each slice's current.",
         f"# VDD bumps: {len(sites['VDD'])}, VSS bumps: {len(sites['VSS'])}.",
-        "",
-        "[power]",
     ]
+    if any(phase):
+        lines.append(f"# Both grids are moved by {phase[0]:g} um in x and {phase[1]:g} um in y from there.")
+    lines += ["", "[power]"]
     for net in ("VDD", "VSS"):
         entries = ", ".join(f'["{layer}", {x:.3f}, {y:.3f}]' for x, y in points[net])
         lines.append(f"sources.{net} = [{entries}]")
@@ -154,13 +156,16 @@ def main():
     parser.add_argument("--macro", default="oba_slice")
     parser.add_argument("--macro-lef", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--phase-x", type=float, default=0.0)
+    parser.add_argument("--phase-y", type=float, default=0.0)
     args = parser.parse_args()
 
     die_box, straps = read_straps(args.def_file, args.layer)
     middle = middle_row(args.def_file, args.macro_lef, args.macro)
-    sites = bump_sites(die_box, straps, args.pitch, args.pad, middle)
+    phase = (args.phase_x, args.phase_y)
+    sites = bump_sites(die_box, straps, args.pitch, args.pad, middle, phase)
     points = source_points(sites, straps, args.pad, args.step)
-    write_toml(args.out, args.layer, args.pitch, args.pad, middle, sites, points, args.source_name)
+    write_toml(args.out, args.layer, args.pitch, args.pad, middle, sites, points, args.source_name, phase)
     print(f"bump_sites: {len(sites['VDD'])} VDD and {len(sites['VSS'])} VSS bumps, "
           f"{len(points['VDD'])} and {len(points['VSS'])} feed points")
 
