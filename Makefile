@@ -16,6 +16,8 @@ help:
 	@echo "make model       protocol models (outside CI)"
 	@echo "make test-model  unit tests of the reference model"
 	@echo "make signoff     every level from RTL to GDS, the sign-off command and the own checks"
+	@echo "make ir-maps     drop maps of both levels from the sign-off runs"
+	@echo "make views       hand-off views in build/views (HANDOFF_BUILD=DIR for another build)"
 
 # ======================================================================
 # Tool steps (synthesis, layout, simulation, equivalence)
@@ -24,6 +26,7 @@ help:
 -include tools/flow.mk
 -include tools/netlist_sim.mk
 -include tools/flat_timing.mk
+-include tools/views.mk
 include mk/physical.mk
 include mk/handoff.mk
 
@@ -89,7 +92,8 @@ clean:
 # that it does not make. Each runs even if one before it failed, and the
 # summary lists every miss.
 SIGNOFF_STEPS = slice-signoff check-bumps top-signoff check-physical-slice check-physical-top \
-                flat-timing flat-timing-bad sim-netlist check-physical-bad ir-maps ir-maps-bad
+                flat-timing flat-timing-bad sim-netlist check-physical-bad ir-maps ir-maps-bad \
+                views views-check views-check-bad picture-cells
 
 signoff:
 	scripts/run_checks.sh $(SIGNOFF_STEPS)

@@ -22,6 +22,8 @@ set top_spef  [setting FLAT_SPEF]
 set blocks    [setting FLAT_BLOCKS]
 set out       [setting FLAT_OUT]
 set lib_dir   [setting FLAT_LIB_DIR [file join [setting FLOW_HOME] platforms asap7 lib NLDM]]
+set view_libs [setting FLAT_VIEW_LIBS]
+set views     [setting FLAT_VIEW_INSTANCES]
 
 foreach name {design mode corner sdc_files netlists out} {
   if {[set $name] eq ""} {
@@ -29,7 +31,7 @@ foreach name {design mode corner sdc_files netlists out} {
     exit 2
   }
 }
-foreach file [concat $sdc_files $netlists [dict values $blocks]] {
+foreach file [concat $sdc_files $netlists [dict values $blocks] $view_libs] {
   if {![file readable $file]} {
     puts "FLAT-TIMING ERROR: cannot read $file"
     exit 2
@@ -86,6 +88,11 @@ foreach cell $macro_cells {
   read_liberty [file join $lib_dir $cell.lib]
 }
 
+# Blocks timed by their Liberty views instead of their netlists
+foreach file $view_libs {
+  read_liberty $file
+}
+
 # ====================================================================
 # Netlists and parasitics
 # ====================================================================
@@ -96,7 +103,7 @@ foreach netlist $netlists {
 link_design $design
 
 set instances [dict keys $blocks]
-foreach instance $instances {
+foreach instance [concat $instances $views] {
   if {[get_cells -quiet $instance] eq ""} {
     puts "FLAT-TIMING ERROR: $design has no instance $instance"
     exit 2
@@ -252,6 +259,48 @@ foreach {check side} {setup max hold min} {
     foreach row [worst_paths $side 5 -through $boundary] {
       say "  [join $row {  }]"
     }
+  }
+}
+
+# ====================================================================
+# Figures at the block boundary
+# ====================================================================
+
+# The same three figures come from a flat run and from a run on the
+# blocks' views, for comparison: paths into the blocks (ending inside
+# them, or at a view's pin), paths out of them, and the level's own
+# endpoints.
+set edge [concat $instances $views]
+if {[llength $edge] > 0} {
+  set edge_inputs  [get_pins -filter "direction == input" [lmap instance $edge { string cat $instance /* }]]
+  set edge_outputs [get_pins -filter "direction == output" [lmap instance $edge { string cat $instance /* }]]
+  set own {}
+  foreach cell $registers {
+    set name [get_full_name $cell]
+    set inside 0
+    foreach instance $edge {
+      if {$name eq $instance || [string match $instance/* $name]} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      lappend own $cell
+    }
+  }
+  set groups [list into [list [expr {[llength $views] ? "-to" : "-through"}] $edge_inputs] \
+                   out  [list -through $edge_outputs] \
+                   own  [list -to [concat $own [all_outputs]]]]
+  say ""
+  say "boundary figures, [llength $own] registers outside the blocks"
+  say [format "%-8s %12s %12s" boundary setup_ps hold_ps]
+  foreach {label selection} $groups {
+    set row [format "%-8s" $label]
+    foreach side {max min} {
+      set ends [find_timing_paths -path_delay $side {*}$selection -group_path_count 1 -sort_by_slack]
+      append row [format " %12s" [expr {[llength $ends] ? [format %.1f [get_property [lindex $ends 0] slack]] : "none"}]]
+    }
+    say $row
   }
 }
 
