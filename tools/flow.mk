@@ -14,7 +14,7 @@ design_files = $(foreach pattern,$(shell python3 -c "import json; print(' '.join
 SLICE_RTL ?= $(call design_files,oba_slice)
 TOP_RTL   ?= $(call design_files,oba_top)
 
-.PHONY: synth-slice synth-top slice-floorplan slice-place top-floorplan top-place \
+.PHONY: synth-slice synth-top synth-modules slice-floorplan slice-place top-floorplan top-place \
         slice-orfs top-orfs slice-abstract top-floorplan-check pictures early-views \
         ci-flow ci-eqcheck ci-floorplan ci-floorplan-bad
 
@@ -47,6 +47,18 @@ $(SYNTH_DIR)/top/oba_top.v: $(SYNTH_DIR)/top/inputs.stamp
 
 synth-slice: $(SYNTH_DIR)/slice/oba_slice.v
 synth-top: $(SYNTH_DIR)/top/oba_top.v
+
+# Cell counts of each unit, from a second synthesis with every module
+# kept. Its netlist is not used by the flow.
+synth-modules:
+	mkdir -p $(SYNTH_DIR)/modules
+	gatesyn tools/synth_modules.tcl oba_slice $(SYNTH_DIR)/modules/slice $(FLOW_THREADS) \
+	  constraints/oba_slice_func.sdc $(SLICE_RTL) > $(SYNTH_DIR)/modules/slice.log 2>&1 \
+	  || (tail -20 $(SYNTH_DIR)/modules/slice.log; exit 1)
+	gatesyn tools/synth_modules.tcl oba_top $(SYNTH_DIR)/modules/top $(FLOW_THREADS) \
+	  constraints/oba_top_func.sdc $(TOP_RTL) > $(SYNTH_DIR)/modules/top.log 2>&1 \
+	  || (tail -20 $(SYNTH_DIR)/modules/top.log; exit 1)
+	grep -h -E "FLOW-040" $(SYNTH_DIR)/modules/slice.log $(SYNTH_DIR)/modules/top.log
 
 # ====================================================================
 # Layout through placement
