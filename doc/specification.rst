@@ -38,7 +38,8 @@ Visible list               64-bit AXI4-Stream, four 16-bit entries a beat
 Average load               one pixel per 8 core cycles, at most four keys each
 Macros                     20 (16 node banks, root table, brick free list,
                            two bitmaps)
-Cells (estimate)           22,000 per slice, 16,000 in the top's own logic
+Cells                      29,386 per slice, 29,802 in the top's own logic
+                           (section 6.8)
 =========================  ====================================================
 
 Ports, link protocols, formats and registers are specified in the interface
@@ -413,6 +414,66 @@ Top               keys_per_kcycle           visible-list entries    500
 ================  ========================  ======================  =========
 
 Each bench also prints window_start_ns and window_end_ns.
+
+6.8 Measured size
+-----------------
+
+The statement of work estimated 22,000 cells a slice and 16,000 in the top's
+own logic, about 104,000 placed cells for the block. Synthesis at 13 contexts
+and the routed layouts of run R9 give the counts below. Placed cells exclude
+fill, decap and taps.
+
+=====================  ==========  ===========  ==========  ==================
+Level                  Estimate    Synthesis    Placed      Placed, block
+=====================  ==========  ===========  ==========  ==================
+Slice                  22,000      29,386       35,187      140,748 (four)
+Top, own logic         16,000      29,802       39,044      39,044
+Block                  104,000     147,346                  179,792
+=====================  ==========  ===========  ==========  ==================
+
+The block thus holds about 180,000 placed cells, 1.73 times the estimate. Of
+the 75,800 cells over it, 29,500 come from the four slices' synthesis, 13,800
+from the top's synthesis and 32,400 from the layout (clock trees, hold and
+slew buffers and timing repair), which adds 20% to each slice and 31% to the
+top.
+
+The units behind the difference are read from a second synthesis that keeps
+every module (``make synth-modules``, cell_usage_by_module.txt). Kept borders
+cost about 5% more cells than the flat netlist, so the shares are
+approximate. The largest units are listed below.
+
+============================  ========  ==========  ========================
+Unit                          Cells     Registers   Main content
+============================  ========  ==========  ========================
+Slice: descent contexts       12,682    2,184       13 contexts of about 975
+                                                    cells each
+Slice: node pool              10,406    3,124       four banks of about 2,520
+                                                    cells, each with its
+                                                    128-bit read and write
+                                                    words and slot muxes
+Slice: node allocator,        5,133     553         popped-ahead nodes, claims,
+hazard table, age matrix                            oldest-first selection
+Slice: queues, BIST, rest     2,637     726         key and result queues,
+                                                    brick buffer, March C-
+Top: dispatch                 10,623    2,241       root register table, four
+                                                    key links, pending keys
+Top: ray front end            8,372     1,798       three axis steppers,
+                                                    recent-key filter
+Top: control                  6,549     1,821       APB staging, held and
+                                                    pending sets, status
+                                                    snapshot, BIST, TAP
+Top: merge, free list,        5,777     1,263       result merge, brick free
+bitmap, initialization                              list, visited bitmap
+============================  ========  ==========  ========================
+
+In the slice the descent contexts and the node banks make up three quarters
+of the cells. The estimate counted neither the per-context state that
+CONTEXTS multiplies (section 6.4) nor the banks' 128-bit registered read and
+write words, which the fixed read latency and the read-modify-write of whole
+nodes require. In the top, dispatch and control hold most of the excess,
+because the root register table is compared with every lookup in the
+pipeline and the configuration is kept in staging, held, pending and active
+sets for the commit handshake (section 9 of the interface specification).
 
 7 Ordering and hazards
 ======================
