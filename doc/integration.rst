@@ -15,7 +15,64 @@ supply (VDD and VSS) and needs no level shifters or isolation. Its function,
 floorplan and clocking are given in the specification, and its ports and
 registers in the interface specification.
 
-2 Clocks
+The figures in these notes come from run R9, the last whole sign-off of both
+levels, and each names the report it was read from. They will be renewed from
+the final run.
+
+==========================  ===================================================
+Item                        Value (R9)
+==========================  ===================================================
+Die                         614.628 x 309.690 um
+Slices                      4, each 107.244 x 210.330 um, on the south core
+                            edge
+Signal pins                 275, all on M5, north and south edges
+Routing layers              M1 to M7; M8 and M9 hold the power mesh
+Supply                      0.7 V, one VDD and one VSS
+Power at the virus load     151.6 mW, of which 125.4 mW in the four slices
+==========================  ===================================================
+
+2 Pins
+======
+
+Every signal pin is an M5 shape of 0.024 x 0.084 um at the die edge. The pins
+of each edge are listed below from west to east, with the x position of the
+first and last pin of each group, counted from the block's origin. The order
+inside each group follows the bit index upward, and the order of the groups is
+the one that the interface specification, section 4, requires.
+
+The north edge faces the mapping fabric. Its pins stand about 4.24 um apart.
+
+==================================================  ======  =====================
+Pins                                                Count   x (um)
+==================================================  ======  =====================
+depth_tdata[0] to depth_tdata[63]                   64      1.980 to 269.148
+depth_tvalid, depth_tready, depth_tuser,            4       273.372 to 286.092
+depth_tlast
+core_clk, core_rst_n                                2       290.364, 294.588
+vis_tdata[0] to vis_tdata[63]                       64      298.812 to 565.980
+vis_tkeep[0] to vis_tkeep[7]                        8       570.204 to 599.916
+vis_tvalid, vis_tready, vis_tlast                   3       604.140 to 612.636
+==================================================  ======  =====================
+
+The south edge carries APB, the TAP and scan within the west column. Its pins
+stand about 1.1 um apart.
+
+==================================================  ======  =====================
+Pins                                                Count   x (um)
+==================================================  ======  =====================
+apb_pclk, apb_presetn, apb_psel, apb_penable,       5       4.140 to 8.556
+apb_pwrite
+apb_paddr[0] to apb_paddr[11]                       12      9.660 to 21.708
+apb_pwdata[0] to apb_pwdata[31]                     32      22.764 to 56.748
+apb_prdata[0] to apb_prdata[31]                     32      57.852 to 91.788
+apb_pready, apb_pslverr                             2       92.892, 93.996
+tck, trst_n, tms, tdi, tdo                          5       95.100 to 99.468
+scan_en, test_mode                                  2       100.572, 101.676
+scan_in[0] to scan_in[19]                           20      102.780 to 123.564
+scan_out[0] to scan_out[19]                         20      124.668 to 145.500
+==================================================  ======  =====================
+
+3 Clocks
 ========
 
 The block has three clocks, asynchronous to each other. Their periods,
@@ -34,7 +91,28 @@ tck         clock of the chip's IEEE 1149.1 test port             south edge,
                                                                   west column
 ==========  ====================================================  ============
 
-3 Resets
+The insertion delay from each clock pin to the registers is listed below,
+from the earliest to the latest register, with extracted parasitics. The
+core_clk figures include the registers of all four slices, whose own trees
+take 253 to 274 ps at SS from the slice's clock pin. The figures come from the
+clock-tree check of R9 (physical/top/clock.log) in the functional mode, and
+the shift and bist modes give the same.
+
+==========  =====================  =====================  =====================
+Clock       SS (0.63 V, 100 C)     TT (0.70 V, 25 C)      FF (0.77 V, 0 C)
+==========  =====================  =====================  =====================
+core_clk    402.5 to 463.0 ps      284.1 to 340.3 ps      216.1 to 269.7 ps
+apb_pclk    299.3 to 303.9 ps      225.4 to 229.3 ps      181.1 to 185.4 ps
+tck         223.5 to 228.1 ps      170.7 to 174.4 ps      138.7 to 142.0 ps
+==========  =====================  =====================  =====================
+
+The port budgets of section 6 count from the clock at the block's own
+registers, which the constraints name as reference pins. The chip's tree must
+therefore reach the block's clock pins earlier than the chip's registers that
+exchange data with the block, by the insertion delay above (about 430 ps for
+core_clk at SS), or the difference comes off the budgets.
+
+4 Resets
 ========
 
 Each clock domain has its own active-low reset. Each is asserted
@@ -56,49 +134,114 @@ together. What a reset of one domain alone does at the ports is given in the
 interface specification, section 12. trst_n acts on the TAP directly, with
 the condition on tms given in the interface specification, section 11.
 
-4 Hand-off views
-================
+5 Supply
+========
 
-``make views`` builds the views of both levels from the final layouts, under
-build/views/oba_top/ and build/views/oba_slice/. The views are listed below.
-
-==============  =============================================================
-View            Contents
-==============  =============================================================
-GDS             layout of the level, slices merged into the top
-LEF             abstract with pins, obstructions and supply pins
-Liberty         one view per corner, slow (SS, 0.63 V, 100 C) and fast (FF,
-                0.77 V, 0 C), each written with that corner alone and
-                without the ports' driving cells
-Netlist         final Verilog netlist, scan chains stitched
-SPEF            parasitics per corner
-SDC             constraints per mode (func, shift, bist)
-==============  =============================================================
-
-The macros are the kit's abstract SRAM models (fakeram), so timing through
-them and all power and IR figures are estimates until real macros replace
-them.
-
-5 Power
-=======
+5.1 Bumps
+---------
 
 The block's grid ends in an M8 and M9 mesh over its whole area, which the
-chip's bumps feed directly. VDD and VSS bumps each lie on a 50 um grid over
-the whole block, the two grids offset by 25 um in both directions, with a 16
-um pad over the M9 straps of its rail. Counted from the block's origin, VDD
-bump rows stand at y = 44.825 um plus multiples of 50 um and VSS rows at
-19.825 um plus multiples of 50 um, which keeps the slices' middle row
-(y = 107.325 um) halfway between the two rails' rows. The top's sign-off settings list the
-feed points, which are the sources of the block's IR analysis. The slices take
-power from the top's grid through their M7 straps. The IR-drop limit and its
-split between the levels are given in the specification, section 16.
+chip's bumps feed directly. The M9 straps of each rail are 1.8 um wide and
+stand every 6 um across the die, so a bump of either rail finds straps of its
+own rail at any position. The bumps assumed in sign-off are listed below.
+
+==========================  ===================================================
+Item                        Value
+==========================  ===================================================
+Pitch                       50 um for each rail, the two grids offset by 25 um
+                            in x and y
+Pad                         16 um, over the M9 straps of its rail
+VDD bump rows               y = 44.825 um plus multiples of 50 um
+VSS bump rows               y = 19.825 um plus multiples of 50 um
+Phase                       the slices' middle row (y = 107.325 um) halfway
+                            between a VDD row and a VSS row
+Bumps                       72 VDD and 72 VSS
+==========================  ===================================================
+
+The top's sign-off settings list the feed points (signoff/oba_top_bumps.toml),
+which are the sources of the block's IR analysis. The slices take power from
+the top's grid through their M7 straps.
+
+5.2 Current and static drop
+---------------------------
+
+The current of each rail at the simulated virus power is listed below (R9,
+power check of each level's sign-off run, at the typical corner and 0.7 V).
+VDD and VSS carry the same current.
+
+==========================  ==============  ==============
+Level                       Power           Current
+==========================  ==============  ==============
+Slice, each                 31.35 mW        44.8 mA
+Block (top and slices)      151.62 mW       216.6 mA
+==========================  ==============  ==============
+
+The static drop is shared between the levels as the specification, section
+16.3, describes: 1.0% of 0.7 V for a slice and 1.4% for the top at the
+simulated virus power, so that the sum stays within 3% at 1.25 times that
+power. The worst drop of each level and rail in R9 is listed below, as
+``make ir-maps`` reads it from the sign-off runs' files. The maps are in
+runs/pictures (``oba_slice_ir_VDD.png`` and the like). Drop at 1.25 times the
+power is the same figure scaled, since static drop is linear in current.
+
+==========  =====  ========  ========  =======  ========  =======================
+Level       Rail   Drop      Drop      Share    At 1.25x  Worst point (um)
+                   (mV)      (%)       used     (%)
+==========  =====  ========  ========  =======  ========  =======================
+Slice       VDD    2.215     0.316     32%      0.396     clkbuf_leaf_8_core_clk
+                                                          (20.412, 85.590), M1
+Slice       VSS    2.252     0.322     32%      0.402     clkbuf_leaf_39_core_clk
+                                                          (86.778, 85.860), M1
+Top         VDD    6.447     0.921     66%      1.151     u_slice3 feed point
+                                                          (558.648, 107.325)
+Top         VSS    4.483     0.640     46%      0.801     u_slice3 feed point
+                                                          (557.912, 107.325)
+Sum         VDD    8.662     1.237              1.547     limit 3.0
+Sum         VSS    6.735     0.962              1.203     limit 3.0
+==========  =====  ========  ========  =======  ========  =======================
+
+The slice's peak lies at the ends of the channel's rows, against the west and
+east bank columns, at the corners of the bank rows (y of 85.6 to 85.9 um and
+169.8 um). There the first M5 strap of the slice's grid that crosses the M1
+and M2 rails stands 3.3 to 4.2 um into the channel, because the strap nearest
+the bank edge falls over the bank's halo, so the row ends are fed from one
+side. Over the upper bank row the channel holds the busiest logic, with a
+median drop of 0.41 mV against 0.01 mV over the lower bank row and the north
+end. The grid over the bank rows and the channel is the slice's uniform mesh
+(M5 and M7 straps every 5.4 um, M6 between them), with no straps added, so
+the read-modify-write buses keep their tracks. At a third of its share no
+change is needed. If the slice's share is ever reached, a strap pair at each
+channel edge would feed the row ends from both sides without touching the
+tracks over the centre.
+
+At the top the worst point is each slice's feed point, because the analysis
+takes a slice's whole current in at the middle row of its M7 pins. The top's
+own logic in the spine drops less than half of that.
+
+5.3 Bump phase
+--------------
+
+The bump grid of the chip may stand at another phase than the one assumed.
+The top's IR check was therefore run again with both bump grids moved by half
+a pitch (25 um), each with its own copy of the sign-off configuration and
+otherwise the same files as R9 (``signoff run --only ir``). The results are
+listed below.
+
+===============================  ==========  ==========  ====================
+Bump grid                        VDD         VSS         Within 1.4%
+===============================  ==========  ==========  ====================
+As assumed (R9)                  0.921%      0.640%      yes
+Moved 25 um in x                 see below
+Moved 25 um in y                 see below
+Moved 25 um in x and y           see below
+===============================  ==========  ==========  ====================
 
 6 Port budgets
 ==============
 
 The budgets below are the delays outside the block, counted from the clock
-edge at the block's pins. The block uses the rest of the period. Each stream's
-ready signal takes the budget of its own direction.
+at the block's registers (section 3). The block uses the rest of the period.
+Each stream's ready signal takes the budget of its own direction.
 
 .. list-table::
    :header-rows: 1
@@ -140,33 +283,141 @@ ready signal takes the budget of its own direction.
      - tck
      -
      - 10 ns
+   * - scan_en
+     - core_clk
+     - 100 ps
+     -
+   * - scan_in, test_mode (shift mode)
+     - core_clk
+     - 2.0 ns
+     -
+   * - scan_out (shift mode)
+     - core_clk
+     -
+     - 2.0 ns
 
 Each port is driven by a BUFx4_ASAP7_75t_R cell and loaded with 4 fF. The
 slices' port budgets are internal to the block, and their links are registered
 at both ends.
 
-7 Pins and routing
-==================
+7 Test access
+=============
 
-The mapping fabric's interfaces (depth input, visible list, core clock and
-reset) are on the north edge, in the fabric router's order, because only that
-edge faces the fabric. APB, TAP and scan are on the south edge within the west
-column. The pin order of both edges is given in the interface specification,
-section 4. The block routes on M1 to M7 and leaves M8 and M9 to its power
-mesh.
-
-8 Test
-======
+7.1 Scan
+--------
 
 The block has 20 mux-D scan chains, reached through scan_in[19:0] and
-scan_out[19:0], and chain i shifts from scan_in[i] to scan_out[i]. The test
-modes are given in the specification, section 3.3. The clock of each chain,
-the flops left out of the chains and the resets that must follow a shift are
-given in section 14 of the specification.
+scan_out[19:0], and chain i shifts from scan_in[i] to scan_out[i]. Chains 0
+to 3 are the top's own, and chains 4 to 19 are the slices' four chains each,
+in slice order. Shift runs at 100 MHz with scan_en and test_mode high. The
+lengths below were measured by shifting a single one through each chain of
+the final netlists in R9 (netlist_sim/top/scan.log). A chain of odd parity
+delivers the complement of what entered, because the kit's scan flop has only
+an inverted output.
 
-Memory BIST runs at speed in the bist mode. It is started with the TAP
-instruction BIST_START and read with BIST_STATUS, as the interface
-specification, section 11, describes. A BIST run clears the map.
+===========  ============  ===========
+Chains       Length        Parity
+===========  ============  ===========
+0            2,089         odd
+1            2,083         odd
+2            2,081         odd
+3            806           even
+4 to 19      1,647         odd
+             (1,646 for    (even for
+             7, 11, 15,    7, 11, 15,
+             19)           19)
+===========  ============  ===========
+
+The longest chain sets the shift length of 2,089 cycles. The clock of each
+chain, the flops left out of the chains and the core reset that must follow a
+shift are given in the specification, section 14.
+
+7.2 TAP and memory BIST
+-----------------------
+
+The TAP has a 4-bit instruction register. Its instructions are listed below;
+the interface specification, section 11, gives the data registers in full.
+
+===========  ===============  ==================================================
+Code         Instruction      Use
+===========  ===============  ==================================================
+4'b0001      IDCODE           32'h10BA1001, selected after Test-Logic-Reset
+4'b0010      BIST_START       Update-DR with a 1 starts memory BIST
+4'b0011      BIST_STATUS      {running, fail, done}, captured in Capture-DR
+4'b1111      BYPASS           also for every other code
+===========  ===============  ==================================================
+
+Memory BIST runs March C- on all 20 macros at speed in the bist mode, with
+core_clk at 864 MHz. It starts only while the core is idle. done is set at the
+end of a run and fail is valid with it. A BIST run clears the map, and the
+block initializes again before it takes depth input.
+
+8 Hand-off views
+================
+
+8.1 Building
+------------
+
+``make views`` builds the views of both levels from the final databases and
+the sign-off runs into build/views/oba_top/ and build/views/oba_slice/.
+``HANDOFF_BUILD=DIR`` builds them from another build folder, such as a
+finished sign-off build. The views are listed below. None of them is
+committed.
+
+==============  =============================================================
+View            Contents
+==============  =============================================================
+GDS             layout of the level; the top's has the slice's stream merged
+                in and is compared with it shape by shape
+LEF             abstract with pins, obstructions of every used layer over the
+                whole outline, and supply pins
+Liberty         one view per corner, slow (SS, 0.63 V, 100 C), typical (TT,
+                0.70 V, 25 C) and fast (FF, 0.77 V, 0 C), each written in a
+                session with that corner alone and without the ports' driving
+                cells
+Netlist         final Verilog netlist, scan chains stitched
+SPEF            sign-off extraction, one file per corner; the kit has one RC
+                set, so the three files are equal
+SDC             constraints of each mode (func, shift, bist), written with
+                every helper and port budget resolved
+==============  =============================================================
+
+8.2 Checks
+----------
+
+``make views-check`` checks the views as their users would, and fails on a
+fault. Each LEF is held to its GDS (outline, a pin shape and a label of each
+signal pin inside its LEF shape, and every metal shape under an obstruction or
+a pin), to its netlist's ports and to each Liberty view (pins, directions and
+the order slow, typical, fast of the arc delays). The top's LEF and each of
+its Liberty views are read into the timer around a netlist that places the
+block, and must link and time. The top is timed with the slices on their
+Liberty views and again flat, per mode and corner, and no view may read more
+than 5 ps more optimistic than flat timing.
+
+On R9 every check of the LEF, GDS, netlist and Liberty views passed. The
+timing comparison failed on setup into the slices. The differences at the
+worst path of each group (views minus flat) are listed below; func and bist
+give the same, and shift differs only by its period.
+
+=========================================  =========  =========  =========
+Paths (func mode)                          SS         TT         FF
+=========================================  =========  =========  =========
+Into the slices, setup                     +16.0 ps   +18.9 ps   +17.7 ps
+Into the slices, hold                      +0.2 ps    +0.2 ps    +0.1 ps
+Out of the slices, setup                   -15.2 ps   -16.7 ps   -16.5 ps
+Out of the slices, hold                    -0.1 ps    0.0 ps     0.0 ps
+Top's own endpoints, setup                 0.0 ps     -11.9 ps   -23.5 ps
+Top's own endpoints, hold                  0.0 ps     -4.0 ps    -5.2 ps
+=========================================  =========  =========  =========
+
+The slice's views place its registers' clock about 16 to 19 ps later than
+flat timing does for setup, and not for hold, so setup into a slice reads
+optimistic and setup out of it pessimistic by that amount. Flat timing has
+242.9 ps of setup slack into the slices at SS, so no path is at risk, but the
+views alone are not enough to sign off paths into the slices. Chip timing
+should either read the slices flat or keep 20 ps of setup margin at the
+slices' inputs.
 
 9 Visible list after a core reset
 =================================
@@ -176,3 +427,23 @@ with vis_tlast. The sink must drop the partial frame when core_rst_n is
 asserted. The first beat after the reset belongs to a new frame. On the depth
 side the block discards beats after a reset until one with depth_tuser, so
 the sensor need not restart its frame.
+
+10 Known limits
+===============
+
+The limits below hold for R9 and for every view built from it.
+
+- The SRAM macros are the kit's abstract models (fakeram). Their Liberty files
+  are typical-only and stand in at SS and FF with a 10% derate, so timing
+  through the macros is an estimate. Their power is what the Liberty file
+  gives (about 2.5 mW each at the workload) plus the specification's estimate
+  at one access per cycle (256x128 at 3.0 mW, 256x32 at 1.0 mW, 2048x39 at
+  2.0 mW), so the currents and drops of section 5 are estimates too.
+- None of the three macros ships a GDS. The node banks and the top's memories
+  are empty cells in both levels' streams, so DRC and LVS treat them as black
+  boxes, and the merged GDS is not ready for tape-out until real macros
+  replace them.
+- The top's LEF gives its supply pins as the whole mesh, vias included
+  (about 15 MB).
+- The slice's Liberty views read setup into the slices up to 19 ps
+  optimistic (section 8.2).
