@@ -411,13 +411,15 @@ Top's own endpoints, setup                 0.0 ps     -11.9 ps   -23.5 ps
 Top's own endpoints, hold                  0.0 ps     -4.0 ps    -5.2 ps
 =========================================  =========  =========  =========
 
-The slice's views place its registers' clock about 16 to 19 ps later than
-flat timing does for setup, and not for hold, so setup into a slice reads
-optimistic and setup out of it pessimistic by that amount. Flat timing has
-242.9 ps of setup slack into the slices at SS, so no path is at risk, but the
-views alone are not enough to sign off paths into the slices. Chip timing
-should either read the slices flat or keep 20 ps of setup margin at the
-slices' inputs.
+Setup into a slice reads 16 to 19 ps optimistic on the views, and setup out
+of it 15 to 17 ps pessimistic, while hold agrees within 0.2 ps. The worst
+path into the slices runs from scan_en through a slice's input buffer to a
+node bank's ce_in, with 242.9 ps of slack flat at SS and 258.9 ps on the
+views. The cause has not been found yet. The opposite signs on paths in and
+out point to the clock latency inside the view's setup arcs rather than to
+the data path. No path is at risk, but the views alone are not enough to
+sign off paths into the slices: chip timing should read the slices flat or
+keep 20 ps of setup margin at the slices' inputs.
 
 9 Visible list after a core reset
 =================================
