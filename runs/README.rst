@@ -135,6 +135,16 @@ uncertainty. A record of each run is in the file named in the last column.
      - 0
      - 190,344 (die)
      - r09_clean_signoff.rst
+   * - R10 top
+     - f7e8f81
+     - IR only on R9's layout, bumps moved by half a pitch; views of R9
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 190,344 (die)
+     - r10_bump_phase.rst
 
 The RTL was frozen at commit 3892887, with the slice's liveness fix
 (6eeecfa) and the top's free-list timing fix as its last changes; R5 to
