@@ -231,9 +231,9 @@ listed below.
 Bump grid                        VDD         VSS         Within 1.4%
 ===============================  ==========  ==========  ====================
 As assumed (R9)                  0.921%      0.640%      yes
-Moved 25 um in x                 see below
-Moved 25 um in y                 see below
-Moved 25 um in x and y           see below
+Moved 25 um in x (R10)           0.807%      0.637%      yes
+Moved 25 um in y (R10)           not run
+Moved 25 um in x and y (R10)     not run
 ===============================  ==========  ==========  ====================
 
 6 Port budgets
