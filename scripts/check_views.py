@@ -17,6 +17,7 @@ PIN_DATATYPE = 251
 LABEL_DATATYPE = 2
 DIE_LAYER = (235, 0)
 TOLERANCE_UM = 0.001
+GROUPS = ("into", "out", "own", "in_ports", "out_ports")
 
 
 # ======================================================================
@@ -239,9 +240,7 @@ def boundary_figures(path):
     figures = {}
     for line in Path(path).read_text().splitlines():
         words = line.split()
-        if len(words) == 3 and words[0] in ("into", "out", "own", "setup", "hold"):
-            if words[0] in ("setup", "hold"):
-                continue
+        if len(words) == 3 and words[0] in GROUPS:
             figures[words[0]] = (float(words[1]), float(words[2]))
         elif len(words) == 4 and words[0] in ("setup", "hold"):
             figures[words[0]] = float(words[1])
@@ -261,7 +260,7 @@ def check_timing(timing, modes, tolerance, faults):
                 figures[kind] = boundary_figures(summary)
             if len(figures) < 2:
                 continue
-            for group in ("into", "out", "own"):
+            for group in GROUPS:
                 if group not in figures["flat"] or group not in figures["views"]:
                     faults.append(f"timing: {mode} {corner}: no {group} figures")
                     continue
@@ -272,10 +271,10 @@ def check_timing(timing, modes, tolerance, faults):
                     if gap > tolerance:
                         faults.append(f"timing: {mode} {corner} {group} {check}: views {gap:+.1f} ps "
                                       f"more optimistic than flat (at most {tolerance:g})")
-    print(f"{'mode':<6} {'corner':<6} {'paths':<6} {'setup flat':>10} {'views':>8} {'diff':>7} "
+    print(f"{'mode':<6} {'corner':<6} {'paths':<9} {'setup flat':>10} {'views':>8} {'diff':>7} "
           f"{'hold flat':>10} {'views':>8} {'diff':>7}")
     for row in rows:
-        print(f"{row[0]:<6} {row[1]:<6} {row[2]:<6} {row[3]:10.1f} {row[4]:8.1f} {row[5]:+7.1f} "
+        print(f"{row[0]:<6} {row[1]:<6} {row[2]:<9} {row[3]:10.1f} {row[4]:8.1f} {row[5]:+7.1f} "
               f"{row[6]:10.1f} {row[7]:8.1f} {row[8]:+7.1f}")
 
 

@@ -266,10 +266,13 @@ foreach {check side} {setup max hold min} {
 # Figures at the block boundary
 # ====================================================================
 
-# The same three figures come from a flat run and from a run on the
-# blocks' views, for comparison: paths into the blocks (ending inside
-# them, or at a view's pin), paths out of them, and the level's own
-# endpoints.
+# The same figures come from a flat run and from a run on the blocks'
+# views, for comparison: register paths into the blocks (ending inside
+# them, or at a view's pin), out of them and between the level's own
+# registers, and the paths from and to its ports. Port budgets count from
+# the mean clock arrival at the registers, which in a flat run includes
+# the blocks' registers, so the port paths can differ where the views are
+# exact.
 set edge [concat $instances $views]
 if {[llength $edge] > 0} {
   set edge_inputs  [get_pins -filter "direction == input" [lmap instance $edge { string cat $instance /* }]]
@@ -288,14 +291,17 @@ if {[llength $edge] > 0} {
       lappend own $cell
     }
   }
-  set groups [list into [list [expr {[llength $views] ? "-to" : "-through"}] $edge_inputs] \
-                   out  [list -through $edge_outputs] \
-                   own  [list -to [concat $own [all_outputs]]]]
+  set data_inputs [all_inputs -no_clocks]
+  set groups [list into      [list -from $own [expr {[llength $views] ? "-to" : "-through"}] $edge_inputs] \
+                   out       [list -through $edge_outputs -to $own] \
+                   own       [list -from $own -to $own] \
+                   in_ports  [list -from $data_inputs] \
+                   out_ports [list -to [all_outputs]]]
   say ""
   say "boundary figures, [llength $own] registers outside the blocks"
-  say [format "%-8s %12s %12s" boundary setup_ps hold_ps]
+  say [format "%-10s %12s %12s" boundary setup_ps hold_ps]
   foreach {label selection} $groups {
-    set row [format "%-8s" $label]
+    set row [format "%-10s" $label]
     foreach side {max min} {
       set ends [find_timing_paths -path_delay $side {*}$selection -group_path_count 1 -sort_by_slack]
       append row [format " %12s" [expr {[llength $ends] ? [format %.1f [get_property [lindex $ends 0] slack]] : "none"}]]
