@@ -395,31 +395,35 @@ block, and must link and time. The top is timed with the slices on their
 Liberty views and again flat, per mode and corner, and no view may read more
 than 5 ps more optimistic than flat timing.
 
-On R9 every check of the LEF, GDS, netlist and Liberty views passed. The
-timing comparison failed on setup into the slices. The differences at the
-worst path of each group (views minus flat) are listed below; func and bist
-give the same, and shift differs only by its period.
+On R9 every check of the LEF, GDS, netlist and Liberty views passed, and
+the top's LEF and Liberty linked and timed at all three corners. The timing
+comparison failed. Its differences at the worst path of each group (views
+minus flat, func mode) are listed below; bist gives the same.
 
 =========================================  =========  =========  =========
 Paths (func mode)                          SS         TT         FF
 =========================================  =========  =========  =========
-Into the slices, setup                     +16.0 ps   +18.9 ps   +17.7 ps
-Into the slices, hold                      +0.2 ps    +0.2 ps    +0.1 ps
-Out of the slices, setup                   -15.2 ps   -16.7 ps   -16.5 ps
-Out of the slices, hold                    -0.1 ps    0.0 ps     0.0 ps
-Top's own endpoints, setup                 0.0 ps     -11.9 ps   -23.5 ps
-Top's own endpoints, hold                  0.0 ps     -4.0 ps    -5.2 ps
+Top registers into the slices, setup       0.0 ps     0.0 ps     0.0 ps
+Top registers into the slices, hold        +0.2 ps    +0.2 ps    +0.1 ps
+Slices out to top registers, setup         -1.0 ps    -0.8 ps    -0.4 ps
+Slices out to top registers, hold          -0.1 ps    0.0 ps     0.0 ps
+Top register to top register, both         0.0 ps     0.0 ps     0.0 ps
+From input ports, setup                    +16.0 ps   +19.0 ps   +17.7 ps
+From input ports, hold                     -14.3 ps   -16.1 ps   -16.1 ps
+To output ports, setup                     +5.6 ps    -11.9 ps   -27.8 ps
+To output ports, hold                      +26.7 ps   +26.0 ps   +17.7 ps
 =========================================  =========  =========  =========
 
-Setup into a slice reads 16 to 19 ps optimistic on the views, and setup out
-of it 15 to 17 ps pessimistic, while hold agrees within 0.2 ps. The worst
-path into the slices runs from scan_en through a slice's input buffer to a
-node bank's ce_in, with 242.9 ps of slack flat at SS and 258.9 ps on the
-views. The cause has not been found yet. The opposite signs on paths in and
-out point to the clock latency inside the view's setup arcs rather than to
-the data path. No path is at risk, but the views alone are not enough to
-sign off paths into the slices: chip timing should read the slices flat or
-keep 20 ps of setup margin at the slices' inputs.
+The slice's views are exact on register paths, within 1 ps. The port paths
+differ because the port budgets count from the mean clock arrival at the
+registers, and a flat reading counts the slices' 26,364 registers in that
+mean, about 16 ps later than the top's own. The difference is a property of
+the constraints, not of the views, but chip timing must use the reading
+that the budgets were agreed on: the top's own Liberty views give the
+hierarchical one. In shift mode the paths from the top's registers into the
+slices also differ (up to 237 ps, with over 8.8 ns of slack), because the
+slice's views are written in the functional mode and do not follow the
+shift mode's scan_en and test_mode settings.
 
 9 Visible list after a core reset
 =================================
@@ -447,5 +451,6 @@ The limits below hold for R9 and for every view built from it.
   replace them.
 - The top's LEF gives its supply pins as the whole mesh, vias included
   (about 15 MB).
-- The slice's Liberty views read setup into the slices up to 19 ps
-  optimistic (section 8.2).
+- Timed on the slice's views, the top's port paths read up to 19 ps (setup)
+  and 27 ps (hold) differently from flat timing, and the views hold only the
+  functional mode (section 8.2).

@@ -52,16 +52,31 @@ Report lines of the x run::
 both levels' views from R9's files and checked them. The LEF, GDS, netlist
 and Liberty checks passed on both levels, and the top's LEF and Liberty
 read, linked and timed at all three corners. The comparison of the top on
-the slice's views with flat timing failed on setup into the slices::
+the slice's views with flat timing failed.
 
-    check_views: FAULT timing: func SS into setup: views +16.0 ps more optimistic than flat (at most 5)
-    check_views: FAULT timing: func TT into setup: views +18.9 ps more optimistic than flat (at most 5)
-    check_views: FAULT timing: func FF into setup: views +17.7 ps more optimistic than flat (at most 5)
+The first comparison grouped paths only by the slice boundary and found
+setup into the slices 16.0 to 19.0 ps optimistic on the views. The worst
+such path started at the scan_en port, and its external delay counted from
+a register clock 16.1 ps later in the flat run (467.7 against 451.6 ps at
+SS)::
 
-Setup out of the slices reads 15 to 17 ps pessimistic on the views, and
-hold agrees within 0.2 ps. The cause has not been found. The item stands
-in signoff/pending, and the integration notes, section 8.2, give chip
-integration a margin for it.
+    flat:   3.7  467.7 ^ u_ray_front.column_step3[19]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+    views:  3.2  451.6 ^ u_free_list.brick_gnt_id[21]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_R)
+
+The port budgets count from the mean clock arrival at the registers, and
+the flat run counts the slices' registers in that mean. The comparison now
+keeps register paths and port paths apart. Register paths into, out of and
+between the top's registers agree within 1.0 ps in the functional and BIST
+modes. Port paths differ by up to 19.0 ps (setup) and 26.7 ps (hold), and
+shift-mode paths into the slices by up to 237 ps, because the views are
+written in the functional mode. Both stand as faults::
+
+    check_views: FAULT timing: func SS in_ports setup: views +16.0 ps more optimistic than flat (at most 5)
+    check_views: FAULT timing: func SS out_ports hold: views +26.7 ps more optimistic than flat (at most 5)
+    check_views: FAULT timing: shift SS into setup: views +237.4 ps more optimistic than flat (at most 5)
+
+The item stands in signoff/pending, and the integration notes, section
+8.2, say which reading the port budgets hold for.
 
 4 Not checked
 =============
