@@ -232,7 +232,7 @@ Bump grid                        VDD         VSS         Within 1.4%
 ===============================  ==========  ==========  ====================
 As assumed (R9)                  0.921%      0.640%      yes
 Moved 25 um in x (R10)           0.807%      0.637%      yes
-Moved 25 um in y (R10)           not run
+Moved 25 um in y (R10)           0.947%      0.619%      yes
 Moved 25 um in x and y (R10)     not run
 ===============================  ==========  ==========  ====================
 

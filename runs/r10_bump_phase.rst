@@ -35,7 +35,8 @@ Bump grid               VDD          VSS          Worst point
 As assumed (R9)         0.921%       0.640%       VDD and VSS at u_slice3's feed row
 Moved 25 um in x        0.807%       0.637%       VDD at u_slice3's feed row, VSS at
                                                   the root table macro (338.0, 259.8)
-Moved 25 um in y        see below
+Moved 25 um in y        0.947%       0.619%       VDD at u_slice3's feed row, VSS at
+                                                  the root table macro (338.0, 259.8)
 Moved 25 um in x, y     see below
 ======================  ===========  ===========  ======================================
 
