@@ -233,8 +233,20 @@ Bump grid                        VDD         VSS         Within 1.4%
 As assumed (R9)                  0.921%      0.640%      yes
 Moved 25 um in x (R10)           0.807%      0.637%      yes
 Moved 25 um in y (R10)           0.947%      0.619%      yes
-Moved 25 um in x and y (R10)     not run
+Moved 25 um in x and y (R10)     0.831%      0.636%      yes
 ===============================  ==========  ==========  ====================
+
+Every phase stays within the top's share. The worst is VDD with the grid
+moved in y, 0.947%, which with the slice's 0.316% adds to 1.263%, or 1.58%
+at 1.25 times the power, against the limit of 3%. In every run the VDD peak
+stays at u_slice3's feed row. Moved in y by half a pitch, the rows of both
+rails stay 12.5 um from that row and only change sides, so the phase that
+loads a rail most is a quarter pitch in y, with that rail's rows 25 um from
+the feed row. It was not run. Should a chip's phase ever exceed the share,
+the remedy lies in the top's mesh over the slices: more M8 straps, and so
+more M7 to M8 via rows, next to each slice's middle row, where R9's record
+found the largest branch currents, so that a slice's current reaches the
+bumps over more parallel paths whatever the phase.
 
 6 Port budgets
 ==============

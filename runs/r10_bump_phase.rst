@@ -37,8 +37,13 @@ Moved 25 um in x        0.807%       0.637%       VDD at u_slice3's feed row, VS
                                                   the root table macro (338.0, 259.8)
 Moved 25 um in y        0.947%       0.619%       VDD at u_slice3's feed row, VSS at
                                                   the root table macro (338.0, 259.8)
-Moved 25 um in x, y     see below
+Moved 25 um in x, y     0.831%       0.636%       VDD at u_slice3's feed row, VSS at
+                                                  the root table macro (338.0, 259.8)
 ======================  ===========  ===========  ======================================
+
+Every run stays within the top's 1.4%. The worst, VDD moved in y, adds to
+1.263% with the slice's 0.316%, or 1.58% at 1.25 times the power, against
+3%. The runs took 41, 39 and 37 minutes.
 
 Report lines of the x run::
 
