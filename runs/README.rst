@@ -165,6 +165,16 @@ uncertainty. A record of each run is in the file named in the last column.
      - n/a
      - 190,344 (die)
      - r10_rebuild_eco.rst
+   * - R11 top
+     - f7e8f81
+     - IR only on R9's layout, bumps moved by half a pitch; views of R9
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 190,344 (die)
+     - r11_bump_phase.rst
 
 The RTL was frozen at commit 3892887, with the slice's liveness fix
 (6eeecfa) and the top's free-list timing fix as its last changes; R5 to
@@ -174,3 +184,9 @@ outlines, clock trees held to 80 ps of transition and a post-route ECO,
 and ran only the slack, electrical and clocks checks of the sign-off
 command. Pictures of the layouts are in pictures/ and short report
 excerpts in excerpts/.
+
+The drop maps in pictures/ (``LEVEL_ir_RAIL.png``) are written by
+``make ir-maps`` (scripts/ir_maps.py) from the voltage files of the sign-off
+runs' ir check, so they hold the signed-off currents and bump sites. Those
+now committed were made from R9's files. The worst point of each map is
+marked, and the script fails unless it equals the sign-off report's.
