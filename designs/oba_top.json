@@ -40,7 +40,7 @@
       "+test=resets",
       "+test=exhaust",
       "+test=bist +ram_fault=fakeram7_2048x39 +ram_fault_word=2046",
-      "+test=clear +ram_fault=fakeram_256x128 +ram_fault_word=254 +ram_fault_path=u_slice0",
+      "+test=clear +ram_fault=fakeram_256x128 +ram_fault_word=254 +ram_fault_path=u_slice2",
       "+test=short_frame",
       "+test=workload"
     ]
