@@ -216,3 +216,132 @@ below. Bench runs are named as top or slice test=NAME.
      - none
      - none
      - floorplan check script in CI, timing and IR checks of sign-off
+
+2 Review of the Landed Design
+=============================
+
+Both levels had passed sign-off in run R9 when the RTL, testbenches,
+constraints, flow and run records were read again. Rows V cover function
+and tests, rows P the physical design. Each fix below was made at its
+cause, and each directed test was seen to fail on the RTL before its fix.
+Run R12 is the whole ``make signoff`` from a clean checkout after the
+fixes (runs/r12_closure_signoff.rst).
+
+The findings, their fixes and the tests, runs and planted faults that
+cover them are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Ports live during reset. vis_tvalid was reset by the registered
+       datapath reset and stayed high for two core edges after core_rst_n
+       fell. apb_pready came from synchronous-reset flops, so a write that
+       met apb_presetn completed with no effect, and a core-backed access
+       registered before core_rst_n fell completed without apb_pslverr. The
+       slices' valids and readies were still offered at the first edge of
+       their reset, and key_ready at the first two edges of a core reset.
+     - serious
+     - The synchronized resets gate vis_tvalid, apb_pready and the slices'
+       reset pins at once. A core-backed response turns into an error with
+       read data 0 while the core is not ready. The slice's reset pin gates
+       key_ready, res_valid, root_valid and brick_credit, with a 200 ps
+       input budget for that pin.
+     - top test=resets (every port from the first edge of each reset, APB
+       accesses and a waiting COMMIT straddling both resets; planted fault
+       vis_tvalid_in_reset), slice test=resets, make sim-sweep
+   * - V2
+     - EVICT written a few APB cycles after MAP_CLEAR was accepted and then
+       ran on the cleared map. The reverse order and a BIST start meeting
+       an eviction had no specified outcome.
+     - serious
+     - evict_busy counts an outstanding clear. MAP_CLEAR answers
+       apb_pslverr while an EVICT is outstanding. A map clear or BIST start
+       in the core waits until a taken eviction has finished. Each order is
+       given in the interface specification, sections 8 and 13.
+     - top test=evict (EVICT 0 to 8 APB cycles after MAP_CLEAR and the
+       reverse; planted fault evict_during_clear), top test=smoke and
+       test=bist (BIST start over the TAP around an accepted EVICT, both
+       outcomes)
+   * - V3
+     - Resets never started from a random state, were swept only across the
+       commit handshake, trst_n never met the BIST-start toggle, and the
+       three resets were applied only at the same instant.
+     - serious
+     - A sweep testbench outside the sign-off bench, run by the simulator
+       with random start states. 485 points: every core cycle of the commit,
+       eviction, map clear, status clear and snapshot transfers with each
+       reset, every half cycle of the BIST start with each reset and trst_n,
+       staggered orders of all three resets, and random starts of the top
+       (9) and the slice (2).
+     - make sim-sweep (no failure after the V1 and V2 fixes, 175 before the
+       slice fix), make sim-sweep-bad, both in make signoff
+   * - V4
+     - Mutant survivors: the context clock-gate enable, the context wake
+       terms, the bank capture-mask constant, the slice's init_active
+       enable and the top's March reset.
+     - serious
+     - Tests added for each (reset from a busy slice, CONTEXTS-1 repeats of
+       one leaf key with bricks withheld, missing-leaf keys on one bank,
+       assertions of the wake order and of key_ready against init_active).
+       The mutants check simulates the RTL without its assertions, so the
+       assertions kill none. The remaining survivors and their reasons are
+       in section 3.
+     - mutants check of both levels in R12; the bars are met, but without
+       room in control logic
+   * - V5
+     - The scan benches tied the resets high and checked only chain
+       continuity, and the status settle time was never read at its stated
+       delay.
+     - serious
+     - The scan runs of both levels fail if a macro's ce_in rises while
+       scan_en is high, then apply all three resets at their minimum
+       lengths and run keys with known results. The top bench reads FRAMES
+       at the stated settle time.
+     - make sim-netlist on R12's netlists (sim-scan-slice, sim-scan-top,
+       sim-scan-bad must fail), top test=smoke
+   * - P1
+     - The top's hold at its input ports was +4.6 ps at FF and flat hold
+       +9.4 ps, although the flow repaired hold to 15 ps. No scripted
+       post-route ECO existed.
+     - serious
+     - The last hold repair ran on global-route estimates, and the clock
+       latencies shrank unevenly once extracted (44 ps at the port budget's
+       reference register against 27 ps at the capture register), which
+       took 28 ps of the path's margin unseen (R10a). A post-route ECO on
+       extracted parasitics now repairs every mode at SS and FF to the
+       hand-off margins, +25 ps setup at SS and +10 ps hold at FF
+       (specification, section 3.4).
+     - ECO reports of R12 (before and after), flat-timing held to the
+       margins, flat-timing-bad
+   * - P2
+     - No clock-path transition limit. The worst clock-tree slew was
+       105.7 ps at SS on a top leaf buffer.
+     - moderate
+     - 80 ps at SS on every clock pin in every mode's SDC (specification,
+       section 16.2), trees of BUFx8 and stronger buffers aimed at 60 ps.
+       The clock-tree check reads every pin of the tree at each corner and
+       mode and fails over the limit.
+     - check-physical-slice and check-physical-top in R12, their bad cases
+   * - P3
+     - The outline was recomputed from the netlist on every run.
+     - moderate
+     - DIE_AREA and CORE_AREA as numbers in each level's settings, derived
+       in the specification, section 15.4. The floorplan check compares the
+       layout with them.
+     - die_area_um2 goal of sign-off, floorplan check and its bad case
+   * - P4
+     - The top's IR analysis feeds each slice's current at its middle row,
+       and the bump rows were phased to that point. The drop at another
+       bump phase was unknown.
+     - moderate
+     - The top's drop was run with the bump grid moved by half a pitch in x,
+       in y and in both (R11): at most 0.947% on VDD and 0.637% on VSS,
+       against the top's 1.4%. The integration notes give each figure.
+     - own IR runs of R11
