@@ -309,8 +309,9 @@ Each stream's ready signal takes the budget of its own direction.
      - 2.0 ns
 
 Each port is driven by a BUFx4_ASAP7_75t_R cell and loaded with 4 fF. The
-slices' port budgets are internal to the block, and their links are registered
-at both ends.
+slices' port budgets are internal to the block. Their links are registered
+at both ends, and each slice's reset pin also gates its link outputs, so
+that pin has 200 ps of input budget against 700 ps for the others.
 
 7 Test access
 =============

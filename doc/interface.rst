@@ -222,6 +222,12 @@ valid while bist_done is high. After its BIST the slice relinks its node
 lists, empties its brick buffer and returns no credits. The top then resets
 the slice.
 
+While core_rst_n is low, key_ready, res_valid, root_valid and brick_credit
+are low, also at the first core_clk edge that samples it low, because the
+pin gates each of them. That path crosses the slice, so core_rst_n has an
+input budget of 200 ps, against 700 ps for every other input and output of
+the links, counted from the mean clock arrival at the slice's registers.
+
 The slice is reset by core_rst_n low for at least four cycles. It then writes
 its group heads with key_ready low. key_ready rises with the 35th rising edge
 of core_clk that samples core_rst_n high, well within the top's
