@@ -187,7 +187,7 @@ sim-netlist-bad: $(CELL_MODELS) sim-scan-bad
 	    echo "BAD CASE NOT CAUGHT: $(BAD_DIR)/bist_fault.log"; exit 1; fi; \
 	  echo "bist_fault.log: failed as expected: $$(grep -m1 'bist_fail' $(BAD_DIR)/bist_fault.log)"
 
-	sed -E 's/\.res_valid( *)\(res_valid\)/.res_valid\1()/' rtl/slice/oba_slice.sv > $(BAD_DIR)/oba_slice.sv
+	sed -E 's/\.res_valid( *)\(queue_res_valid\)/.res_valid\1()/' rtl/slice/oba_slice.sv > $(BAD_DIR)/oba_slice.sv
 	! cmp -s rtl/slice/oba_slice.sv $(BAD_DIR)/oba_slice.sv
 	@$(call netsim_bad,$(BAD_DIR)/xcheck_slice.log,XCHECK .*res_valid is,\
 	  $(POPPY) --top oba_slice_xcheck_tb $(filter-out rtl/slice/oba_slice.sv,$(NETSIM_SLICE_RTL)) \
