@@ -32,6 +32,9 @@ set_case_analysis 0 [get_ports test_mode]
 # and is timed as a register path.
 set_false_path -setup -from [get_ports core_rst_n] \
   -through [get_pins {u_slice*/key_ready u_slice*/res_valid u_slice*/root_valid u_slice*/brick_credit}]
+# Timed flat, the same assertion also reaches the slices' output flops,
+# which take the reset from their pin, through the slices' reset pins.
+set_false_path -setup -from [get_ports core_rst_n] -through [get_pins u_slice*/core_rst_n]
 
 # scan_en stays free in this mode and is timed as an ordinary input, so
 # that the flow also repairs the shift paths for hold.
