@@ -125,7 +125,7 @@ views-check: views-timing
 VIEWS_BAD     := tests/cases/views_bad
 VIEWS_BAD_DIR := $(HANDOFF_OUT)/views_bad
 
-views-check-bad:
+views-check-bad: views-timing
 	rm -rf $(VIEWS_BAD_DIR) && mkdir -p $(VIEWS_BAD_DIR)/oba_slice $(VIEWS_BAD_DIR)/timing
 	ln -s $(VIEW_DIR)/oba_slice/oba_slice.gds $(VIEWS_BAD_DIR)/oba_slice/oba_slice.gds
 	cp $(VIEW_DIR)/oba_slice/oba_slice.v $(VIEW_DIR)/oba_slice/oba_slice_slow.lib \
