@@ -175,6 +175,26 @@ uncertainty. A record of each run is in the file named in the last column.
      - n/a
      - 190,344 (die)
      - r11_bump_phase.rst
+   * - R12 slice
+     - 79bf9fc
+     - clean rebuild, whole sign-off, own checks
+     - +55.8
+     - 0
+     - +16.6
+     - 0
+     - 0
+     - 22,557 (die)
+     - r12_closure_signoff.rst
+   * - R12 top
+     - 79bf9fc
+     - clean rebuild, whole sign-off, own checks
+     - +68.7
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 190,344 (die)
+     - r12_closure_signoff.rst
 
 The RTL was frozen at commit 3892887, with the slice's liveness fix
 (6eeecfa) and the top's free-list timing fix as its last changes; R5 to
@@ -182,11 +202,13 @@ R9 ran on it. R9 is one ``make signoff`` from a clean checkout, and both
 levels ended with SIGNOFF PASS. R10b rebuilt both levels with frozen
 outlines, clock trees held to 80 ps of transition and a post-route ECO,
 and ran only the slack, electrical and clocks checks of the sign-off
-command. Pictures of the layouts are in pictures/ and short report
+command. R12 is the whole ``make signoff`` from a clean checkout after the
+fixes of the review of the landed design, with SIGNOFF PASS on both levels
+and three own steps fixed and run again on its files. Pictures of the layouts are in pictures/ and short report
 excerpts in excerpts/.
 
 The drop maps in pictures/ (``LEVEL_ir_RAIL.png``) are written by
 ``make ir-maps`` (scripts/ir_maps.py) from the voltage files of the sign-off
 runs' ir check, so they hold the signed-off currents and bump sites. Those
-now committed were made from R9's files. The worst point of each map is
+now committed were made from R12's files. The worst point of each map is
 marked, and the script fails unless it equals the sign-off report's.

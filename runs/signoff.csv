@@ -2,31 +2,31 @@ name,figure,value
 oba_slice,bench_descents_per_kcycle,533.6
 oba_slice,bench_window_end_ns,690.15
 oba_slice,bench_window_start_ns,52.643
-oba_slice,cell_area_um2,5270.9
+oba_slice,cell_area_um2,5329.41
 oba_slice,core_area_um2,21203.4
 oba_slice,die_area_um2,22556.6
 oba_slice,excepted_endpoints,0
 oba_slice,exceptions,5
-oba_slice,hold_slack_ns,0.011343
+oba_slice,hold_slack_ns,0.016636
 oba_slice,period_ns,1.157
-oba_slice,power_mw,31.3545
-oba_slice,setup_slack_ns,0.048608
-oba_slice,synth_cells,29386
+oba_slice,power_mw,31.4352
+oba_slice,setup_slack_ns,0.05575
+oba_slice,synth_cells,29435
 oba_slice,timed_endpoints,48024
-oba_slice,wire_length_um,286181
+oba_slice,wire_length_um,289375
 oba_top,bench_keys_per_kcycle,651.5
-oba_top,bench_window_end_ns,4666.2
-oba_top,bench_window_start_ns,2922.2
-oba_top,cell_area_um2,5632.46
+oba_top,bench_window_end_ns,4546.9
+oba_top,bench_window_start_ns,2802.9
+oba_top,cell_area_um2,5640.99
 oba_top,core_area_um2,186370
 oba_top,die_area_um2,190344
-oba_top,excepted_endpoints,21043
-oba_top,exceptions,20
-oba_top,hold_slack_ns,0.004557
+oba_top,excepted_endpoints,36421
+oba_top,exceptions,22
+oba_top,hold_slack_ns,0.012809
 oba_top,max_delays_ns,56.157
 oba_top,period_ns,1.157
-oba_top,power_mw,151.618
-oba_top,setup_slack_ns,0.104574
-oba_top,synth_cells,29802
-oba_top,timed_endpoints,51379
-oba_top,wire_length_um,287271
+oba_top,power_mw,152.212
+oba_top,setup_slack_ns,0.068654
+oba_top,synth_cells,29495
+oba_top,timed_endpoints,51388
+oba_top,wire_length_um,287243
