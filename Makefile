@@ -94,7 +94,7 @@ clean:
 # summary lists every miss.
 SIGNOFF_STEPS = slice-signoff check-bumps top-signoff check-physical-slice check-physical-top \
                 flat-timing flat-timing-bad sim-netlist check-physical-bad sim-sweep sim-sweep-bad \
-                ir-maps ir-maps-bad views views-check-bad picture-cells
+                ir-maps ir-maps-bad views views-check views-check-bad picture-block picture-cells
 
 signoff:
 	scripts/run_checks.sh $(SIGNOFF_STEPS)

@@ -95,6 +95,18 @@ picture-cells:
 	  --clock $(PICTURE_DIR)/oba_top_clock.png --out runs/pictures/oba_top_cells.png
 
 # ====================================================================
+# Picture of the whole block
+# ====================================================================
+
+# Drawn from the merged GDS of the views, so that it shows the slices as
+# they are placed in the top.
+.PHONY: picture-block
+
+picture-block:
+	/usr/bin/python3 scripts/block_picture.py --gds $(VIEW_DIR)/oba_top/oba_top.gds \
+	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --out runs/pictures/oba_block_small.png
+
+# ====================================================================
 # Checks of the views
 # ====================================================================
 
@@ -129,7 +141,8 @@ views-check-bad: views-timing
 	rm -rf $(VIEWS_BAD_DIR) && mkdir -p $(VIEWS_BAD_DIR)/oba_slice $(VIEWS_BAD_DIR)/timing
 	ln -s $(VIEW_DIR)/oba_slice/oba_slice.gds $(VIEWS_BAD_DIR)/oba_slice/oba_slice.gds
 	cp $(VIEW_DIR)/oba_slice/oba_slice.v $(VIEW_DIR)/oba_slice/oba_slice_slow.lib \
-	  $(VIEW_DIR)/oba_slice/oba_slice_fast.lib $(VIEWS_BAD_DIR)/oba_slice/
+	  $(VIEW_DIR)/oba_slice/oba_slice_fast.lib $(VIEW_DIR)/oba_slice/oba_slice_shift_*.lib \
+	  $(VIEW_DIR)/oba_slice/oba_slice_bist_*.lib $(VIEWS_BAD_DIR)/oba_slice/
 	cp $(VIEW_DIR)/oba_slice/oba_slice_slow.lib $(VIEWS_BAD_DIR)/oba_slice/oba_slice_typ.lib
 	/usr/bin/python3 $(VIEWS_BAD)/damage_lef.py $(VIEW_DIR)/oba_slice/oba_slice.lef $(VIEWS_BAD_DIR)/oba_slice/oba_slice.lef
 	cp -r $(VIEW_TIMING_DIR)/flat $(VIEW_TIMING_DIR)/views $(VIEWS_BAD_DIR)/timing/

@@ -191,7 +191,7 @@ def check_lef_gds(level, lef, gds_path, faults):
 # ======================================================================
 
 
-def check_liberty(level, lef, views, faults):
+def check_liberty(level, lef, views, modes, faults):
     ports = read_ports(views / f"{level}.v", level)
     signal = {name: pin["direction"] for name, pin in lef["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
     if set(signal) != set(ports):
@@ -201,34 +201,37 @@ def check_liberty(level, lef, views, faults):
         if name in ports and ports[name] != direction:
             faults.append(f"{level}: pin {name} is {direction} in the LEF and {ports[name]} in the netlist")
 
-    means = {}
-    for library, corner in CORNERS:
-        path = views / f"{level}_{library}.lib"
-        if not path.exists():
-            faults.append(f"{level}: no {path.name}")
-            continue
-        liberty = read_liberty(path)
-        if liberty["cell"] != level:
-            faults.append(f"{level}: {path.name} describes cell {liberty['cell']}")
-        if set(liberty["pins"]) != set(signal):
-            only = sorted(set(liberty["pins"]) ^ set(signal))
-            faults.append(f"{level}: {path.name} and LEF pins differ: {', '.join(only[:5])}")
-        for name, direction in liberty["pins"].items():
-            if name in signal and signal[name] != direction:
-                faults.append(f"{level}: pin {name} is {direction} in {path.name} and {signal[name]} in the LEF")
-        if not liberty["delays"]:
-            faults.append(f"{level}: {path.name} has no delay tables")
-            continue
-        means[library] = sum(liberty["delays"]) / len(liberty["delays"])
+    # The functional mode's views carry the plain corner names
+    for mode in modes:
+        stem = level if mode == "func" else f"{level}_{mode}"
+        means = {}
+        for library, corner in CORNERS:
+            path = views / f"{stem}_{library}.lib"
+            if not path.exists():
+                faults.append(f"{level}: no {path.name}")
+                continue
+            liberty = read_liberty(path)
+            if liberty["cell"] != level:
+                faults.append(f"{level}: {path.name} describes cell {liberty['cell']}")
+            if set(liberty["pins"]) != set(signal):
+                only = sorted(set(liberty["pins"]) ^ set(signal))
+                faults.append(f"{level}: {path.name} and LEF pins differ: {', '.join(only[:5])}")
+            for name, direction in liberty["pins"].items():
+                if name in signal and signal[name] != direction:
+                    faults.append(f"{level}: pin {name} is {direction} in {path.name} and {signal[name]} in the LEF")
+            if not liberty["delays"]:
+                faults.append(f"{level}: {path.name} has no delay tables")
+                continue
+            means[library] = sum(liberty["delays"]) / len(liberty["delays"])
 
-    # A view written with several corners loaded takes the slow delays, so
-    # each corner must be faster than the one before.
-    if len(means) == 3:
-        print(f"check_views: {level} mean arc delay slow {means['slow']:.1f}, typ {means['typ']:.1f}, "
-              f"fast {means['fast']:.1f} ps")
-        if not means["slow"] > means["typ"] > means["fast"]:
-            faults.append(f"{level}: arc delays not ordered slow > typ > fast: "
-                          f"{means['slow']:.1f}, {means['typ']:.1f}, {means['fast']:.1f} ps")
+        # A view written with several corners loaded takes the slow delays,
+        # so each corner must be faster than the one before.
+        if len(means) == 3:
+            print(f"check_views: {level} {mode} mean arc delay slow {means['slow']:.1f}, typ {means['typ']:.1f}, "
+                  f"fast {means['fast']:.1f} ps")
+            if not means["slow"] > means["typ"] > means["fast"]:
+                faults.append(f"{level}: {mode} arc delays not ordered slow > typ > fast: "
+                              f"{means['slow']:.1f}, {means['typ']:.1f}, {means['fast']:.1f} ps")
 
 
 # ======================================================================
@@ -294,7 +297,7 @@ def main():
         try:
             lef = read_lef(views / f"{level}.lef")
             check_lef_gds(level, lef, str(views / f"{level}.gds"), faults)
-            check_liberty(level, lef, views, faults)
+            check_liberty(level, lef, views, args.modes, faults)
         except (OSError, ValueError) as error:
             faults.append(f"{level}: {error}")
         print(f"check_views: {level} checked against its GDS, netlist and corners, {len(faults)} faults so far")

@@ -279,17 +279,20 @@ foreach {check side} {setup max hold min} {
 # ====================================================================
 
 # The same figures come from a flat run and from a run on the blocks'
-# views, for comparison: register paths into the blocks (ending inside
-# them, or at a view's pin), out of them and between the level's own
-# registers, and the paths from and to its ports. Port budgets count from
-# the mean clock arrival at the registers, which in a flat run includes
-# the blocks' registers, so the port paths can differ where the views are
-# exact.
+# views, for comparison: register paths into the blocks (ending at a
+# register inside them, or at a view's pin), out of them and between the
+# level's own registers, and the paths from and to its ports. A path that
+# passes through a block from an input to an output counts as out of it
+# in both. Port budgets count from the mean clock arrival at the
+# registers, which in a flat run includes the blocks' registers, so the
+# port paths differ unless both runs read constraints with the reference
+# pins resolved.
 set edge [concat $instances $views]
 if {[llength $edge] > 0} {
   set edge_inputs  [get_pins -filter "direction == input" [lmap instance $edge { string cat $instance /* }]]
   set edge_outputs [get_pins -filter "direction == output" [lmap instance $edge { string cat $instance /* }]]
   set own {}
+  set enclosed {}
   foreach cell $registers {
     set name [get_full_name $cell]
     set inside 0
@@ -299,12 +302,19 @@ if {[llength $edge] > 0} {
         break
       }
     }
-    if {!$inside} {
+    if {$inside} {
+      lappend enclosed $cell
+    } else {
       lappend own $cell
     }
   }
+  if {[llength $views]} {
+    set into [list -from $own -to $edge_inputs]
+  } else {
+    set into [list -from $own -through $edge_inputs -to $enclosed]
+  }
   set data_inputs [all_inputs -no_clocks]
-  set groups [list into      [list -from $own [expr {[llength $views] ? "-to" : "-through"}] $edge_inputs] \
+  set groups [list into      $into \
                    out       [list -through $edge_outputs -to $own] \
                    own       [list -from $own -to $own] \
                    in_ports  [list -from $data_inputs] \

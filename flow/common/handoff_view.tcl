@@ -2,12 +2,14 @@
 # handoff_view.tcl    One hand-off view of a routed level
 # ----------------------------------------------------------------------
 
-# Each session writes one corner's Liberty view (with the LEF abstract at
-# the slow corner) or one mode's constraints, with that corner's
-# libraries alone loaded: with several loaded, every view gets the slow
-# clock-to-output.
+# Each session writes one Liberty view of a mode and a corner (with the
+# LEF abstract at the slow corner of the functional mode) or one mode's
+# constraints, with that corner's libraries alone loaded: with several
+# loaded, every view gets the slow clock-to-output. The test modes get
+# views of their own, because case analysis on scan_en and test_mode
+# selects other arcs at the block's inputs.
 
-foreach name {VIEW_DESIGN VIEW_TASK VIEW_CORNER VIEW_ODB VIEW_SPEF VIEW_SDC VIEW_OUT} {
+foreach name {VIEW_DESIGN VIEW_TASK VIEW_MODE VIEW_CORNER VIEW_ODB VIEW_SPEF VIEW_SDC VIEW_OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "VIEW ERROR: $name not set"
     exit 2
@@ -15,6 +17,7 @@ foreach name {VIEW_DESIGN VIEW_TASK VIEW_CORNER VIEW_ODB VIEW_SPEF VIEW_SDC VIEW
 }
 set design $::env(VIEW_DESIGN)
 set task   $::env(VIEW_TASK)
+set mode   $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set out    $::env(VIEW_OUT)
 file mkdir $out
@@ -86,9 +89,12 @@ switch $task {
     # to the level above.
     set_clock_latency -source 0 [all_clocks]
     set library [string map {SS slow TT typ FF fast} $corner]
+    if {$mode ne "func"} {
+      set library ${mode}_$library
+    }
     write_timing_model -library_name ${design}_$library -cell_name $design \
       [file join $out ${design}_$library.lib]
-    if {$corner eq "SS"} {
+    if {$corner eq "SS" && $mode eq "func"} {
       write_abstract_lef -bloat_occupied_layers [file join $out $design.lef]
     }
   }
@@ -102,4 +108,4 @@ switch $task {
     exit 2
   }
 }
-puts "VIEW DONE $design $task $corner"
+puts "VIEW DONE $design $task $mode $corner"
