@@ -512,6 +512,36 @@ which another descent has since claimed or written must read N again before
 it claims N. Keys that share a node are therefore serialized, and no slot
 written by one descent is lost by another.
 
+Each bank holds the 128-bit words of up to four claims, into which their
+writes merge. A descent that would claim a node while its bank already holds
+four words reads the node again until a word is given back. An allocating
+descent that holds its claim and its word when its brick ID is granted has
+its result first valid at most 5 cycles after the cycle in which
+brick_gnt_valid carries the ID. This holds while res_ready is high and every
+descent in flight is an allocation that waits for its ID. Four of the cycles
+take the ID, write the leaf and pass the result to the pins, and the fifth
+is spent when the result queue still passes an earlier result.
+
+In the cycle after a release, every descent that waits for the claim wakes,
+and the oldest of them asks for the node at once. The others ask for it only
+after the bank has decided the read of the oldest without a new claim, and
+the bank then grants them in age order, one a cycle. A result that reaches
+the result queue while the output register still holds the one before it
+passes through the FIFO, which costs one cycle. The table below gives the
+cycle in which the result of each waiter is first valid at res_valid, counted
+from the cycle R in which the result of the releasing descent is first valid.
+It holds when every waiter hits the released leaf, res_ready is high and no
+other descent is in flight.
+
+=========================  ==================
+Descent                    Result first valid
+=========================  ==================
+Releasing descent          R
+Oldest waiter              R + 5
+Second waiter              R + 9
+Waiter k, from 3 on        R + 8 + k
+=========================  ==================
+
 7.2 Reservation before the first write
 --------------------------------------
 
