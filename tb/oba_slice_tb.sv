@@ -37,6 +37,13 @@ module oba_slice_tb;
   localparam int HIT_WAIT_LIMIT  = 1000;
   localparam int HELD_LEAVES     = CONTEXTS > 16 ? 32 : 16;
 
+  // Wake of the waiters on one claim, and writes of held words
+  localparam int WAKE_FIRST      = 5;
+  localparam int WAKE_SECOND     = 9;
+  localparam int WAKE_FOLLOW     = 8;
+  localparam int BANK_WORDS      = 4;
+  localparam int HELD_LATENCY    = 5;
+
   // Least workload throughput, descents per 1,000 cycles
   localparam real RATE_MINIMUM   = 500.0;
 
@@ -256,6 +263,7 @@ module oba_slice_tb;
   int          supply [$];
   int          credit_ready_at [$];
   int          grants_total;
+  int          grant_cycle [int];
   int          credits_total;
   int          allocs_total;
   bit          empty_now;
@@ -285,6 +293,7 @@ module oba_slice_tb;
   op_t         batch_plan [$];
   op_t         batch_ops [$];
   result_t     batch_results [$];
+  result_t     stream_results [$];
   logic [12:0] start_present [logic [20:0]];
   bit          tree_end [int];
   logic [20:0] readback_keys [$];
@@ -875,6 +884,7 @@ module oba_slice_tb;
       id = supply.pop_front();
       credit_ready_at.delete(slot);
       id_state[id]    = ID_GRANTED;
+      grant_cycle[id] = cycle;
       grants_total++;
       brick_gnt_valid = 1'b1;
       brick_gnt_id    = 13'(id);
@@ -1765,6 +1775,7 @@ module oba_slice_tb;
       end
     end
     release_quarantine();
+    stream_results = batch_results;
     batch_ops.delete();
     batch_results.delete();
   endtask
@@ -2344,6 +2355,7 @@ module oba_slice_tb;
         grant_bricks(5);
         empty_mode = EMPTY_AUTO;
         end_stream();
+        check_held_writes();
         empty_mode = EMPTY_LOW;
       end
       check_map();
@@ -2351,15 +2363,65 @@ module oba_slice_tb;
     restore_bricks();
   endtask
 
+  // The four oldest allocations of a bank round keep their claims and
+  // words while they wait, so each writes as soon as its ID arrives
+  // (specification section 7.1). The fifth waits for a free word and is
+  // not timed. Results are read from the stream just reconciled.
+  task automatic check_held_writes();
+    int grants [$];
+    int last_held;
+
+    foreach (stream_results[index]) begin
+      if (stream_results[index].new_brick) begin
+        if (grant_cycle.exists(int'(stream_results[index].brick))) begin
+          grants.push_back(grant_cycle[int'(stream_results[index].brick)]);
+        end else begin
+          fail($sformatf("new brick %0d has no recorded grant", stream_results[index].brick));
+        end
+      end
+    end
+    if (grants.size() < BANK_WORDS) begin
+      fail($sformatf("%0d allocations in a bank round, at least %0d expected", grants.size(), BANK_WORDS));
+      return;
+    end
+    grants.sort();
+    last_held = grants[BANK_WORDS - 1];
+
+    foreach (stream_results[index]) begin
+      result_t result;
+      int      granted_at;
+      result = stream_results[index];
+      if (result.new_brick && grant_cycle.exists(int'(result.brick))) begin
+        granted_at = grant_cycle[int'(result.brick)];
+        if (granted_at <= last_held && result.first_valid - granted_at > HELD_LATENCY) begin
+          fail($sformatf("brick %0d with its word held: result %0d cycles after its grant, limit %0d",
+                         result.brick, result.first_valid - granted_at, HELD_LATENCY));
+        end
+      end
+    end
+  endtask
+
   // One missing leaf key from every context but one, its brick withheld.
   // The first claims the leaf node and the others wait on that claim, so
   // its release wakes them all in one cycle.
+  //
+  // In the last round a hit holds context 0 while the claim is made, and
+  // the waiters follow once it has left. Context 0 then takes the oldest
+  // waiter, which is younger than the claimer in context 1.
   task automatic wake_rounds();
     withhold_bricks(361);
     for (int round = 0; round < 3; round++) begin
+      int lead;
+      lead = round == 2 ? 1 : 0;
       begin_batch();
+      if (lead > 0) begin
+        send_key(make_key(370, 0, 2, 1, 0));
+      end
       for (int index = 0; index < CONTEXTS - 1; index++) begin
         send_key(make_key(370, 0, round, 0, 3));
+        if (lead > 0 && index == 0) begin
+          step(HELD_WAIT);
+        end
       end
       step(HELD_WAIT);
       if (inflight.size() != CONTEXTS - 1) begin
@@ -2369,10 +2431,38 @@ module oba_slice_tb;
       grant_bricks(1);
       empty_mode = EMPTY_AUTO;
       end_stream();
+      check_wake_order(lead, CONTEXTS - 2);
       empty_mode = EMPTY_LOW;
     end
     restore_bricks();
     check_map();
+  endtask
+
+  // The allocating result follows the lead hits, and each waiter's hit
+  // follows it at the cycle given for its place in age order
+  // (specification section 7.1).
+  task automatic check_wake_order(input int lead, input int waiters);
+    int released;
+
+    if (stream_results.size() != lead + waiters + 1) begin
+      fail($sformatf("%0d results in a wake round, %0d expected", stream_results.size(), lead + waiters + 1));
+      return;
+    end
+    if (!stream_results[lead].new_brick) begin
+      fail("the allocation is not the first result after the lead hits of a wake round");
+    end
+    released = stream_results[lead].first_valid;
+
+    for (int waiter = 1; waiter <= waiters; waiter++) begin
+      int expected;
+      int offset;
+      expected = waiter == 1 ? WAKE_FIRST : (waiter == 2 ? WAKE_SECOND : WAKE_FOLLOW + waiter);
+      offset   = stream_results[lead + waiter].first_valid - released;
+      if (offset != expected) begin
+        fail($sformatf("waiter %0d of %0d: result %0d cycles after the allocation, specified %0d",
+                       waiter, waiters, offset, expected));
+      end
+    end
   endtask
 
   // --------------------------------------------------------------------
