@@ -622,7 +622,50 @@ def run_bitmap():
     script.settle()
     script.counters()
     script.status()
+
+    # Frames confined to one slice at a time
+    one_slice_frames(script, SLICE_ROUNDS, SLICE_SEED)
+    script.counters()
+    script.status()
     return script
+
+
+# Rounds per slice and picker seed of the one-slice frames
+SLICE_ROUNDS = 2
+SLICE_SEED = 6
+
+
+def one_slice_frames(script, rounds, seed, share=0.45):
+    """Back-to-back frames whose keys all go to one slice, one slice after another.
+
+    Four keys a pixel at full rate keep every context of the slice busy. In
+    the second round some pixels return to bricks of the first, so
+    hits, waiters and allocations meet on shared nodes.
+    """
+    cfg = config(NARROW, image_height=4, band=0, band_step=8)
+    script.configure(cfg)
+    picker = Picker(cfg, seed, longest=1200)
+    for slice_index in range(SLICES):
+        depths = {}
+        for index in range(len(picker.table.pixels)):
+            for depth in range(20, 1200, 3):
+                keys = picker.keys(index, depth)
+                if len(keys) == 4 and all(slice_of(key) == slice_index for key in keys):
+                    depths.setdefault(index, []).append(depth)
+        for _ in range(rounds):
+            frame = {}
+            taken = set()
+            for index in sorted(depths):
+                if picker.random.random() > share:
+                    continue
+                free = [depth for depth in depths[index] if not set(picker.keys(index, depth)) & taken]
+                if not free:
+                    continue
+                depth = int(picker.random.choice(free))
+                frame[picker.pixel(index)] = depth
+                taken |= set(picker.keys(index, depth))
+            script.image(frame, cfg)
+        script.settle()
 
 
 def run_roots():
@@ -1236,7 +1279,7 @@ def run_resets():
     script.status_clear()
     script.tck(True)
     script.op(OP_TAP_IDCODE, 1)
-    script.idle(3000)
+    script.idle(1000)
     script.status()
     script.image(frame, SINGLE)
     script.settle()
@@ -1269,7 +1312,7 @@ def run_bist():
 
     # A TAP reset after the test leaves the map alone
     script.tap_reset(4)
-    script.idle(2000)
+    script.idle(600)
     script.status()
     script.op(OP_TAP_BIST_STATUS, 0, 0x701)
     script.image(frame, SINGLE)
