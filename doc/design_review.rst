@@ -291,10 +291,14 @@ cover them are listed below.
        one leaf key with bricks withheld, missing-leaf keys on one bank,
        assertions of the wake order and of key_ready against init_active).
        The mutants check simulates the RTL without its assertions, so the
-       assertions kill none. The remaining survivors and their reasons are
-       in section 3.
-     - mutants check of both levels in R12; the bars are met, but without
-       room in control logic
+       assertions kill none. The slice's hazard run then checked the wake
+       schedule and the held-word bound of the specification, section 7.1,
+       and the top's bitmap run gained frames confined to one slice. The
+       capture-mask constant and three wake terms are caught in the slice,
+       two wake terms in the top. The remaining survivors and their
+       reasons are in section 3.
+     - mutants check of both levels: control 18 of 20 (slice) and 16 of
+       20 (top) against the bar of 14, R13
    * - V5
      - The scan benches tied the resets high and checked only chain
        continuity, and the status settle time was never read at its stated
@@ -376,51 +380,53 @@ a waiter's result can never pass the allocating one.
 3.2 Mutant survivors
 --------------------
 
-The mutants check of R12 cleared both bars on each level: the slice
-caught 27 of 30 mutants over all modules and 14 of 20 in control logic,
-the top also 27 of 30 and 14 of 20. The control share stands exactly at the
-bar on both levels, so the room that the review asked for is not
-reached. The mutants check simulates the RTL without its assertions, so
-the wake-order assertions of the descent context, which fire on hand-made
-copies of these mutants, kill none. The survivors left and their reasons
+In R12 the control share of the mutants stood exactly at the bar (14 of
+20) on both levels. Two checks were then added to the testbenches. The
+slice's hazard run checks the result cycle of every waiter on one claim
+and the 5-cycle bound of an allocation that holds its word, both stated
+in the specification, section 7.1. The top's bitmap run ends with two
+frames for each slice in turn whose keys all go to that slice, so that
+all contexts of one slice wait on each other's claims. A context that
+wakes out of turn is then left waiting on a node that no later key reads,
+and the input stalls.
+
+With them the slice catches 29 of 30 mutants over all modules and 18 of
+20 in control logic, and the top 27 of 30 and 16 of 20, from the
+``--only mutants`` runs of the two testbench commits (0680989 and 5e2269c).
+The mutants check simulates the RTL without its assertions, so the
+design's own assertions kill none. The survivors left and their reasons
 are listed below.
 
 =========  =======  ===================================================  =================================================
 Level      Number   Mutant                                               Reason it survives
 =========  =======  ===================================================  =================================================
-slice      4        first-select age term stuck (u_first_select.older)   changes only which waiter goes first
-slice      25       bank read_valid reset value stuck at 1               not analysed
-slice      26       context turn_next stuck at 0                         changes only the order of waking
-slice      93       wait_next term !node_pass stuck at 0                 changes only the timing of waking
-slice      94       woken_next stuck at 0                                changes only the timing of waking
+slice      25       bank read_valid reset value stuck at 1               one false decision while every context is in
+                                                                         reset; nothing reaches the ports
 slice      95       context clock-gate enable reset term stuck at 1      keeps an idle context clocked; power only
-slice      104      woken_next claim_held term inverted                  changes only the timing of waking
-slice      106      waiting_next term !read_mine stuck at 0              a read always returns one cycle after WAIT
-slice      108      capture-mask entry constant, bit 0 inverted          loses one held-word entry; throughput only
-top        7        slice 2 bank prior_row[2] stuck at 0                 not analysed
-top        18       slice 0's memory-test fail flag ignored              the bench faults one slice's bank (slice 2)
+slice      106      waiting_next term !read_mine stuck at 0              the bank's read data always comes in the first
+                                                                         cycle of waiting, so the term never acts
+top        7        slice 2 bank prior_row[2] stuck at 0                 not reached by six seeds of slice 2 frames
+top        18       slice 0's memory-test fail flag ignored              the status gives the OR of every engine's fail,
+                                                                         and the bench faults slice 2's bank
 top        20       slice 2 key queue enabled during initialization      the top sends no key before core_ready
-top        90       reset of the top March engine's check registers      see below; no output changes
-top        91       context woken_next stuck at 1 (slice 0)              changes only the timing of waking
-top        101      bank entry_free_mask[3] stuck at 0 (slice 0)         loses one held-word entry; throughput only
-top        103      context slot_event stuck at 1 (slice 2)              changes only the timing of waking
-top        106      core clear_take without its clear_busy term          core_ready is low during a clear, so APB
-                                                                         refuses a second MAP_CLEAR
-top        107      context woken reset value stuck at 0 (slice 1)       changes only the timing of waking
+top        90       reset of the top March engine's check registers      no output changes, see below
+top        101      bank entry_free_mask[3] stuck at 0 (slice 0)         a claim with no free entry reads again; only
+                                                                         timing moves
+top        106      core clear_take without its clear_busy term          APB refuses a second MAP_CLEAR until the first
+                                                                         has finished
+top        107      context woken reset value stuck at 0 (slice 1)       results come later but unchanged; the
+                                                                         specification bounds only uncontended latency
 =========  =======  ===================================================  =================================================
 
-Slice 0's fail flag survives because a run can fault one bank only. With
-the fault in slice 0 instead, slice 2's March address order survived and
-the control share fell to 13 of 20 (CI run of de3c47e), so the fault
-stays in slice 2. The slice's init_active enable (20) is also held by an
-assertion in the slice, which the slice bench trips but the mutants check
-does not see.
+The top's March survivor (90) is the reset of the check register of the
+top's March engine (u_march_root.check_data). Without its reset it copies
+the engine's read enable, which the first reset edge clears, and the
+engine's reset leaves a two-flop synchronizer, so it is low for at least
+two edges. check_data is therefore 0 after every reset, as in the design.
+The check did not prove it within its time.
 
-The specification gives no wake order and no cycle count for contended
-descents, so no port-level test tells these apart from the design. The
-top's March survivor (90) is the reset of the check registers of the
-top's March engine (u_march_root.check_data). They have no enable and no
-feedback and flush within two cycles of any reset, their only readers are
-fail, cleared by start, and done, which needs the engine selected, and a
-start cannot come within the 2,048 cycles of initialization after a core
-reset. No output changes, though the check did not prove it.
+The top's two new catches (91 and 103) depend on the random frames of the
+bitmap run (seed 6): other seeds missed 91, and both are caught as a stall
+of the depth input or by the watchdog, not by a dedicated check. The
+slice's wake schedule is an exact table of cycles, so a later change of
+the wake path or the result queue needs the table of section 7.1 renewed.

@@ -17,16 +17,16 @@ oba_slice,wire_length_um,289375
 oba_top,bench_keys_per_kcycle,651.5
 oba_top,bench_window_end_ns,4546.9
 oba_top,bench_window_start_ns,2802.9
-oba_top,cell_area_um2,5640.99
+oba_top,cell_area_um2,5673.63
 oba_top,core_area_um2,186370
 oba_top,die_area_um2,190344
-oba_top,excepted_endpoints,36421
-oba_top,exceptions,22
-oba_top,hold_slack_ns,0.012809
+oba_top,excepted_endpoints,38205
+oba_top,exceptions,24
+oba_top,hold_slack_ns,0.013123
 oba_top,max_delays_ns,56.157
 oba_top,period_ns,1.157
 oba_top,power_mw,152.212
-oba_top,setup_slack_ns,0.068654
+oba_top,setup_slack_ns,0.051759
 oba_top,synth_cells,29495
 oba_top,timed_endpoints,51388
-oba_top,wire_length_um,287243
+oba_top,wire_length_um,286698
