@@ -107,6 +107,21 @@ picture-block:
 	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --out runs/pictures/oba_block_small.png
 
 # ====================================================================
+# Routed pictures
+# ====================================================================
+
+# Reduced copies of the pictures that the flow draws of each routed level
+.PHONY: pictures-routed
+
+pictures-routed:
+	/usr/bin/python3 scripts/reduce_picture.py --picture $(HANDOFF_BUILD)/top/6_final.png \
+	  --out runs/pictures/oba_top_routed.png --width 900
+	/usr/bin/python3 scripts/reduce_picture.py --picture $(HANDOFF_BUILD)/slice/6_final.png \
+	  --out runs/pictures/oba_slice_routed.png --width 500
+	/usr/bin/python3 scripts/reduce_picture.py --picture $(HANDOFF_BUILD)/slice/6_final.png \
+	  --out runs/pictures/oba_slice_routed_small.png --width 220
+
+# ====================================================================
 # Checks of the views
 # ====================================================================
 
