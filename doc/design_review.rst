@@ -391,8 +391,8 @@ wakes out of turn is then left waiting on a node that no later key reads,
 and the input stalls.
 
 With them the slice catches 29 of 30 mutants over all modules and 18 of
-20 in control logic, and the top 27 of 30 and 16 of 20, from the
-``--only mutants`` runs of the two testbench commits (0680989 and 5e2269c).
+20 in control logic, and the top 27 of 30 and 16 of 20, in the mutants
+check of R13 (release 1.0).
 The mutants check simulates the RTL without its assertions, so the
 design's own assertions kill none. The survivors left and their reasons
 are listed below.

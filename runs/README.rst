@@ -195,6 +195,28 @@ uncertainty. A record of each run is in the file named in the last column.
      - 0
      - 190,344 (die)
      - r12_closure_signoff.rst
+   * - R13 slice
+     - 3a0a9f7
+     - release 1.0, clean rebuild, whole sign-off at the release bars, own
+       checks
+     - +55.8
+     - 0
+     - +16.6
+     - 0
+     - 0
+     - 22,557 (die)
+     - r13_release.rst
+   * - R13 top
+     - 3a0a9f7
+     - release 1.0, clean rebuild, whole sign-off at the release bars, own
+       checks
+     - +51.8
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 190,344 (die)
+     - r13_release.rst
 
 The RTL was frozen at commit 3892887, with the slice's liveness fix
 (6eeecfa) and the top's free-list timing fix as its last changes; R5 to
@@ -204,11 +226,16 @@ outlines, clock trees held to 80 ps of transition and a post-route ECO,
 and ran only the slack, electrical and clocks checks of the sign-off
 command. R12 is the whole ``make signoff`` from a clean checkout after the
 fixes of the review of the landed design, with SIGNOFF PASS on both levels
-and three own steps fixed and run again on its files. Pictures of the layouts are in pictures/ and short report
-excerpts in excerpts/.
+and three own steps fixed and run again on its files. R13 is release 1.0:
+one ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout, with
+SIGNOFF PASS on both levels, the record compared and every step passing.
+Pictures of the layouts are in pictures/ and short report excerpts in
+excerpts/. The routed pictures are the flow's own drawings, reduced by
+``make pictures-routed`` (scripts/reduce_picture.py), and the picture of
+the whole block is drawn from the merged GDS by ``make picture-block``.
 
 The drop maps in pictures/ (``LEVEL_ir_RAIL.png``) are written by
 ``make ir-maps`` (scripts/ir_maps.py) from the voltage files of the sign-off
 runs' ir check, so they hold the signed-off currents and bump sites. Those
-now committed were made from R12's files. The worst point of each map is
+now committed were made from R13's files. The worst point of each map is
 marked, and the script fails unless it equals the sign-off report's.
