@@ -15,12 +15,13 @@ supply (VDD and VSS) and needs no level shifters or isolation. Its function,
 floorplan and clocking are given in the specification, and its ports and
 registers in the interface specification.
 
-The figures in these notes come from run R9, the last whole sign-off of both
-levels, and each names the report it was read from. They will be renewed from
-the final run.
+The figures in these notes come from run R13, the release sign-off of both
+levels from a clean checkout, and each names the report it was read from.
+The bump-phase runs of section 5.3 are the one exception, and they name their
+own runs.
 
 ==========================  ===================================================
-Item                        Value (R9)
+Item                        Value (R13)
 ==========================  ===================================================
 Die                         614.628 x 309.690 um
 Slices                      4, each 107.244 x 210.330 um, on the south core
@@ -28,7 +29,7 @@ Slices                      4, each 107.244 x 210.330 um, on the south core
 Signal pins                 275, all on M5, north and south edges
 Routing layers              M1 to M7; M8 and M9 hold the power mesh
 Supply                      0.7 V, one VDD and one VSS
-Power at the virus load     151.6 mW, of which 125.4 mW in the four slices
+Power at the virus load     152.1 mW, of which 125.7 mW in the four slices
 ==========================  ===================================================
 
 2 Pins
@@ -94,23 +95,25 @@ tck         clock of the chip's IEEE 1149.1 test port             south edge,
 The insertion delay from each clock pin to the registers is listed below,
 from the earliest to the latest register, with extracted parasitics. The
 core_clk figures include the registers of all four slices, whose own trees
-take 253 to 274 ps at SS from the slice's clock pin. The figures come from the
-clock-tree check of R9 (physical/top/clock.log) in the functional mode, and
-the shift and bist modes give the same.
+take 256.6 to 284.7 ps at SS from the slice's clock pin
+(physical/slice/clock.log). The figures come from the clock-tree check of R13
+(physical/top/clock.log) in the functional mode, and the shift and bist modes
+give the same.
 
 ==========  =====================  =====================  =====================
 Clock       SS (0.63 V, 100 C)     TT (0.70 V, 25 C)      FF (0.77 V, 0 C)
 ==========  =====================  =====================  =====================
-core_clk    402.5 to 463.0 ps      284.1 to 340.3 ps      216.1 to 269.7 ps
-apb_pclk    299.3 to 303.9 ps      225.4 to 229.3 ps      181.1 to 185.4 ps
-tck         223.5 to 228.1 ps      170.7 to 174.4 ps      138.7 to 142.0 ps
+core_clk    475.2 to 513.2 ps      344.9 to 375.3 ps      268.7 to 296.6 ps
+apb_pclk    301.1 to 307.8 ps      226.9 to 232.1 ps      182.1 to 187.5 ps
+tck         225.4 to 225.9 ps      167.6 to 168.4 ps      133.8 to 134.7 ps
 ==========  =====================  =====================  =====================
 
 The port budgets of section 6 count from the clock at the block's own
 registers, which the constraints name as reference pins. The chip's tree must
 therefore reach the block's clock pins earlier than the chip's registers that
-exchange data with the block, by the insertion delay above (about 430 ps for
-core_clk at SS), or the difference comes off the budgets.
+exchange data with the block, by the insertion delay above (486 ps on average
+for core_clk at SS in R13's sign-off timing), or the difference comes off the
+budgets.
 
 4 Resets
 ========
@@ -165,22 +168,23 @@ the top's grid through their M7 straps.
 5.2 Current and static drop
 ---------------------------
 
-The current of each rail at the simulated virus power is listed below (R9,
+The current of each rail at the simulated virus power is listed below (R13,
 power check of each level's sign-off run, at the typical corner and 0.7 V).
-VDD and VSS carry the same current.
+The current is the power over 0.7 V, and VDD and VSS carry the same current.
 
 ==========================  ==============  ==============
 Level                       Power           Current
 ==========================  ==============  ==============
-Slice, each                 31.35 mW        44.8 mA
-Block (top and slices)      151.62 mW       216.6 mA
+Slice, each                 31.44 mW        44.9 mA
+Block (top and slices)      152.11 mW       217.3 mA
 ==========================  ==============  ==============
 
 The static drop is shared between the levels as the specification, section
 16.3, describes: 1.0% of 0.7 V for a slice and 1.4% for the top at the
 simulated virus power, so that the sum stays within 3% at 1.25 times that
-power. The worst drop of each level and rail in R9 is listed below, as
-``make ir-maps`` reads it from the sign-off runs' files. The maps are in
+power. The worst drop of each level and rail in R13 is listed below, as
+``make ir-maps`` reads it from the sign-off runs' files (ir_maps/ir_table.txt,
+equal to the ir items of both sign-off reports). The maps are in
 runs/pictures (``oba_slice_ir_VDD.png`` and the like). Drop at 1.25 times the
 power is the same figure scaled, since static drop is linear in current.
 
@@ -188,48 +192,60 @@ power is the same figure scaled, since static drop is linear in current.
 Level       Rail   Drop      Drop      Share    At 1.25x  Worst point (um)
                    (mV)      (%)       used     (%)
 ==========  =====  ========  ========  =======  ========  =======================
-Slice       VDD    2.215     0.316     32%      0.396     clkbuf_leaf_8_core_clk
-                                                          (20.412, 85.590), M1
-Slice       VSS    2.252     0.322     32%      0.402     clkbuf_leaf_39_core_clk
-                                                          (86.778, 85.860), M1
-Top         VDD    6.447     0.921     66%      1.151     u_slice3 feed point
+Slice       VDD    2.162     0.309     31%      0.386     clkbuf_leaf_22_core_clk
+                                                          (20.952, 88.830), M1
+Slice       VSS    2.552     0.365     36%      0.456     clkbuf_leaf_22_core_clk
+                                                          (20.952, 88.560), M1
+Top         VDD    6.463     0.923     66%      1.154     u_slice3 feed point
                                                           (558.648, 107.325)
-Top         VSS    4.483     0.640     46%      0.801     u_slice3 feed point
+Top         VSS    4.494     0.642     46%      0.802     u_slice3 feed point
                                                           (557.912, 107.325)
-Sum         VDD    8.662     1.237              1.547     limit 3.0
-Sum         VSS    6.735     0.962              1.203     limit 3.0
+Sum         VDD    8.625     1.232              1.540     limit 3.0
+Sum         VSS    7.046     1.007              1.258     limit 3.0
 ==========  =====  ========  ========  =======  ========  =======================
 
-The slice's peak lies at the ends of the channel's rows, against the west and
-east bank columns, at the corners of the bank rows (y of 85.6 to 85.9 um and
-169.8 um). There the first M5 strap of the slice's grid that crosses the M1
-and M2 rails stands 3.3 to 4.2 um into the channel, because the strap nearest
-the bank edge falls over the bank's halo, so the row ends are fed from one
-side. Over the upper bank row the channel holds the busiest logic, with a
-median drop of 0.41 mV against 0.01 mV over the lower bank row and the north
-end. The grid over the bank rows and the channel is the slice's uniform mesh
-(M5 and M7 straps every 5.4 um, M6 between them), with no straps added, so
-the read-modify-write buses keep their tracks. At a third of its share no
-change is needed. If the slice's share is ever reached, a strap pair at each
-channel edge would feed the row ends from both sides without touching the
-tracks over the centre.
+The slice's peak on both rails lies at the west end of the channel's rows,
+against the west bank column, 2.2 to 2.4 um above the lower edge of the
+upper bank row (y of 88.6 to 88.8 um). There the first M5 strap of each rail
+that crosses the M1 and M2 rails stands 4.1 to 4.3 um into the rows (3.6 to
+3.8 um at the east end), because the strap nearest the bank edge falls over
+the bank and its halo, so the row ends are fed from one side. Over the upper
+bank row the channel holds the busiest logic, with a median drop of 0.41 mV
+(VDD) and 0.40 mV (VSS) against 0.01 to 0.02 mV over the lower bank row and
+the north end. The grid over the bank rows and the channel is the slice's
+uniform mesh (M5 and M7 straps every 5.4 um, M6 between them), with no
+straps added, so the read-modify-write buses keep their tracks. At about a
+third of its share no change is needed. If the slice's share is ever
+reached, a strap pair at each channel edge would feed the row ends from both
+sides without touching the tracks over the centre.
 
 At the top the worst point is each slice's feed point, because the analysis
-takes a slice's whole current in at the middle row of its M7 pins. The top's
-own logic in the spine drops less than half of that.
+takes a slice's whole current in at the middle row of its M7 pins. It takes
+each of the top's own macros in at one point as well. Away from the slices,
+the top's worst drop is at the root table in the spine (x = 338.008 um),
+with 4.695 mV on VDD and 4.340 mV on VSS, and its standard cells drop at
+most 2.506 mV (VDD) and 2.382 mV (VSS).
 
 5.3 Bump phase
 --------------
 
 The bump grid of the chip may stand at another phase than the one assumed.
-The top's IR check was therefore run again with both bump grids moved by half
-a pitch (25 um), each with its own copy of the sign-off configuration and
-otherwise the same files as R9 (``signoff run --only ir``). The results are
-listed below.
+The top's IR check was therefore run again in R11 with both bump grids moved
+by half a pitch (25 um), each with its own copy of the sign-off configuration
+and otherwise the same files as R9 (``signoff run --only ir``). These runs
+used R9's layout, and R13 keeps R9's grid and bump sites. Neither the bump
+sites (signoff/oba_top_bumps.toml) nor the top's grid script
+(flow/oba_top/pdn.tcl) changed between R9's commit (e460406) and R13's
+(3a0a9f7). The bump generator only gained a phase option, which leaves the
+sites unchanged when it is not given, and R13's ``make check-bumps`` wrote
+the sites again from R13's layout and found them equal to the committed
+file. The results are listed below, with R13's own figures at the assumed
+phase.
 
 ===============================  ==========  ==========  ====================
 Bump grid                        VDD         VSS         Within 1.4%
 ===============================  ==========  ==========  ====================
+As assumed (R13)                 0.923%      0.642%      yes
 As assumed (R9)                  0.921%      0.640%      yes
 Moved 25 um in x (R11)           0.807%      0.637%      yes
 Moved 25 um in y (R11)           0.947%      0.619%      yes
@@ -237,16 +253,18 @@ Moved 25 um in x and y (R11)     0.831%      0.636%      yes
 ===============================  ==========  ==========  ====================
 
 Every phase stays within the top's share. The worst is VDD with the grid
-moved in y, 0.947%, which with the slice's 0.316% adds to 1.263%, or 1.58%
-at 1.25 times the power, against the limit of 3%. In every run the VDD peak
-stays at u_slice3's feed row. Moved in y by half a pitch, the rows of both
-rails stay 12.5 um from that row and only change sides, so the phase that
-loads a rail most is a quarter pitch in y, with that rail's rows 25 um from
-the feed row. It was not run. Should a chip's phase ever exceed the share,
-the remedy lies in the top's mesh over the slices: more M8 straps, and so
-more M7 to M8 via rows, next to each slice's middle row, where R9's record
-found the largest branch currents, so that a slice's current reaches the
-bumps over more parallel paths whatever the phase.
+moved in y, 0.947%, which with R9's slice drop of 0.316% adds to 1.263%, or
+1.58% at 1.25 times the power, against the limit of 3%. R13's layout moves
+the top's drop at the assumed phase by 0.002 points only. In every run,
+R13's included, the VDD peak stays at u_slice3's feed row. Moved in y by
+half a pitch, the rows of both rails stay 12.5 um from that row and only
+change sides, so the phase that loads a rail most is a quarter pitch in y,
+with that rail's rows 25 um from the feed row. It was not run. Should a
+chip's phase ever exceed the share, the remedy lies in the top's mesh over
+the slices: more M8 straps, and so more M7 to M8 via rows, next to each
+slice's middle row, where R9's record found the largest branch currents, so
+that a slice's current reaches the bumps over more parallel paths whatever
+the phase.
 
 6 Port budgets
 ==============
@@ -324,7 +342,7 @@ scan_out[19:0], and chain i shifts from scan_in[i] to scan_out[i]. Chains 0
 to 3 are the top's own, and chains 4 to 19 are the slices' four chains each,
 in slice order. Shift runs at 100 MHz with scan_en and test_mode high. The
 lengths below were measured by shifting a single one through each chain of
-the final netlists in R9 (netlist_sim/top/scan.log). A chain of odd parity
+the final netlists in R13 (netlist_sim/top/scan.log). A chain of odd parity
 delivers the complement of what entered, because the kit's scan flop has only
 an inverted output.
 
@@ -334,16 +352,18 @@ Chains       Length        Parity
 0            2,089         odd
 1            2,083         odd
 2            2,081         odd
-3            806           even
+3            807           odd
 4 to 19      1,647         odd
              (1,646 for    (even for
              7, 11, 15,    7, 11, 15,
              19)           19)
 ===========  ============  ===========
 
-The longest chain sets the shift length of 2,089 cycles. The clock of each
-chain, the flops left out of the chains and the core reset that must follow a
-shift are given in the specification, section 14.
+The longest chain sets the shift length of 2,089 cycles. The same run holds
+every macro's ce_in low through its 10,509 shift cycles, and traffic passes
+through the block after the core reset that follows the shift. The clock of
+each chain, the flops left out of the chains and the core reset that must
+follow a shift are given in the specification, section 14.
 
 7.2 TAP and memory BIST
 -----------------------
@@ -384,10 +404,12 @@ GDS             layout of the level; the top's has the slice's stream merged
                 in and is compared with it shape by shape
 LEF             abstract with pins, obstructions of every used layer over the
                 whole outline, and supply pins
-Liberty         one view per corner, slow (SS, 0.63 V, 100 C), typical (TT,
-                0.70 V, 25 C) and fast (FF, 0.77 V, 0 C), each written in a
-                session with that corner alone and without the ports' driving
-                cells
+Liberty         one view per mode (func, shift, bist) and corner, slow (SS,
+                0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast (FF,
+                0.77 V, 0 C), each written in a session with that mode's
+                constraints, that corner alone and without the ports' driving
+                cells (oba_slice_slow.lib for func, oba_slice_shift_slow.lib
+                for shift, and the like)
 Netlist         final Verilog netlist, scan chains stitched
 SPEF            sign-off extraction, one file per corner; the kit has one RC
                 set, so the three files are equal
@@ -405,38 +427,40 @@ a pin), to its netlist's ports and to each Liberty view (pins, directions and
 the order slow, typical, fast of the arc delays). The top's LEF and each of
 its Liberty views are read into the timer around a netlist that places the
 block, and must link and time. The top is timed with the slices on their
-Liberty views and again flat, per mode and corner, and no view may read more
-than 5 ps more optimistic than flat timing.
+Liberty views of the mode and corner and again flat, with the slices as
+netlists and parasitics, and no view may read more than 5 ps more optimistic
+than flat timing. Both readings use the top's hand-off SDC of the mode, in
+which the reference registers of the port budgets are resolved as written for
+the top alone, so the port paths count from the same pin in both. In flat
+timing a path into a slice ends at a register inside it, and a path that
+crosses a slice from an input to an output counts as out of it in both
+readings. The comparison takes the worst path of each group in setup and
+hold.
 
-On R9 every check of the LEF, GDS, netlist and Liberty views passed, and
-the top's LEF and Liberty linked and timed at all three corners. The timing
-comparison failed. Its differences at the worst path of each group (views
-minus flat, func mode) are listed below; bist gives the same.
+On R13 every check of the LEF, GDS, netlist and Liberty views passed, the
+top's LEF and Liberty linked and timed at all three corners, and the timing
+comparison passed in every mode and corner (views/check.log). Its differences
+at the worst path of each group (views minus flat, func mode) are listed
+below. The bist mode gives the same figures.
 
 =========================================  =========  =========  =========
 Paths (func mode)                          SS         TT         FF
 =========================================  =========  =========  =========
 Top registers into the slices, setup       0.0 ps     0.0 ps     0.0 ps
-Top registers into the slices, hold        +0.2 ps    +0.2 ps    +0.1 ps
-Slices out to top registers, setup         -1.0 ps    -0.8 ps    -0.4 ps
-Slices out to top registers, hold          -0.1 ps    0.0 ps     0.0 ps
+Top registers into the slices, hold        +0.1 ps    +0.1 ps    +0.1 ps
+Slices out to top registers, setup         -0.5 ps    -0.3 ps    -0.1 ps
+Slices out to top registers, hold          -0.2 ps    -0.3 ps    -0.1 ps
 Top register to top register, both         0.0 ps     0.0 ps     0.0 ps
-From input ports, setup                    +16.0 ps   +19.0 ps   +17.7 ps
-From input ports, hold                     -14.3 ps   -16.1 ps   -16.1 ps
-To output ports, setup                     +5.6 ps    -11.9 ps   -27.8 ps
-To output ports, hold                      +26.7 ps   +26.0 ps   +17.7 ps
+From input ports, both                     0.0 ps     0.0 ps     0.0 ps
+To output ports, both                      0.0 ps     0.0 ps     0.0 ps
 =========================================  =========  =========  =========
 
-The slice's views are exact on register paths, within 1 ps. The port paths
-differ because the port budgets count from the mean clock arrival at the
-registers, and a flat reading counts the slices' 26,364 registers in that
-mean, about 16 ps later than the top's own. The difference is a property of
-the constraints, not of the views, but chip timing must use the reading
-that the budgets were agreed on: the top's own Liberty views give the
-hierarchical one. In shift mode the paths from the top's registers into the
-slices also differ (up to 237 ps, with over 8.8 ns of slack), because the
-slice's views are written in the functional mode and do not follow the
-shift mode's scan_en and test_mode settings.
+In the func and bist modes every group agrees within 0.5 ps, and no view
+reads more than 0.1 ps more optimistic than flat timing. The port paths agree
+exactly. In the shift mode the paths out of the slices to the top's
+registers read more pessimistic on the views, by 9.1 ps (SS), 6.5 ps (TT)
+and 5.1 ps (FF) in setup, with over 8.3 ns of slack, and by at most 0.9 ps
+in hold. Every other shift group agrees within 0.1 ps.
 
 9 Visible list after a core reset
 =================================
@@ -450,7 +474,7 @@ the sensor need not restart its frame.
 10 Known limits
 ===============
 
-The limits below hold for R9 and for every view built from it.
+The limits below hold for R13 and for every view built from it.
 
 - The SRAM macros are the kit's abstract models (fakeram). Their Liberty files
   are typical-only and stand in at SS and FF with a 10% derate, so timing
@@ -464,6 +488,6 @@ The limits below hold for R9 and for every view built from it.
   replace them.
 - The top's LEF gives its supply pins as the whole mesh, vias included
   (about 15 MB).
-- Timed on the slice's views, the top's port paths read up to 19 ps (setup)
-  and 27 ps (hold) differently from flat timing, and the views hold only the
-  functional mode (section 8.2).
+- The drops at 1.25 times the virus power (section 5.2) are the 1 x figures
+  scaled, not a second analysis. Static drop is linear in current while the
+  supply points stay fixed, so the scaling holds for the static analysis.
