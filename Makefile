@@ -6,7 +6,7 @@ SHELL := /bin/bash
 BUILD ?= build
 CORES ?= 12
 
-.PHONY: all help model test-model check-cases ci ci-function-slice ci-function-top ci-early-slice \
+.PHONY: all help packages model test-model check-cases ci ci-function-slice ci-function-top ci-early-slice \
         ci-early-top clean top-bumps check-bumps
 
 all: help
@@ -30,6 +30,14 @@ help:
 -include tools/views.mk
 include mk/physical.mk
 include mk/handoff.mk
+
+# ======================================================================
+# System packages
+# ======================================================================
+
+# The Python packages of the checks, the pictures and the views
+packages:
+	scripts/install_packages.sh
 
 # ======================================================================
 # Protocol models
@@ -92,7 +100,7 @@ clean:
 # The sign-off command on each level, the slice first, then the checks
 # that it does not make. Each runs even if one before it failed, and the
 # summary lists every miss.
-SIGNOFF_STEPS = slice-signoff check-bumps top-signoff check-physical-slice check-physical-top \
+SIGNOFF_STEPS = packages slice-signoff check-bumps top-signoff check-physical-slice check-physical-top \
                 flat-timing flat-timing-bad sim-netlist check-physical-bad sim-sweep sim-sweep-bad \
                 ir-maps ir-maps-bad views views-check views-check-bad picture-block picture-cells
 

@@ -349,6 +349,19 @@ cover them are listed below.
        in y and in both (R11): at most 0.947% on VDD and 0.637% on VSS,
        against the top's 1.4%. The integration notes give each figure.
      - own IR runs of R11
+   * - P5
+     - On a machine without Pillow, ``make signoff`` from a clean checkout
+       of release 1.0 signed off both levels with R13's figures, but the
+       steps ir-maps, ir-maps-bad and picture-cells stopped with
+       ModuleNotFoundError for PIL. No install step provided it and the
+       README did not name it.
+     - moderate
+     - One install step, scripts/install_packages.sh, installs every
+       system package that the checks, pictures and views import (pytest,
+       docutils, NumPy, Pillow, KLayout's Python module) and fails unless
+       the system's Python then imports them all. CI runs it, and it is the
+       first step of ``make signoff``. The README names the packages.
+     - CI (every landing), step packages of ``make signoff``
 
 3 Planted Faults and Mutant Survivors
 =====================================
