@@ -36,6 +36,7 @@ OP_SETTLED_READ = 0x08
 OP_BEAT = 0x10
 OP_WAIT_FRAMES = 0x20
 OP_IDLE = 0x21
+OP_WAITER_SLICE = 0x22
 OP_EVICT = 0x30
 OP_CLEAR = 0x31
 OP_CLEAR_EVICT = 0x32
@@ -55,6 +56,7 @@ OP_TAP_BYPASS = 0x61
 OP_TAP_BIST_START = 0x62
 OP_TAP_BIST_WAIT = 0x63
 OP_TAP_BIST_STATUS = 0x64
+OP_SLICE_FAULT = 0x65
 OP_WINDOW = 0x80
 OP_END = 0xFF
 
@@ -1436,6 +1438,73 @@ def run_workload():
     return script
 
 
+# ======================================================================
+# Claim waiters and memory faults of one slice
+# ======================================================================
+
+# Picker seed of each slice's waiter frames
+WAITER_SEEDS = (60, 61, 66, 63)
+WAITER_ROUNDS = 8
+
+
+def run_waiters():
+    """Back-to-back frames of one slice's keys at a time, eight rounds a slice.
+
+    Every context of the slice is busy and waits on others' claims, and
+    later rounds add bricks to the nodes of earlier ones, so that claims on
+    one bank follow each other closely. The bench names the slice whose
+    frames stall.
+    """
+    cfg = config(NARROW, image_height=4, band=0, band_step=8)
+    script = start('waiters', cfg)
+    for slice_index in range(SLICES):
+        picker = Picker(cfg, WAITER_SEEDS[slice_index], longest=1200)
+        depths = {}
+        for index in range(len(picker.table.pixels)):
+            for depth in range(20, 1200, 3):
+                keys = picker.keys(index, depth)
+                if len(keys) == 4 and all(slice_of(key) == slice_index for key in keys):
+                    depths.setdefault(index, []).append(depth)
+        script.op(OP_WAITER_SLICE, slice_index)
+        for _ in range(WAITER_ROUNDS):
+            frame = {}
+            taken = set()
+            for index in sorted(depths):
+                if picker.random.random() > 0.45:
+                    continue
+                free = [depth for depth in depths[index] if not set(picker.keys(index, depth)) & taken]
+                if not free:
+                    continue
+                depth = int(picker.random.choice(free))
+                frame[picker.pixel(index)] = depth
+                taken |= set(picker.keys(index, depth))
+            script.image(frame, cfg)
+        script.settle()
+        script.counters()
+    script.status()
+    return script
+
+
+def run_bist_slice():
+    """A memory test whose run plants a fault in one slice's banks (+ram_fault_path)."""
+    script = start('bist_slice')
+    block = script.block
+    picker = Picker(SINGLE, 19)
+    frame = random_frame(picker, 12, absent(block))
+    script.image(frame, SINGLE)
+    script.settle()
+    script.status_clear()
+    script.op(OP_TAP_BIST_START)
+    script.op(OP_TAP_BIST_WAIT, ARG_TIMED, 0)
+    script.block.bist()
+    script.poll(STATUS_CORE_READY, STATUS_CORE_READY | STATUS_BIST_RUNNING, 20)
+    script.status()
+    script.op(OP_SLICE_FAULT)
+    script.image(frame, SINGLE)
+    script.settle()
+    script.counters()
+    return script
+
 RUNS = {
     'smoke': run_smoke,
     'frames': run_frames,
@@ -1449,6 +1518,8 @@ RUNS = {
     'clear': run_clear,
     'short_frame': run_short_frame,
     'workload': run_workload,
+    'waiters': run_waiters,
+    'bist_slice': run_bist_slice,
 }
 
 

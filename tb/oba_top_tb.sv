@@ -1592,6 +1592,75 @@ module oba_top_tb;
   endtask
 
   // ====================================================================
+  // Directed claim waiters and memory faults of one slice
+  // ====================================================================
+
+  localparam logic [7:0] OP_WAITER_SLICE = 8'h22;
+  localparam logic [7:0] OP_SLICE_FAULT  = 8'h65;
+
+  // A waiter frame that neither takes a depth beat nor gives a visible
+  // beat for this long while it is open has lost a descent context
+  localparam int WAITER_STALL_CYCLES = 3000;
+
+  int waiter_slice  = -1;
+  int waiter_starts = 0;
+  int waiter_base   = 0;
+  int waiter_quiet  = 0;
+
+  // Frames of one slice's keys, so that its contexts wait on each other's
+  // claims. A context woken out of turn, or blocked on a claim that is
+  // not its node's, is never read again, and its frame stays open.
+  task automatic waiter_slice_start(input int slice_index);
+    waiter_slice  = slice_index;
+    waiter_starts = 0;
+    waiter_base   = frames_checked;
+    waiter_quiet  = 0;
+  endtask
+
+  always @(posedge core_clk) begin
+    if (waiter_slice >= 0 && core_rst_n) begin
+      if (depth_tvalid === 1'b1 && depth_tready === 1'b1 && depth_tuser === 1'b1) begin
+        waiter_starts++;
+      end
+      if ((depth_tvalid === 1'b1 && depth_tready === 1'b1) || (vis_tvalid === 1'b1 && vis_tready === 1'b1)
+          || frames_checked - waiter_base >= waiter_starts) begin
+        waiter_quiet = 0;
+      end else begin
+        waiter_quiet++;
+      end
+      if (waiter_quiet == WAITER_STALL_CYCLES) begin
+        fail($sformatf("slice %0d waiter frames: frame %0d open with no depth or visible beat for %0d cycles, so a descent context was left waiting on a claim",
+                       waiter_slice, frames_checked, WAITER_STALL_CYCLES));
+        $display("BENCH FAIL: slice %0d waiter frames stall", waiter_slice);
+        $finish;
+      end
+    end
+  end
+
+  // A memory fault planted in one slice's banks (+ram_fault_path) must
+  // reach both status views
+  task automatic check_slice_fault();
+    string       path;
+    logic [2:0]  tap_value;
+    logic [31:0] value;
+    bit          error;
+    if (!$value$plusargs("ram_fault_path=%s", path)) begin
+      path = "every slice";
+    end
+    tap_bist_status(tap_value);
+    if (tap_value[0] !== 1'b1 || tap_value[1] !== ram_fault_given) begin
+      fail($sformatf("memory fault in %s: BIST_STATUS %03b, done and fail %0b expected", path, tap_value,
+                     ram_fault_given));
+    end
+    status_settle();
+    apb_read(REG_STATUS, value, error);
+    if (error || value[STATUS_BIST_FAIL] !== ram_fault_given) begin
+      fail($sformatf("memory fault in %s: STATUS %08h (pslverr %0b), bist_fail %0b expected", path, value, error,
+                     ram_fault_given));
+    end
+  endtask
+
+  // ====================================================================
   // Script
   // ====================================================================
 
@@ -1723,6 +1792,12 @@ module oba_top_tb;
         end
         OP_WINDOW: begin
           window_entries = int'(data[31:0]);
+        end
+        OP_WAITER_SLICE: begin
+          waiter_slice_start(int'(argument));
+        end
+        OP_SLICE_FAULT: begin
+          check_slice_fault();
         end
         OP_END: begin
           break;
