@@ -1442,7 +1442,10 @@ def run_workload():
 # Claim waiters and memory faults of one slice
 # ======================================================================
 
-# Picker seed of each slice's waiter frames
+# Picker seed of each slice's waiter frames. Slice 2's seed was picked
+# among several because its frames bring a claim and a read of two rows
+# one bit apart into adjacent cycles of bank 2, which a wrong row bit in
+# that bank's staleness compare then misjudges.
 WAITER_SEEDS = (60, 61, 66, 63)
 WAITER_ROUNDS = 8
 
@@ -1504,6 +1507,7 @@ def run_bist_slice():
     script.settle()
     script.counters()
     return script
+
 
 RUNS = {
     'smoke': run_smoke,

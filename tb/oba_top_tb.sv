@@ -1608,8 +1608,9 @@ module oba_top_tb;
   int waiter_quiet  = 0;
 
   // Frames of one slice's keys, so that its contexts wait on each other's
-  // claims. A context woken out of turn, or blocked on a claim that is
-  // not its node's, is never read again, and its frame stays open.
+  // claims. A waiter that wakes out of turn, or waits on the wrong claim,
+  // then waits for a decision on its node that no later key makes, so its
+  // frame stays open.
   task automatic waiter_slice_start(input int slice_index);
     waiter_slice  = slice_index;
     waiter_starts = 0;
@@ -1629,8 +1630,8 @@ module oba_top_tb;
         waiter_quiet++;
       end
       if (waiter_quiet == WAITER_STALL_CYCLES) begin
-        fail($sformatf("slice %0d waiter frames: frame %0d open with no depth or visible beat for %0d cycles, so a descent context was left waiting on a claim",
-                       waiter_slice, frames_checked, WAITER_STALL_CYCLES));
+        fail($sformatf("slice %0d waiter frames: frame %0d open without a depth or visible beat for %0d cycles, %s",
+                       waiter_slice, frames_checked, WAITER_STALL_CYCLES, "so a descent context was left waiting"));
         $display("BENCH FAIL: slice %0d waiter frames stall", waiter_slice);
         $finish;
       end
@@ -1644,8 +1645,10 @@ module oba_top_tb;
     logic [2:0]  tap_value;
     logic [31:0] value;
     bit          error;
-    if (!$value$plusargs("ram_fault_path=%s", path)) begin
-      path = "every slice";
+    if (!ram_fault_given) begin
+      path = "no macro";
+    end else if (!$value$plusargs("ram_fault_path=%s", path)) begin
+      path = "every instance";
     end
     tap_bist_status(tap_value);
     if (tap_value[0] !== 1'b1 || tap_value[1] !== ram_fault_given) begin
