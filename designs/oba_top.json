@@ -42,11 +42,7 @@
       "+test=bist +ram_fault=fakeram7_2048x39 +ram_fault_word=2046",
       "+test=clear +ram_fault=fakeram_256x128 +ram_fault_word=254 +ram_fault_path=u_slice2",
       "+test=short_frame",
-      "+test=workload",
-      "+test=waiters",
-      "+test=bist_slice +ram_fault=fakeram_256x128 +ram_fault_word=255 +ram_fault_path=u_slice0",
-      "+test=bist_slice +ram_fault=fakeram_256x128 +ram_fault_word=192 +ram_fault_path=u_slice1",
-      "+test=bist_slice +ram_fault=fakeram_256x128 +ram_fault_word=254 +ram_fault_path=u_slice3"
+      "+test=workload"
     ]
   },
   "spec": "doc/specification.rst",

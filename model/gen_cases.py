@@ -57,6 +57,7 @@ OP_TAP_BIST_START = 0x62
 OP_TAP_BIST_WAIT = 0x63
 OP_TAP_BIST_STATUS = 0x64
 OP_SLICE_FAULT = 0x65
+OP_FAULT_SLICE = 0x66
 OP_WINDOW = 0x80
 OP_END = 0xFF
 
@@ -605,8 +606,12 @@ def run_frames():
 
 
 def run_bitmap():
+    # Claim waiters of each slice first, on the map of power-on
+    script = start('bitmap', WAITER_CONFIG)
+    waiter_frames(script)
+
     cfg = config(NARROW, image_height=8, band=0, band_step=8)
-    script = start('bitmap', cfg)
+    script.configure(cfg)
     depth = 230
     frame = {(column, row): depth for column in range(32) for row in range(8)}
     script.image(frame, cfg)
@@ -1362,6 +1367,22 @@ def run_clear():
     script.settle()
     script.counters()
     script.status()
+
+    # The same fault moved to each other slice's banks in turn, each time
+    # with a memory test that must report it, so that one slice whose fail
+    # flag is lost shows.
+    for slice_index in (0, 1, 3):
+        script.op(OP_FAULT_SLICE, slice_index)
+        script.status_clear()
+        script.op(OP_TAP_BIST_START)
+        script.op(OP_TAP_BIST_WAIT, ARG_TIMED, 0)
+        script.block.bist()
+        script.poll(STATUS_CORE_READY, STATUS_CORE_READY | STATUS_BIST_RUNNING, 20)
+        script.status()
+        script.op(OP_SLICE_FAULT)
+    script.image(sparse, cfg)
+    script.settle()
+    script.counters()
     return script
 
 
@@ -1439,7 +1460,7 @@ def run_workload():
 
 
 # ======================================================================
-# Claim waiters and memory faults of one slice
+# Claim waiters of one slice at a time
 # ======================================================================
 
 # Picker seed of each slice's waiter frames. Slice 2's seed was picked
@@ -1448,9 +1469,11 @@ def run_workload():
 # that bank's staleness compare then misjudges.
 WAITER_SEEDS = (60, 61, 66, 63)
 WAITER_ROUNDS = 8
+WAITER_CONFIG = config(NARROW, image_height=4, band=0, band_step=8)
+NO_SLICE = 255
 
 
-def run_waiters():
+def waiter_frames(script):
     """Back-to-back frames of one slice's keys at a time, eight rounds a slice.
 
     Every context of the slice is busy and waits on others' claims, and
@@ -1458,8 +1481,7 @@ def run_waiters():
     one bank follow each other closely. The bench names the slice whose
     frames stall.
     """
-    cfg = config(NARROW, image_height=4, band=0, band_step=8)
-    script = start('waiters', cfg)
+    cfg = WAITER_CONFIG
     for slice_index in range(SLICES):
         picker = Picker(cfg, WAITER_SEEDS[slice_index], longest=1200)
         depths = {}
@@ -1484,29 +1506,8 @@ def run_waiters():
             script.image(frame, cfg)
         script.settle()
         script.counters()
+    script.op(OP_WAITER_SLICE, NO_SLICE)
     script.status()
-    return script
-
-
-def run_bist_slice():
-    """A memory test whose run plants a fault in one slice's banks (+ram_fault_path)."""
-    script = start('bist_slice')
-    block = script.block
-    picker = Picker(SINGLE, 19)
-    frame = random_frame(picker, 12, absent(block))
-    script.image(frame, SINGLE)
-    script.settle()
-    script.status_clear()
-    script.op(OP_TAP_BIST_START)
-    script.op(OP_TAP_BIST_WAIT, ARG_TIMED, 0)
-    script.block.bist()
-    script.poll(STATUS_CORE_READY, STATUS_CORE_READY | STATUS_BIST_RUNNING, 20)
-    script.status()
-    script.op(OP_SLICE_FAULT)
-    script.image(frame, SINGLE)
-    script.settle()
-    script.counters()
-    return script
 
 
 RUNS = {
@@ -1522,8 +1523,6 @@ RUNS = {
     'clear': run_clear,
     'short_frame': run_short_frame,
     'workload': run_workload,
-    'waiters': run_waiters,
-    'bist_slice': run_bist_slice,
 }
 
 

@@ -1597,6 +1597,8 @@ module oba_top_tb;
 
   localparam logic [7:0] OP_WAITER_SLICE = 8'h22;
   localparam logic [7:0] OP_SLICE_FAULT  = 8'h65;
+  localparam logic [7:0] OP_FAULT_SLICE  = 8'h66;
+  localparam int         NO_SLICE        = 255;
 
   // A waiter frame that neither takes a depth beat nor gives a visible
   // beat for this long while it is open has lost a descent context
@@ -1638,8 +1640,17 @@ module oba_top_tb;
     end
   end
 
-  // A memory fault planted in one slice's banks (+ram_fault_path) must
-  // reach both status views
+  // The banks' fault is moved to one slice at a time during a run
+  string fault_slice_path = "";
+
+  task automatic move_slice_fault(input int slice_index);
+    fault_slice_path      = $sformatf("u_slice%0d.", slice_index);
+    oba_ram_fault::path   = fault_slice_path;
+    oba_ram_fault::serial = oba_ram_fault::serial + 1;
+  endtask
+
+  // A memory fault planted in one slice's banks (+ram_fault_path, or moved
+  // there by the script) must reach both status views
   task automatic check_slice_fault();
     string       path;
     logic [2:0]  tap_value;
@@ -1647,6 +1658,8 @@ module oba_top_tb;
     bit          error;
     if (!ram_fault_given) begin
       path = "no macro";
+    end else if (fault_slice_path != "") begin
+      path = fault_slice_path;
     end else if (!$value$plusargs("ram_fault_path=%s", path)) begin
       path = "every instance";
     end
@@ -1797,7 +1810,10 @@ module oba_top_tb;
           window_entries = int'(data[31:0]);
         end
         OP_WAITER_SLICE: begin
-          waiter_slice_start(int'(argument));
+          waiter_slice_start(int'(argument) == NO_SLICE ? -1 : int'(argument));
+        end
+        OP_FAULT_SLICE: begin
+          move_slice_fault(int'(argument));
         end
         OP_SLICE_FAULT: begin
           check_slice_fault();

@@ -2,6 +2,13 @@
 // fakeram_256x128.sv    Simulation model of the 256x128 SRAM macro
 // ----------------------------------------------------------------------
 
+// A testbench moves the injected fault to the instances whose path holds
+// path by a write of both; the model takes a new path once serial changes.
+package oba_ram_fault;
+  string path   = "";
+  int    serial = 0;
+endpackage
+
 module fakeram_256x128 (
   input  logic              clk,
   input  logic              ce_in,
@@ -22,7 +29,8 @@ module fakeram_256x128 (
   // +ram_fault_word=N moves the fault to word N, and +ram_fault_path=TEXT
   // keeps it to the instances whose path contains TEXT. A fault inside the
   // array and in one instance shows an engine that skips addresses, which
-  // the OR of the engines' results would otherwise hide.
+  // the OR of the engines' results would otherwise hide. The bench can move
+  // the fault to other instances later through oba_ram_fault.
   localparam logic [7:0] FAULT_ADDRESS = 8'd255;
 
   string        fault_name;
@@ -42,9 +50,12 @@ module fakeram_256x128 (
     return 1'b0;
   endfunction
 
+  int seen_serial = 0;
+
   initial begin
     fault_active  = 1'b0;
     fault_address = FAULT_ADDRESS;
+    instance_path = $sformatf("%m");
     if ($value$plusargs("ram_fault=%s", fault_name)) begin
       fault_active = (fault_name == "fakeram_256x128");
     end
@@ -52,8 +63,14 @@ module fakeram_256x128 (
       fault_address = 8'(fault_word);
     end
     if ($value$plusargs("ram_fault_path=%s", fault_path)) begin
-      instance_path = $sformatf("%m");
       fault_active  = fault_active && path_contains(instance_path, fault_path);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (oba_ram_fault::serial != seen_serial) begin
+      seen_serial  = oba_ram_fault::serial;
+      fault_active = (fault_name == "fakeram_256x128") && path_contains(instance_path, oba_ram_fault::path);
     end
   end
 
