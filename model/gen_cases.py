@@ -36,6 +36,7 @@ OP_SETTLED_READ = 0x08
 OP_BEAT = 0x10
 OP_WAIT_FRAMES = 0x20
 OP_IDLE = 0x21
+OP_WAITER_SLICE = 0x22
 OP_EVICT = 0x30
 OP_CLEAR = 0x31
 OP_CLEAR_EVICT = 0x32
@@ -55,6 +56,8 @@ OP_TAP_BYPASS = 0x61
 OP_TAP_BIST_START = 0x62
 OP_TAP_BIST_WAIT = 0x63
 OP_TAP_BIST_STATUS = 0x64
+OP_SLICE_FAULT = 0x65
+OP_FAULT_SLICE = 0x66
 OP_WINDOW = 0x80
 OP_END = 0xFF
 
@@ -603,8 +606,12 @@ def run_frames():
 
 
 def run_bitmap():
+    # Claim waiters of each slice first, on the map of power-on
+    script = start('bitmap', WAITER_CONFIG)
+    waiter_frames(script)
+
     cfg = config(NARROW, image_height=8, band=0, band_step=8)
-    script = start('bitmap', cfg)
+    script.configure(cfg)
     depth = 230
     frame = {(column, row): depth for column in range(32) for row in range(8)}
     script.image(frame, cfg)
@@ -1360,6 +1367,22 @@ def run_clear():
     script.settle()
     script.counters()
     script.status()
+
+    # The same fault moved to each other slice's banks in turn, each time
+    # with a memory test that must report it, so that one slice whose fail
+    # flag is lost shows.
+    for slice_index in (0, 1, 3):
+        script.op(OP_FAULT_SLICE, slice_index)
+        script.status_clear()
+        script.op(OP_TAP_BIST_START)
+        script.op(OP_TAP_BIST_WAIT, ARG_TIMED, 0)
+        script.block.bist()
+        script.poll(STATUS_CORE_READY, STATUS_CORE_READY | STATUS_BIST_RUNNING, 20)
+        script.status()
+        script.op(OP_SLICE_FAULT)
+    script.image(sparse, cfg)
+    script.settle()
+    script.counters()
     return script
 
 
@@ -1434,6 +1457,57 @@ def run_workload():
     script.counters()
     script.status()
     return script
+
+
+# ======================================================================
+# Claim waiters of one slice at a time
+# ======================================================================
+
+# Picker seed of each slice's waiter frames. Slice 2's seed was picked
+# among several because its frames bring a claim and a read of two rows
+# one bit apart into adjacent cycles of bank 2, which a wrong row bit in
+# that bank's staleness compare then misjudges.
+WAITER_SEEDS = (60, 61, 66, 63)
+WAITER_ROUNDS = 8
+WAITER_CONFIG = config(NARROW, image_height=4, band=0, band_step=8)
+NO_SLICE = 255
+
+
+def waiter_frames(script):
+    """Back-to-back frames of one slice's keys at a time, eight rounds a slice.
+
+    Every context of the slice is busy and waits on others' claims, and
+    later rounds add bricks to the nodes of earlier ones, so that claims on
+    one bank follow each other closely. The bench names the slice whose
+    frames stall.
+    """
+    cfg = WAITER_CONFIG
+    for slice_index in range(SLICES):
+        picker = Picker(cfg, WAITER_SEEDS[slice_index], longest=1200)
+        depths = {}
+        for index in range(len(picker.table.pixels)):
+            for depth in range(20, 1200, 3):
+                keys = picker.keys(index, depth)
+                if len(keys) == 4 and all(slice_of(key) == slice_index for key in keys):
+                    depths.setdefault(index, []).append(depth)
+        script.op(OP_WAITER_SLICE, slice_index)
+        for _ in range(WAITER_ROUNDS):
+            frame = {}
+            taken = set()
+            for index in sorted(depths):
+                if picker.random.random() > 0.45:
+                    continue
+                free = [depth for depth in depths[index] if not set(picker.keys(index, depth)) & taken]
+                if not free:
+                    continue
+                depth = int(picker.random.choice(free))
+                frame[picker.pixel(index)] = depth
+                taken |= set(picker.keys(index, depth))
+            script.image(frame, cfg)
+        script.settle()
+        script.counters()
+    script.op(OP_WAITER_SLICE, NO_SLICE)
+    script.status()
 
 
 RUNS = {
