@@ -461,8 +461,8 @@ APB reset.
    * - 0x000
      - ID
      - RO
-     - 0x0BA1_0100
-     - block identifier
+     - 0x0BA1_0101
+     - block identifier (section 8.4)
    * - 0x004
      - COMMIT
      - WO, core
@@ -477,7 +477,8 @@ APB reset.
      - STATUS_CLEAR
      - WO, core
      - none
-     - write 1 to bit 1, 2, 3 or 9 to clear that sticky STATUS bit
+     - write 1 to bit 1, 2, 3 or 9 to clear that sticky STATUS bit, and
+       1 to bit 10 to re-arm MIN_FREE_IDS (section 10.1)
    * - 0x010
      - EVICT_KEY
      - RW
@@ -525,6 +526,11 @@ APB reset.
      - RO, core
      - see section 10
      - [12:0] IDs in the free list
+   * - 0x038
+     - MIN_FREE_IDS
+     - RO, core
+     - 0 (core_rst_n)
+     - [12:0] lowest FREE_IDS since the last re-arm (section 10.1)
    * - 0x100
      - IMAGE_WIDTH
      - RW staging
@@ -597,6 +603,22 @@ Bit    Name             Kind    Meaning
 9      evict_miss       sticky  an eviction found no brick
 =====  ===============  ======  ==============================================
 
+8.4 ID
+------
+
+The ID register identifies the block and its release. Its fields are listed
+below.
+
+=====  ======  ==============================================
+Bits   Value   Field
+=====  ======  ==============================================
+31:16  0x0BA1  part number, as in the IDCODE (section 11)
+15:8   0x01    major release
+7:0    0x01    minor release
+=====  ======  ==============================================
+
+Release 1.0 reads 0x0BA1_0100.
+
 9 Configuration commit
 ======================
 
@@ -645,6 +667,45 @@ FREE_IDS    IDs the free list can grant now, not counting the quarantine and
 FREE_IDS reads 6,132 after initialization, once the twelve brick-buffer
 entries have been granted.
 
+10.1 Free ID low-water mark
+---------------------------
+
+MIN_FREE_IDS holds the lowest value that FREE_IDS has taken since it was last
+re-armed, so software can schedule evictions before the free list runs dry. A
+re-arm loads the current FREE_IDS. MIN_FREE_IDS is re-armed at the end of
+every initialization (after a core reset, a MAP_CLEAR and a BIST run), in the
+cycle after map_cleared is set, and when the core takes a STATUS_CLEAR write
+with bit 10 set. It travels in the status snapshot with the counters, so a
+read of FREE_IDS and one of MIN_FREE_IDS from the same snapshot satisfy
+MIN_FREE_IDS <= FREE_IDS, and the read delay above holds for it too. It reads
+0 from a core reset until the first snapshot after the initialization, and
+6,132 once the brick buffers have been filled.
+
+The outcomes of re-arms that meet other events are listed below.
+
+================================  ============================================
+Case                              Outcome
+================================  ============================================
+A re-arm in a cycle in which      The re-arm loads the value that FREE_IDS
+FREE_IDS changes                  holds in that cycle. The new value is
+                                  compared in the next cycle, so a decrease is
+                                  never lost and an increase is not taken.
+A STATUS_CLEAR re-arm taken       It loads the value of that cycle (0 while
+during an initialization          the free list is refilled). The re-arm at
+                                  the end of the initialization follows and
+                                  loads the full count.
+A STATUS_CLEAR re-arm taken in    Both load the same value.
+the cycle of the re-arm at the
+end of an initialization
+A STATUS_CLEAR write that sets    The re-arm and the sticky clears are carried
+bit 10 together with sticky bits  by one transfer and take effect in the same
+                                  core cycle.
+================================  ============================================
+
+MIN_FREE_IDS and the re-arm through STATUS_CLEAR bit 10 hold from release 1.1.
+In release 1.0 address 0x038 is unmapped and bit 10 of STATUS_CLEAR is
+ignored.
+
 11 TAP
 ======
 
@@ -662,12 +723,13 @@ Code         Instruction      DR     Function
 4'b1111      BYPASS           1      bypass, also for every other code
 ===========  ===============  =====  ========================================
 
-The IDCODE is 32'h10BA1001, made up as follows.
+The IDCODE is 32'h20BA1001, made up as follows. Release 1.0 gives
+32'h10BA1001, with version 0x1.
 
 =========  =========  ===================================
 Bits       Value      Field
 =========  =========  ===================================
-31:28      0x1        version
+31:28      0x2        version
 27:12      0x0BA1     part number
 11:1       0x000      manufacturer
 0          1          IDCODE marker

@@ -228,7 +228,7 @@ The units of the top are listed in data-flow order.
      - none
    * - APB registers
      - Staging, held and pending configuration sets, commands, status
-       snapshot and counters.
+       snapshot, counters and, from release 1.1, the free ID low-water mark.
      - three configuration sets
    * - TAP and BIST
      - IEEE 1149.1 TAP with the BIST data registers. A March C- controller
@@ -642,6 +642,11 @@ top signals brick_empty to a slice when the free list is empty and no ID is on
 its way to that slice. The slice then returns a drop instead of waiting for a
 grant that cannot come. The map is refilled only by eviction or map clear.
 
+From release 1.1 the register MIN_FREE_IDS keeps the lowest free-ID count
+since software last re-armed it (interface specification, section 10.1).
+Software reads it at its own pace and evicts ahead of exhaustion, without
+having to sample FREE_IDS at the moment of the lowest count.
+
 11 Resets
 =========
 
@@ -1003,3 +1008,25 @@ treat as free at the output is given in the interface specification, section
 The ordering rules of sections 7 to 9 are model-checked in two Murphi models,
 the message model and the pipeline model. What they cover, what they leave out
 and what they found are described in Protocol models.
+
+18 Releases
+===========
+
+The releases of the block are listed below.
+
+=======  ==============  =====================================================
+Release  ID, IDCODE      Content
+=======  ==============  =====================================================
+1.0      0x0BA1_0100,    The block as specified here, without MIN_FREE_IDS.
+         32'h10BA1001
+1.1      0x0BA1_0101,    Release 1.0 with the register MIN_FREE_IDS and its
+         32'h20BA1001    re-arm through STATUS_CLEAR bit 10.
+=======  ==============  =====================================================
+
+Release 1.1 changes only the top's own logic. It is made as a functional ECO
+on the routed database of release 1.0. The new and changed registers' logic is
+synthesized from the release 1.1 RTL and copied into that database, the
+placement of every existing cell is kept, and the slice is the one of release
+1.0. The RTL of release 1.0 stays the project's own, and the changes of
+release 1.1 are carried as a patch beside it (integration notes, section
+"Releases").
