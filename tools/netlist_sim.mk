@@ -97,8 +97,10 @@ sim-scan-top: $(CELL_MODELS)
 # a faulty macro model, which the test must report.
 SLICE_BENCH = $(POPPY_GATE) --top oba_slice_tb $(CELL_MODELS) $(SLICE_MODELS) $(SLICE_NETLIST) \
                 rtl/common/oba_pkg.sv tb/oba_slice_tb.sv +test=bist
+TOP_TB        ?= tb/oba_top_tb.sv
+TOP_XCHECK_TB ?= tb/oba_top_xcheck_tb.sv
 TOP_BENCH   = $(POPPY_GATE) --top oba_top_tb $(CELL_MODELS) $(TOP_MODELS) $(SLICE_NETLIST) $(TOP_NETLIST) \
-                tb/oba_top_tb.sv +test=bist
+                $(TOP_TB) +test=bist
 
 sim-bist-slice: $(CELL_MODELS)
 	@$(call need_file,$(SLICE_NETLIST),slice netlist)
@@ -131,7 +133,7 @@ sim-xcheck-slice: $(CELL_MODELS)
 sim-xcheck-top: $(CELL_MODELS)
 	mkdir -p $(NETSIM_DIR)/top
 	$(call netsim_run,$(NETSIM_DIR)/top/xcheck.log,^XCHECK PASS,\
-	  $(POPPY) --top oba_top_xcheck_tb $(NETSIM_TOP_RTL) $(TOP_MODELS) $(CELL_MODELS) tb/oba_top_xcheck_tb.sv)
+	  $(POPPY) --top oba_top_xcheck_tb $(NETSIM_TOP_RTL) $(TOP_MODELS) $(CELL_MODELS) $(TOP_XCHECK_TB))
 
 # ====================================================================
 # Bad inputs
