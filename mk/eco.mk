@@ -45,8 +45,12 @@ ECO_PICTURES = runs/pictures/release_1_1
 .PHONY: eco-signoff eco-handoff top-signoffs check-physical-eco flat-timing-eco sim-netlist-eco \
         ir-maps-eco views-eco views-check-eco picture-eco
 
+# The configuration's first run records its figures (ECO_SIGNOFF_ARGS with
+# --record), since the record check compares only with rows of an earlier run.
+ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+
 eco-signoff: eco-gds | $(FLOW_BUILD)/slice_signoff/report.json
-	signoff run signoff/oba_top_eco.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF)
+	signoff run signoff/oba_top_eco.toml -j $(FLOW_THREADS) $(ECO_SIGNOFF_ARGS) --out $(ECO_SIGNOFF)
 
 eco-handoff:
 	mkdir -p $(ECO_HANDOFF)
