@@ -1021,6 +1021,21 @@ index 11984e6..e373baa 100644
      if (window_entries > 0) begin
        real cycles;
        real rate;
+diff --git a/tb/oba_top_xcheck_tb.sv b/tb/oba_top_xcheck_tb.sv
+index f3010f9..2ea22e8 100644
+--- a/tb/oba_top_xcheck_tb.sv
++++ b/tb/oba_top_xcheck_tb.sv
+@@ -25,8 +25,8 @@ module oba_top_xcheck_tb;
+   localparam logic [11:0] REG_STATUS       = 12'h008;
+   localparam logic [11:0] REG_IMAGE_WIDTH  = 12'h100;
+   localparam logic [11:0] REG_IMAGE_HEIGHT = 12'h104;
+-  localparam logic [31:0] ID_VALUE         = 32'h0BA1_0100;
+-  localparam logic [31:0] IDCODE_VALUE     = 32'h10BA_1001;
++  localparam logic [31:0] ID_VALUE         = 32'h0BA1_0101;
++  localparam logic [31:0] IDCODE_VALUE     = 32'h20BA_1001;
+ 
+   // ====================================================================
+   // Clocks and design
 diff --git a/tests/cases/top_config_stim.hex b/tests/cases/top_config_stim.hex
 index 3aa2546..9c2377c 100644
 --- a/tests/cases/top_config_stim.hex
