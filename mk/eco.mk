@@ -45,8 +45,9 @@ ECO_PICTURES = runs/pictures/release_1_1
 .PHONY: eco-signoff eco-handoff top-signoffs check-physical-eco flat-timing-eco sim-netlist-eco \
         ir-maps-eco views-eco views-check-eco picture-eco
 
-# The configuration's first run records its figures (ECO_SIGNOFF_ARGS with
-# --record), since the record check compares only with rows of an earlier run.
+# The release 1.1 run may take arguments of its own. A release run only
+# compares with the record, so a configuration's figures are first
+# recorded by a run without --release.
 ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 
 eco-signoff: eco-gds | $(FLOW_BUILD)/slice_signoff/report.json
