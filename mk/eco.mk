@@ -85,11 +85,13 @@ views-check-eco: eco-handoff
 	$(MAKE) --no-print-directory views-check HANDOFF_BUILD=$(ECO_HANDOFF) HANDOFF_OUT=$(ECO_OUT)
 
 # Both tops are judged side by side on the finished layouts, each run
-# with half the cores.
+# with half the cores. One top's run holds up to 20 GB, so nothing else
+# may run beside the pair; TOP_PAIR_JOBS=1 runs them one after the other.
 TOP_PAIR_THREADS ?= 7
+TOP_PAIR_JOBS    ?= 2
 
 top-signoffs: top-gds eco-gds | $(FLOW_BUILD)/slice_signoff/report.json
-	$(MAKE) --no-print-directory -j2 top-signoff eco-signoff FLOW_THREADS=$(TOP_PAIR_THREADS)
+	$(MAKE) --no-print-directory -j$(TOP_PAIR_JOBS) top-signoff eco-signoff FLOW_THREADS=$(TOP_PAIR_THREADS)
 
 # The top with the ECO's cells marked against the release database
 picture-eco:
