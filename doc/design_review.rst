@@ -390,6 +390,27 @@ No fault is planted for R5. A claim released before its result is queued
 passed every slice run, because results leave the queue oldest first and
 a waiter's result can never pass the allocating one.
 
+The release 1.1 configuration plants four faults of its own in the
+low-water mark, with patches in tests/cases/faults/eco/ written against
+the patched copy of the sources. Its smoke run goes on with the
+low-water mark checks, and must fail on each. Each was first seen to fail
+that run in the simulator, and the clean copy to pass it.
+
+=============================  ==========================================  ==========================
+Fault                          Rule broken                                 First error seen
+=============================  ==========================================  ==========================
+status_clear_rearm_ignored     STATUS_CLEAR bit 10 re-arms                 re-arm alone: MIN_FREE_IDS
+                                                                           5620, 5628 expected
+init_rearm_lost                the end of an initialization re-arms        power-on, at rest:
+                                                                           MIN_FREE_IDS 0, 6132
+                                                                           expected
+snapshot_registered_min        the snapshot holds the minimum with the     MIN_FREE_IDS 5928 read
+                               count of the same cycle                     after FREE_IDS 5927
+min_follows_rises              the mark never rises between re-arms        after 8 evictions:
+                                                                           MIN_FREE_IDS 5628, 5620
+                                                                           expected
+=============================  ==========================================  ==========================
+
 3.2 Mutant survivors
 --------------------
 
@@ -406,6 +427,25 @@ and the input stalls.
 With them the slice catches 29 of 30 mutants over all modules and 18 of
 20 in control logic, and the top 27 of 30 and 16 of 20, in the mutants
 check of R13 (release 1.0).
+
+After release 1.0 the top's testbench gained two directed parts, with the
+RTL unchanged. The bitmap run now opens with eight rounds of frames for
+each slice in turn, whose keys all go to that slice (picker seeds 60, 61,
+66 and 63), and fails, naming the slice, when an open frame neither takes
+a depth beat nor gives a visible beat for 3,000 cycles. The clear run,
+after its memory test with a fault in slice 2's banks, moves the fault to
+the banks of slices 0, 1 and 3 in turn, and each memory test must report
+it in BIST_STATUS and in STATUS. Survivor 7 is now caught by the waiter
+frames, and survivor 18 by the clear run. Mutants 91 and 103 are caught by
+the waiter frames with their own seeds: with the same faults planted by
+hand in a copy of the RTL, twelve other seeds for slices 0 and 2 caught
+the fault of 91 in 10 cases and that of 103 in all 12. The catch of 7
+rests on slice 2's seed 66, which brings a claim and a read of two rows
+one bit apart into adjacent cycles of bank 2; none of twelve other seeds
+caught it, and the waiter frames reach only 7 of the 256 bank, bit and
+polarity faults of prior_row. The top's figures are now 29 of 30 and 16 of
+20 (run R14).
+
 The mutants check simulates the RTL without its assertions, so the
 design's own assertions kill none. The survivors left and their reasons
 are listed below.
@@ -418,9 +458,6 @@ slice      25       bank read_valid reset value stuck at 1               one fal
 slice      95       context clock-gate enable reset term stuck at 1      keeps an idle context clocked; power only
 slice      106      waiting_next term !read_mine stuck at 0              the bank's read data always comes in the first
                                                                          cycle of waiting, so the term never acts
-top        7        slice 2 bank prior_row[2] stuck at 0                 not reached by six seeds of slice 2 frames
-top        18       slice 0's memory-test fail flag ignored              the status gives the OR of every engine's fail,
-                                                                         and the bench faults slice 2's bank
 top        20       slice 2 key queue enabled during initialization      the top sends no key before core_ready
 top        90       reset of the top March engine's check registers      no output changes, see below
 top        101      bank entry_free_mask[3] stuck at 0 (slice 0)         a claim with no free entry reads again; only

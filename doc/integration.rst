@@ -18,7 +18,9 @@ registers in the interface specification.
 The figures in these notes come from run R13, the release sign-off of both
 levels from a clean checkout, and each names the report it was read from.
 The bump-phase runs of section 5.3 are the one exception, and they name their
-own runs.
+own runs. Release 1.1 changes only the top's own logic, and section 11 gives
+what differs for the chip; sections 7.1 and 7.2 give its scan chains and
+IDCODE.
 
 ==========================  ===================================================
 Item                        Value (R13)
@@ -342,25 +344,27 @@ scan_out[19:0], and chain i shifts from scan_in[i] to scan_out[i]. Chains 0
 to 3 are the top's own, and chains 4 to 19 are the slices' four chains each,
 in slice order. Shift runs at 100 MHz with scan_en and test_mode high. The
 lengths below were measured by shifting a single one through each chain of
-the final netlists in R13 (netlist_sim/top/scan.log). A chain of odd parity
-delivers the complement of what entered, because the kit's scan flop has only
-an inverted output.
+the final netlists (netlist_sim/top/scan.log of R13 for release 1.0, and
+eco_checks/netlist_sim/top/scan.log of R14 for release 1.1). A chain of odd
+parity delivers the complement of what entered, because the kit's scan flop
+has only an inverted output. Release 1.1 stitches its 26 new core-domain
+flops into chain 0 and its 15 new APB-domain flops into chain 3.
 
-===========  ============  ===========
-Chains       Length        Parity
-===========  ============  ===========
-0            2,089         odd
-1            2,083         odd
-2            2,081         odd
-3            807           odd
-4 to 19      1,647         odd
-             (1,646 for    (even for
-             7, 11, 15,    7, 11, 15,
-             19)           19)
-===========  ============  ===========
+===========  =====================  =====================
+Chains       Release 1.1            Release 1.0
+===========  =====================  =====================
+0            2,115, odd             2,089, odd
+1            2,083, odd             2,083, odd
+2            2,081, odd             2,081, odd
+3            822, even              807, odd
+4 to 19      1,647, odd (1,646,     1,647, odd (1,646,
+             even, for 7, 11, 15,   even, for 7, 11, 15,
+             19)                    19)
+===========  =====================  =====================
 
-The longest chain sets the shift length of 2,089 cycles. The same run holds
-every macro's ce_in low through its 10,509 shift cycles, and traffic passes
+The longest chain sets the shift length, 2,115 cycles in release 1.1 and
+2,089 in release 1.0. The same run holds every macro's ce_in low through
+its shift cycles (10,639 in release 1.1, 10,509 in release 1.0), and traffic passes
 through the block after the core reset that follows the shift. The clock of
 each chain, the flops left out of the chains and the core reset that must
 follow a shift are given in the specification, section 14.
@@ -374,7 +378,8 @@ the interface specification, section 11, gives the data registers in full.
 ===========  ===============  ==================================================
 Code         Instruction      Use
 ===========  ===============  ==================================================
-4'b0001      IDCODE           32'h10BA1001, selected after Test-Logic-Reset
+4'b0001      IDCODE           32'h20BA1001 (release 1.1; 32'h10BA1001 in release
+                              1.0), selected after Test-Logic-Reset
 4'b0010      BIST_START       Update-DR with a 1 starts memory BIST
 4'b0011      BIST_STATUS      {running, fail, done}, captured in Capture-DR
 4'b1111      BYPASS           also for every other code
@@ -491,3 +496,42 @@ The limits below hold for R13 and for every view built from it.
 - The drops at 1.25 times the virus power (section 5.2) are the 1 x figures
   scaled, not a second analysis. Static drop is linear in current while the
   supply points stay fixed, so the scaling holds for the static analysis.
+
+11 Release 1.1
+==============
+
+Release 1.1 adds the register MIN_FREE_IDS and new identifiers to the top
+(interface specification, sections 8.2, 8.4, 10.1 and 11), made as a
+functional ECO on the routed top of release 1.0 with the slice unchanged.
+Pins, pin order, outline, the LEF abstract's shape, the supply grid and the
+place of every release 1.0 cell are unchanged, and the sign-off command's
+frozen check proves it (run R14b). For the chip, the differences are
+listed below.
+
+===========================  ======================  ======================
+Item                         Release 1.0 (R13)       Release 1.1 (R14b)
+===========================  ======================  ======================
+ID register                  0x0BA1_0100             0x0BA1_0101
+IDCODE                       32'h10BA1001            32'h20BA1001
+Register 0x038               unmapped, answers       MIN_FREE_IDS, RO, core
+                             with apb_pslverr
+Scan chain 0 and 3 lengths   2,089 and 807           2,115 and 822
+Shift cycles of a pattern    2,089                   2,115
+Top setup slack, SS          +51.8 ps                +46.9 ps
+Top hold slack, FF           +13.1 ps                +12.7 ps
+Clock-path slew, SS          64.8 ps                 66.0 ps
+Power, workload window       152.1 mW                152.2 mW
+Top drop, VDD and VSS        0.92%, 0.64%            0.92%, 0.64%
+===========================  ======================  ======================
+
+The clock insertion delays, port budgets and the views' agreement with flat
+timing are as in sections 3, 6 and 8.2. The skew figures are unchanged, and
+the mean register arrival at SS moves by 0.3 ps for core_clk and 1.0 ps for
+apb_pclk. On R14 the top on the slice's views agreed with flat timing within
+0.4 ps in the functional and BIST modes, and shift-mode paths out of the
+slices read up to 9.1 ps pessimistic on the views, as in release 1.0
+(eco_checks/views/check.log). The hand-off views of release 1.1 are
+built by ``make views-eco`` into build/eco_checks/views. With the bump grid
+moved by a quarter pitch in y, the release 1.1 top drops 0.70% on VDD and
+0.81% on VSS (R14), within its 1.4%.
+

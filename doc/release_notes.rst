@@ -111,3 +111,103 @@ The limits below hold for release 1.0 and every view built from it.
   assertion in the testbench run, not by a check of the testbench.
 
 No item is open at the release bars.
+
+5 Release 1.1
+=============
+
+5.1 Change
+----------
+
+Release 1.1 is the top of release 1.0 with one functional change, and the
+slice of release 1.0 unchanged. The new read-only register MIN_FREE_IDS
+(0x038) holds the lowest value of FREE_IDS since it was last re-armed, at
+the end of every initialization or by a STATUS_CLEAR write with bit 10
+set, so software can schedule evictions before the free list runs dry. The
+ID register reads 0x0BA1_0101 and the IDCODE is 32'h20BA1001. The interface
+specification, sections 8.2, 8.4, 10.1 and 11, gives the register, its
+re-arm in every cycle case and the identifiers.
+
+5.2 How it is made
+------------------
+
+The RTL, testbenches and scripts of release 1.0 stay as they were, so
+``make`` still builds release 1.0. The change is eco/release_1_1.patch,
+which carries the RTL, the top testbench, the four-state testbench, the
+reference model and its cases. make applies it to a copy of the sources in
+build/eco/tree and synthesizes the copy with the top's synthesis settings.
+
+The ECO itself is a stage on the routed release 1.0 top database
+(flow/eco/functional_eco.tcl). scripts/eco_compare.py compares the two
+synthesized netlists. Each register input, macro input and output port is
+an endpoint, and an endpoint is changed when its cone computes another
+function, judged by 2^18 random settings of the cone's sources together
+with the set of sources it reads. The cones of the changed and new
+registers are copied from the new netlist down to nets that the routed
+database already carries with the same function. The stage then removes
+the gates that only old cones used, places each new cell at the mean of
+its neighbours with every start cell locked, clocks each new register from
+the leaf of its domain's tree that clocks the nearest existing register,
+and stitches the new registers into a chain of their domain after the
+nearest chain flop, in the order of a nearest-neighbour walk. The changed
+nets are routed again, the new paths are repaired in function mode with
+only new cells sized or moved, and the post-route ECO of release 1.0, the
+fill, the final report and the stream merge follow. signoff/oba_top_eco.toml
+judges the result, with the layout frozen to the release 1.0 database
+except for the listed removed gates and new registers
+(signoff/oba_top_eco_frozen.toml, written from the ECO's report).
+
+5.3 Runs
+--------
+
+Run R14 was one ``make signoff SIGNOFF_ARGS=--release`` from a clean clone
+of commit 2f0b13b (runs/r14_release_1_1.rst). It rebuilt the slice and the
+release 1.0 top byte for byte as in R13, and the ECO took 3 minutes from
+the release 1.0 GDS to the release 1.1 GDS. The release 1.1 configuration
+had no record, and the sign-off command writes a record only in a run
+without --release, so its first whole run, R14b, was made on R14's layout
+with --record::
+
+    SIGNOFF PASS oba_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS oba_top_eco: 31 passed; not applicable: antenna, rebuilt, record
+
+Every own check of the top passed on release 1.1 in R14: floorplan, SLVT,
+skew and clock slew, flat timing, scan shift, the memory test and the
+four-state run on its netlist, the views and their check against flat
+timing, and the picture of the ECO's cells. The drop maps with both levels
+added failed in R14, because they ran before R14b had its drop, and passed
+when run again after it. The release 1.0 top's run of R14 was killed for
+memory and gave no verdict.
+
+The main figures of release 1.1 are listed below (R14b, and R14's own
+checks).
+
+================================  ========================  ======================
+Figure                            Target                    Release 1.1
+================================  ========================  ======================
+Top setup, SS                     +25 ps margin             +46.9 ps
+Top hold, FF                      +10 ps margin             +12.7 ps
+Flat setup, SS, every mode        +25 ps margin             +32.0 ps
+Flat hold, FF, every mode         +10 ps margin             +12.7 ps
+Skew, slice and block             80 ps, 100 ps             28.1 ps, 38.1 ps
+Clock-path slew, SS               80 ps                     66.0 ps
+SLVT share of the block           32%                       1.7%
+Drop, slice and top, 1.25 x       3% per rail               1.54% VDD, 1.26% VSS
+Placed standard cells             about 104,000             182,736
+Top throughput                    500 per 1,000 cycles      651.5
+Block power, workload window      n/a                       152.2 mW
+ECO: cells added, removed, moved  bounded by the patch      385, 136, 0
+Mutants, all and control          26 of 30, 14 of 20        29, 16
+================================  ========================  ======================
+
+5.4 Open items
+--------------
+
+- Release 1.1 is not yet signed off at the release bars. A run with
+  --release, which compares its figures with R14b's record, is the next
+  step, and release 1.1 is released only with it.
+- The drop of the release 1.1 top at half a pitch in x and in y alone was
+  not run; the quarter pitch in y was (0.70% VDD, 0.81% VSS).
+- Three registers whose function did not change were copied with new
+  cones, because their synthesized cones read another set of sources
+  (runs/r14_release_1_1.rst, section 1).
+- The limits of release 1.0 (section 4) hold for release 1.1 too.

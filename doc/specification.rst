@@ -1028,5 +1028,4 @@ on the routed database of release 1.0. The new and changed registers' logic is
 synthesized from the release 1.1 RTL and copied into that database, the
 placement of every existing cell is kept, and the slice is the one of release
 1.0. The RTL of release 1.0 stays the project's own, and the changes of
-release 1.1 are carried as a patch beside it (integration notes, section
-"Releases").
+release 1.1 are carried as a patch beside it (release notes, section 5).

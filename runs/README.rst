@@ -217,6 +217,27 @@ uncertainty. A record of each run is in the file named in the last column.
      - 0
      - 190,344 (die)
      - r13_release.rst
+   * - R14 slice
+     - 2f0b13b
+     - clean rebuild (equal to R13), whole sign-off at the release bars
+     - +55.8
+     - 0
+     - +16.6
+     - 0
+     - 0
+     - 22,557 (die)
+     - r14_release_1_1.rst
+   * - R14b top 1.1
+     - 2f0b13b
+     - release 1.1 ECO on R14's rebuild of release 1.0, first whole
+       sign-off (--record), own checks in R14
+     - +46.9
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 190,344 (die)
+     - r14_release_1_1.rst
 
 The RTL was frozen at commit 3892887, with the slice's liveness fix
 (6eeecfa) and the top's free-list timing fix as its last changes; R5 to
@@ -237,5 +258,6 @@ the whole block is drawn from the merged GDS by ``make picture-block``.
 The drop maps in pictures/ (``LEVEL_ir_RAIL.png``) are written by
 ``make ir-maps`` (scripts/ir_maps.py) from the voltage files of the sign-off
 runs' ir check, so they hold the signed-off currents and bump sites. Those
-now committed were made from R13's files. The worst point of each map is
+now committed were made from R13's files, and those of the release 1.1 top
+in pictures/release_1_1/ from R14b's. The worst point of each map is
 marked, and the script fails unless it equals the sign-off report's.

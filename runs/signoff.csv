@@ -30,3 +30,19 @@ oba_top,setup_slack_ns,0.051759
 oba_top,synth_cells,29495
 oba_top,timed_endpoints,51388
 oba_top,wire_length_um,286698
+oba_top_eco,bench_keys_per_kcycle,651.5
+oba_top_eco,bench_window_end_ns,4546.9
+oba_top_eco,bench_window_start_ns,2802.9
+oba_top_eco,cell_area_um2,5707.08
+oba_top_eco,core_area_um2,186370
+oba_top_eco,die_area_um2,190344
+oba_top_eco,excepted_endpoints,38869
+oba_top_eco,exceptions,24
+oba_top_eco,hold_slack_ns,0.012679
+oba_top_eco,max_delays_ns,56.157
+oba_top_eco,period_ns,1.157
+oba_top_eco,power_mw,152.17
+oba_top_eco,setup_slack_ns,0.046893
+oba_top_eco,synth_cells,29649
+oba_top_eco,timed_endpoints,51675
+oba_top_eco,wire_length_um,295440
