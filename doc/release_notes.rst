@@ -205,8 +205,9 @@ Mutants, all and control          26 of 30, 14 of 20        29, 16
 - Release 1.1 is not yet signed off at the release bars. A run with
   --release, which compares its figures with R14b's record, is the next
   step, and release 1.1 is released only with it.
-- The drop of the release 1.1 top at half a pitch in x and in y alone was
-  not run; the quarter pitch in y was (0.70% VDD, 0.81% VSS).
+- The drop of the release 1.1 top at half a pitch in x and in y alone has
+  no finished run. The quarter pitch in y (0.70% VDD, 0.81% VSS) and half a
+  pitch in both (0.83% VDD, 0.64% VSS) were run, within the top's 1.4%.
 - Three registers whose function did not change were copied with new
   cones, because their synthesized cones read another set of sources
   (runs/r14_release_1_1.rst, section 1).

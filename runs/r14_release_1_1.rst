@@ -173,12 +173,18 @@ Bump grid                         VDD         VSS         Run time
 ================================  ==========  ==========  ==================
 As assumed (R14b)                 0.923%      0.642%      in R14b
 Moved 12.5 um in y                0.699%      0.807%      40 minutes
+Moved 25 um in x and y            0.833%      0.636%      48 minutes
 ================================  ==========  ==========  ==================
 
-Both stay within the top's 1.4%. The worst point is u_slice3's feed row in
-each. The phases of half a pitch in x and in y alone were not run in this
-session; R11 ran them on release 1.0's layout, whose grid and bump sites
-are the same.
+Each stays within the top's 1.4%. The worst point is u_slice3's feed row,
+except VSS with the grid moved in x and y, whose worst point is the root
+table macro (338.0, 259.8), as in R11. The quarter pitch in y adds to
+0.81% + 0.36% = 1.17% on VSS with the slice's drop, or 1.46% at 1.25 times
+the power, against 3%.
+
+The phases of half a pitch in x and in y alone were started in the same
+clone and had not finished when this record was written; R11 ran them on
+release 1.0's layout, whose grid and bump sites are the same.
 
 5 Not run or open
 =================
@@ -188,10 +194,8 @@ are the same.
   first whole run.
 - The release 1.0 top's sign-off in R14 gave no verdict (killed for
   memory). Its layout equals R13's.
-- The bump phases of half a pitch in x and in y were not run on the
+- The drop at half a pitch in x and in y alone has no finished run on the
   release 1.1 layout.
-- The half-pitch phase in x and y together was started after the
-  quarter-pitch run and had not finished when this record was written.
 
 The picture runs/pictures/release_1_1/oba_top_eco_cells.png
 (scripts/eco_picture.py, ``make picture-eco``) marks the cells that the ECO
