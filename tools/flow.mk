@@ -16,7 +16,7 @@ TOP_RTL   ?= $(call design_files,oba_top)
 
 .PHONY: synth-slice synth-top synth-modules slice-floorplan slice-place top-floorplan top-place \
         slice-orfs top-orfs slice-abstract top-floorplan-check pictures early-views \
-        ci-flow ci-eqcheck ci-floorplan ci-floorplan-bad
+        ci-flow ci-equivalence ci-floorplan ci-floorplan-bad
 
 # ====================================================================
 # Synthesis
@@ -177,7 +177,7 @@ EQ_LIBS  = $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm
            $(LIB_DIR)/fakeram_256x128.lib
 comma := ,
 
-ci-eqcheck: slice-place
+ci-equivalence: slice-place
 	$(SLICE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/common/write_netlist.tcl RUN_LOG_NAME_STEM=write_netlist
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top oba_slice --remove-port scan_out -o $(EQ_DIR)/in/reference.v \
