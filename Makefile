@@ -87,7 +87,7 @@ ci-early-top: early-views slice-abstract
 # Checks of every landing
 # ======================================================================
 
-CI_TARGETS = test-model check-cases ci-function-slice ci-function-top ci-eco ci-flow ci-eqcheck ci-floorplan \
+CI_TARGETS = test-model check-cases ci-function-slice ci-function-top ci-eco ci-flow ci-equivalence ci-floorplan \
              ci-floorplan-bad check-physical-bad ci-early-slice ci-early-top
 
 ci:
