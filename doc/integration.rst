@@ -242,17 +242,22 @@ sites (signoff/oba_top_bumps.toml) nor the top's grid script
 sites unchanged when it is not given, and R13's ``make check-bumps`` wrote
 the sites again from R13's layout and found them equal to the committed
 file. The results are listed below, with R13's own figures at the assumed
-phase.
+phase and those of the release 1.1 top.
 
-===============================  ==========  ==========  ====================
-Bump grid                        VDD         VSS         Within 1.4%
-===============================  ==========  ==========  ====================
-As assumed (R13)                 0.923%      0.642%      yes
-As assumed (R9)                  0.921%      0.640%      yes
-Moved 25 um in x (R11)           0.807%      0.637%      yes
-Moved 25 um in y (R11)           0.947%      0.619%      yes
-Moved 25 um in x and y (R11)     0.831%      0.636%      yes
-===============================  ==========  ==========  ====================
+=================================  ==========  ==========  ====================
+Bump grid                          VDD         VSS         Within 1.4%
+=================================  ==========  ==========  ====================
+As assumed (R13)                   0.923%      0.642%      yes
+As assumed (R9)                    0.921%      0.640%      yes
+Moved 25 um in x (R11)             0.807%      0.637%      yes
+Moved 25 um in y (R11)             0.947%      0.619%      yes
+Moved 25 um in x and y (R11)       0.831%      0.636%      yes
+Release 1.1, as assumed (R14b)     0.923%      0.642%      yes
+Release 1.1, 25 um in x (R15)      0.809%      0.636%      yes
+Release 1.1, 25 um in y (R15)      0.950%      0.618%      yes
+Release 1.1, 25 um in x, y (R14)   0.833%      0.636%      yes
+Release 1.1, 12.5 um in y (R14)    0.699%      0.807%      yes
+=================================  ==========  ==========  ====================
 
 Every phase stays within the top's share. The worst is VDD with the grid
 moved in y, 0.947%, which with R9's slice drop of 0.316% adds to 1.263%, or
@@ -260,8 +265,11 @@ moved in y, 0.947%, which with R9's slice drop of 0.316% adds to 1.263%, or
 the top's drop at the assumed phase by 0.002 points only. In every run,
 R13's included, the VDD peak stays at u_slice3's feed row. Moved in y by
 half a pitch, the rows of both rails stay 12.5 um from that row and only
-change sides, so the phase that loads a rail most is a quarter pitch in y,
-with that rail's rows 25 um from the feed row. It was not run. Should a
+change sides. A quarter pitch in y puts one rail's rows 25 um from the feed
+row. On the release 1.1 layout that phase loads VSS most, 0.807%, while
+VDD is still worst at half a pitch in y, 0.950%. The release 1.1 rows come
+from ``make ir-phases-eco`` on R14's layout, which R15 rebuilt byte for
+byte (runs/r15_release_1_1.rst, section 5). Should a
 chip's phase ever exceed the share, the remedy lies in the top's mesh over
 the slices: more M8 straps, and so more M7 to M8 via rows, next to each
 slice's middle row, where R9's record found the largest branch currents, so
@@ -505,11 +513,11 @@ Release 1.1 adds the register MIN_FREE_IDS and new identifiers to the top
 functional ECO on the routed top of release 1.0 with the slice unchanged.
 Pins, pin order, outline, the LEF abstract's shape, the supply grid and the
 place of every release 1.0 cell are unchanged, and the sign-off command's
-frozen check proves it (run R14b). For the chip, the differences are
+frozen check proves it (runs R14b and R15). For the chip, the differences are
 listed below.
 
 ===========================  ======================  ======================
-Item                         Release 1.0 (R13)       Release 1.1 (R14b)
+Item                         Release 1.0 (R13)       Release 1.1 (R15)  
 ===========================  ======================  ======================
 ID register                  0x0BA1_0100             0x0BA1_0101
 IDCODE                       32'h10BA1001            32'h20BA1001
@@ -531,7 +539,7 @@ apb_pclk. On R14 the top on the slice's views agreed with flat timing within
 0.4 ps in the functional and BIST modes, and shift-mode paths out of the
 slices read up to 9.1 ps pessimistic on the views, as in release 1.0
 (eco_checks/views/check.log). The hand-off views of release 1.1 are
-built by ``make views-eco`` into build/eco_checks/views. With the bump grid
-moved by a quarter pitch in y, the release 1.1 top drops 0.70% on VDD and
-0.81% on VSS (R14), within its 1.4%.
+built by ``make views-eco`` into build/eco_checks/views, and R15 found the
+same agreement. At every bump phase of section 5.3 the release 1.1 top
+stays within its 1.4% (worst 0.950% on VDD, half a pitch in y).
 

@@ -159,27 +159,30 @@ except for the listed removed gates and new registers
 5.3 Runs
 --------
 
-Run R14 was one ``make signoff SIGNOFF_ARGS=--release`` from a clean clone
-of commit 2f0b13b (runs/r14_release_1_1.rst). It rebuilt the slice and the
-release 1.0 top byte for byte as in R13, and the ECO took 3 minutes from
-the release 1.0 GDS to the release 1.1 GDS. The release 1.1 configuration
-had no record, and the sign-off command writes a record only in a run
-without --release, so its first whole run, R14b, was made on R14's layout
-with --record::
+Run R15 was one ``make signoff SIGNOFF_ARGS=--release`` from a clean clone
+of commit f09a6c4 (runs/r15_release_1_1.rst), 258 minutes. It rebuilt the
+slice, the release 1.0 top and the release 1.1 top byte for byte as in R14,
+ran the sign-off command on all three at the release bars, and passed
+every own check on both tops: floorplan, SLVT, skew and clock slew, flat
+timing, scan shift, the memory test and the four-state run on the release
+1.1 netlist, the drop maps, the views and their check against flat timing,
+and the pictures.
+
+The slice passed at the release bars. Both tops failed, on disk space and
+not on a figure: a swap file added on the build disk for the two tops'
+memory filled it, so the planted faults of both tops wrote no report and
+one DRC window of the release 1.0 top wrote none either. Every other check
+passed on both tops, the record check among them. The slice's verdict::
 
     SIGNOFF PASS oba_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
-    SIGNOFF PASS oba_top_eco: 31 passed; not applicable: antenna, rebuilt, record
 
-Every own check of the top passed on release 1.1 in R14: floorplan, SLVT,
-skew and clock slew, flat timing, scan shift, the memory test and the
-four-state run on its netlist, the views and their check against flat
-timing, and the picture of the ECO's cells. The drop maps with both levels
-added failed in R14, because they ran before R14b had its drop, and passed
-when run again after it. The release 1.0 top's run of R14 was killed for
-memory and gave no verdict.
+R15b, the release 1.1 top's sign-off run again on R15's files with the
+release bars, had passed every check it had finished when these notes were
+written, 22 of them, DRC, LVS, timing and drop among them
+(runs/r15_release_1_1.rst, section 2).
 
-The main figures of release 1.1 are listed below (R14b, and R14's own
-checks).
+The main figures of release 1.1 are listed below (R15's sign-off of the
+release 1.1 top and its own checks).
 
 ================================  ========================  ======================
 Figure                            Target                    Release 1.1
@@ -192,6 +195,7 @@ Skew, slice and block             80 ps, 100 ps             28.1 ps, 38.1 ps
 Clock-path slew, SS               80 ps                     66.0 ps
 SLVT share of the block           32%                       1.7%
 Drop, slice and top, 1.25 x       3% per rail               1.54% VDD, 1.26% VSS
+Top drop, other bump phases       1.4% per rail             0.95% VDD, 0.81% VSS
 Placed standard cells             about 104,000             182,736
 Top throughput                    500 per 1,000 cycles      651.5
 Block power, workload window      n/a                       152.2 mW
@@ -202,12 +206,14 @@ Mutants, all and control          26 of 30, 14 of 20        29, 16
 5.4 Open items
 --------------
 
-- Release 1.1 is not yet signed off at the release bars. A run with
-  --release, which compares its figures with R14b's record, is the next
-  step, and release 1.1 is released only with it.
-- The drop of the release 1.1 top at half a pitch in x and in y alone has
-  no finished run. The quarter pitch in y (0.70% VDD, 0.81% VSS) and half a
-  pitch in both (0.83% VDD, 0.64% VSS) were run, within the top's 1.4%.
+- Release 1.1 has no single ``make signoff SIGNOFF_ARGS=--release`` with
+  SIGNOFF PASS on all three levels. In R15 both tops failed on a full
+  disk, and R15b judged the release 1.1 top alone on R15's files. A whole
+  run on a machine with the memory and disk that the README gives in its
+  section 2 is the next step.
+- The release 1.0 top's DRC was not run again on R15's files after one of
+  its windows wrote no report. Its layout is R13's, which passed at the
+  release bars; its planted faults passed 5 of 5 on R15's files.
 - Three registers whose function did not change were copied with new
   cones, because their synthesized cones read another set of sources
   (runs/r14_release_1_1.rst, section 1).

@@ -238,6 +238,28 @@ uncertainty. A record of each run is in the file named in the last column.
      - 0
      - 190,344 (die)
      - r14_release_1_1.rst
+   * - R15 slice
+     - f09a6c4
+     - clean rebuild (equal to R14), whole run at the release bars; tops
+       failed on a full disk
+     - +55.8
+     - 0
+     - +16.6
+     - 0
+     - 0
+     - 22,557 (die)
+     - r15_release_1_1.rst
+   * - R15b top 1.1
+     - f09a6c4
+     - release 1.1 sign-off at the release bars on R15's files, unfinished
+       at this record (22 checks passed)
+     - +46.9
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 190,344 (die)
+     - r15_release_1_1.rst
 
 The RTL was frozen at commit 3892887, with the slice's liveness fix
 (6eeecfa) and the top's free-list timing fix as its last changes; R5 to
@@ -250,6 +272,9 @@ fixes of the review of the landed design, with SIGNOFF PASS on both levels
 and three own steps fixed and run again on its files. R13 is release 1.0:
 one ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout, with
 SIGNOFF PASS on both levels, the record compared and every step passing.
+R14 and R15 are whole runs of release 1.1, the ECO of the release 1.0 top.
+R14b wrote the release 1.1 top's record, and R15b judged it at the release
+bars after R15's tops had failed on a full disk.
 Pictures of the layouts are in pictures/ and short report excerpts in
 excerpts/. The routed pictures are the flow's own drawings, reduced by
 ``make pictures-routed`` (scripts/reduce_picture.py), and the picture of
