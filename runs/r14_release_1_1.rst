@@ -201,5 +201,8 @@ The picture runs/pictures/release_1_1/oba_top_eco_cells.png
 (scripts/eco_picture.py, ``make picture-eco``) marks the cells that the ECO
 added in red and the places of the removed cells in blue, over the start
 cells in grey. Most new cells lie in the APB and status logic north of
-slice 0; the scattered ones elsewhere were not traced to their nets for
-this record. The drop maps of the release 1.1 top are in the same folder.
+slice 0. Of the 44 new cells west of slice 0, 38 are buffers that the
+ECO's timing repair put on the apb_paddr, apb_pwdata and apb_pwrite nets,
+between the input buffers at the south-west ports and the new decode, and
+6 are decode gates placed between those ports and their loads (traced in
+the final DEF after R15). The drop maps of the release 1.1 top are in the same folder.
