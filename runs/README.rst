@@ -251,8 +251,8 @@ uncertainty. A record of each run is in the file named in the last column.
      - r15_release_1_1.rst
    * - R15b top 1.1
      - f09a6c4
-     - release 1.1 sign-off at the release bars on R15's files, unfinished
-       at this record (22 checks passed)
+     - release 1.1 sign-off at the release bars on R15's files, stopped
+       before its verdict (27 checks passed)
      - +46.9
      - 0
      - +12.7
@@ -260,6 +260,38 @@ uncertainty. A record of each run is in the file named in the last column.
      - 0
      - 190,344 (die)
      - r15_release_1_1.rst
+   * - R16 slice
+     - c23fa7e
+     - release 1.1 run: clean rebuild, whole sign-off at the release bars,
+       own checks
+     - +55.8
+     - 0
+     - +16.6
+     - 0
+     - 0
+     - 22,557 (die)
+     - r16_release_1_1.rst
+   * - R16 top 1.0
+     - c23fa7e
+     - release 1.1 run: release 1.0 top rebuilt and signed off at the
+       release bars
+     - +51.8
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 190,344 (die)
+     - r16_release_1_1.rst
+   * - R16 top 1.1
+     - c23fa7e
+     - release 1.1: ECO rebuilt, signed off at the release bars, own checks
+     - +46.9
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 190,344 (die)
+     - r16_release_1_1.rst
 
 The RTL was frozen at commit 3892887, with the slice's liveness fix
 (6eeecfa) and the top's free-list timing fix as its last changes; R5 to
@@ -274,7 +306,10 @@ one ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout, with
 SIGNOFF PASS on both levels, the record compared and every step passing.
 R14 and R15 are whole runs of release 1.1, the ECO of the release 1.0 top.
 R14b wrote the release 1.1 top's record, and R15b judged it at the release
-bars after R15's tops had failed on a full disk.
+bars after R15's tops had failed on a full disk, but was stopped before
+its verdict. R16 is release 1.1: one ``make signoff
+SIGNOFF_ARGS=--release`` from a clean checkout, with SIGNOFF PASS on the
+slice and both tops and every step passing.
 Pictures of the layouts are in pictures/ and short report excerpts in
 excerpts/. The routed pictures are the flow's own drawings, reduced by
 ``make pictures-routed`` (scripts/reduce_picture.py), and the picture of

@@ -61,6 +61,10 @@ equiv, design, bench, rtl, coverage, placement, gatesim, frozen, mutants,
 power, drc, crossings, lvs, parasitics, electrical, slack, corners, grid,
 ir. Still running or waiting: macros, clocks, constrained, exceptions, sdc,
 routing, levels, goals, faults, record.
+It was stopped later, before its verdict, with macros, clocks,
+constrained, exceptions and sdc passed as well (27 checks) and routing,
+levels, goals, faults and record not finished. R16 (r16_release_1_1.rst)
+then judged the release 1.1 top in a whole release run.
 
 The release 1.0 top's planted faults were run again alone on R15's files
 (``signoff run signoff/oba_top.toml --only faults -j 3`` into a folder of
@@ -156,7 +160,7 @@ quarter pitch in y, which R14 ran as the likely worst, loads VSS most
 
 - Release 1.1 has no single ``make signoff SIGNOFF_ARGS=--release`` with
   SIGNOFF PASS on all three levels: R15's two tops failed on disk space,
-  and R15b, which judged the release 1.1 top alone after it, had not
-  finished when this record was written.
+  and R15b, which judged the release 1.1 top alone after it, was stopped
+  before its verdict. R16 is that run.
 - The release 1.0 top's DRC was not run again on R15's files after
   window 337 wrote no report; R13 passed it on the same layout.
