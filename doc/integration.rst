@@ -513,11 +513,11 @@ Release 1.1 adds the register MIN_FREE_IDS and new identifiers to the top
 functional ECO on the routed top of release 1.0 with the slice unchanged.
 Pins, pin order, outline, the LEF abstract's shape, the supply grid and the
 place of every release 1.0 cell are unchanged, and the sign-off command's
-frozen check proves it (runs R14b and R15). For the chip, the differences are
-listed below.
+frozen check proves it (runs R14b, R15 and R16). For the chip, the
+differences are listed below.
 
 ===========================  ======================  ======================
-Item                         Release 1.0 (R13)       Release 1.1 (R15)  
+Item                         Release 1.0 (R13)       Release 1.1 (R16)  
 ===========================  ======================  ======================
 ID register                  0x0BA1_0100             0x0BA1_0101
 IDCODE                       32'h10BA1001            32'h20BA1001
@@ -539,7 +539,8 @@ apb_pclk. On R14 the top on the slice's views agreed with flat timing within
 0.4 ps in the functional and BIST modes, and shift-mode paths out of the
 slices read up to 9.1 ps pessimistic on the views, as in release 1.0
 (eco_checks/views/check.log). The hand-off views of release 1.1 are
-built by ``make views-eco`` into build/eco_checks/views, and R15 found the
-same agreement. At every bump phase of section 5.3 the release 1.1 top
-stays within its 1.4% (worst 0.950% on VDD, half a pitch in y).
+built by ``make views-eco`` into build/eco_checks/views, and R16, the
+release run, found the same agreement. At every bump phase of section 5.3
+the release 1.1 top stays within its 1.4% (worst 0.950% on VDD, half a
+pitch in y).
 

@@ -159,29 +159,27 @@ except for the listed removed gates and new registers
 5.3 Runs
 --------
 
-Run R15 was one ``make signoff SIGNOFF_ARGS=--release`` from a clean clone
-of commit f09a6c4 (runs/r15_release_1_1.rst), 258 minutes. It rebuilt the
-slice, the release 1.0 top and the release 1.1 top byte for byte as in R14,
-ran the sign-off command on all three at the release bars, and passed
-every own check on both tops: floorplan, SLVT, skew and clock slew, flat
-timing, scan shift, the memory test and the four-state run on the release
-1.1 netlist, the drop maps, the views and their check against flat timing,
-and the pictures.
-
-The slice passed at the release bars. Both tops failed, on disk space and
-not on a figure: a swap file added on the build disk for the two tops'
-memory filled it, so the planted faults of both tops wrote no report and
-one DRC window of the release 1.0 top wrote none either. Every other check
-passed on both tops, the record check among them. The slice's verdict::
+Release 1.1 is commit c23fa7e. Run R16, its release run, was one ``make
+signoff SIGNOFF_ARGS=--release`` from a clean clone of that commit
+(runs/r16_release_1_1.rst), 268 minutes. It rebuilt the slice, the
+release 1.0 top and the release 1.1 top, ran the sign-off command on all
+three at the release bars, and passed all 27 steps, every own check on both
+tops among them: floorplan, SLVT, skew and clock slew, flat timing, scan
+shift, the memory test and the four-state run on the release 1.1 netlist,
+the drop maps, the views and their check against flat timing, and the
+pictures. The sign-off command's verdicts::
 
     SIGNOFF PASS oba_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS oba_top: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS oba_top_eco: 32 passed; not applicable: antenna, rebuilt
 
-R15b, the release 1.1 top's sign-off run again on R15's files with the
-release bars, had passed every check it had finished when these notes were
-written, 22 of them, DRC, LVS, timing and drop among them
-(runs/r15_release_1_1.rst, section 2).
+Lock, goals, planted faults and the record passed on all three, and frozen
+on the release 1.1 top. The record check found all 18 recorded figures of
+the release 1.1 top within their tolerances of R14b's record. R15, the run
+of f09a6c4 before it, had failed on both tops for want of disk space
+(runs/r15_release_1_1.rst).
 
-The main figures of release 1.1 are listed below (R15's sign-off of the
+The main figures of release 1.1 are listed below (R16's sign-off of the
 release 1.1 top and its own checks).
 
 ================================  ========================  ======================
@@ -206,14 +204,6 @@ Mutants, all and control          26 of 30, 14 of 20        29, 16
 5.4 Open items
 --------------
 
-- Release 1.1 has no single ``make signoff SIGNOFF_ARGS=--release`` with
-  SIGNOFF PASS on all three levels. In R15 both tops failed on a full
-  disk, and R15b judged the release 1.1 top alone on R15's files. A whole
-  run on a machine with the memory and disk that the README gives in its
-  section 2 is the next step.
-- The release 1.0 top's DRC was not run again on R15's files after one of
-  its windows wrote no report. Its layout is R13's, which passed at the
-  release bars; its planted faults passed 5 of 5 on R15's files.
 - Three registers whose function did not change were copied with new
   cones, because their synthesized cones read another set of sources
   (runs/r14_release_1_1.rst, section 1).

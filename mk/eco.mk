@@ -85,9 +85,10 @@ views-check-eco: eco-handoff
 	$(MAKE) --no-print-directory views-check HANDOFF_BUILD=$(ECO_HANDOFF) HANDOFF_OUT=$(ECO_OUT)
 
 # Both tops are judged side by side on the finished layouts, each run
-# with half the cores. The pair held 44 GB of memory and swap together,
-# so a 47 GB machine needs about 16 GB of swap beside it, on a disk that
-# also keeps room for the planted faults' copies of the project. Nothing
+# with half the cores. The pair held up to 65 GB of memory and swap
+# together in R16, so a 47 GB machine needs about 24 GB of swap beside it,
+# on a disk that also keeps room for the planted faults' copies of the
+# project (R16 left 49 GB free at the lowest). Nothing
 # else may run beside the pair; TOP_PAIR_JOBS=1 runs them one after the
 # other.
 TOP_PAIR_THREADS ?= 7
