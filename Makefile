@@ -18,7 +18,6 @@ help:
 	@echo "make signoff     every level from RTL to GDS, the sign-off command and the own checks"
 	@echo "make ir-maps     drop maps of both levels from the sign-off runs"
 	@echo "make views       hand-off views in build/views (HANDOFF_BUILD=DIR for another build)"
-	@echo "make eco-gds     release 1.1: the functional ECO on the routed release 1.0 top"
 
 # ======================================================================
 # Tool steps (synthesis, layout, simulation, equivalence)
@@ -29,10 +28,8 @@ help:
 -include tools/flat_timing.mk
 -include tools/rtl_sim.mk
 -include tools/views.mk
--include tools/eco.mk
 include mk/physical.mk
 include mk/handoff.mk
-include mk/eco.mk
 
 # ======================================================================
 # System packages
@@ -87,7 +84,7 @@ ci-early-top: early-views slice-abstract
 # Checks of every landing
 # ======================================================================
 
-CI_TARGETS = test-model check-cases ci-function-slice ci-function-top ci-eco ci-flow ci-equivalence ci-floorplan \
+CI_TARGETS = test-model check-cases ci-function-slice ci-function-top ci-flow ci-equivalence ci-floorplan \
              ci-floorplan-bad check-physical-bad ci-early-slice ci-early-top
 
 ci:
@@ -100,16 +97,15 @@ clean:
 # Sign-off of every level
 # ======================================================================
 
-# The sign-off command on each level, the slice first and then the
-# release 1.0 and release 1.1 tops side by side, then the checks that it
-# does not make, on each top. Each runs even if one before it failed, and
-# the summary lists every miss.
-SIGNOFF_STEPS = packages slice-signoff check-bumps top-signoffs check-eco-frozen \
-                check-physical-slice check-physical-top check-physical-eco \
-                flat-timing flat-timing-eco flat-timing-bad sim-netlist sim-netlist-eco check-physical-bad \
-                sim-sweep sim-sweep-bad ir-maps ir-maps-eco ir-maps-bad \
-                views views-check views-eco views-check-eco views-check-bad \
-                picture-block picture-cells picture-eco
+# The sign-off command on each level, the slice first and then the top,
+# then the checks that it does not make. Each runs even if one before it
+# failed, and the summary lists every miss.
+SIGNOFF_STEPS = packages slice-signoff check-bumps top-signoff \
+                check-physical-slice check-physical-top \
+                flat-timing flat-timing-bad sim-netlist check-physical-bad \
+                sim-sweep sim-sweep-bad ir-maps ir-maps-bad \
+                views views-check views-check-bad \
+                picture-block picture-cells
 
 signoff:
 	scripts/run_checks.sh $(SIGNOFF_STEPS)

@@ -15,7 +15,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from oba_model import (  # noqa: E402
     BRICK_COUNT, ID_VALUE, REG_BAND, REG_COMMIT, REG_DROPS, REG_ENTRIES, REG_EVICT, REG_EVICT_KEY,
     REG_EVICTIONS, REG_FRAMES, REG_FREE_IDS, REG_ID, REG_IMAGE_WIDTH, REG_KEYS, REG_MAP_CLEAR,
-    REG_POSITION, REG_STATUS, REG_STATUS_CLEAR, SLICES, STAGING_WIDTHS, STATUS_BIST_RUNNING,
+    REG_MIN_FREE_IDS, REG_POSITION, REG_STATUS, REG_STATUS_CLEAR, SLICES, STAGING_WIDTHS, STATUS_BIST_RUNNING,
     STATUS_CLEAR_BUSY, STATUS_CORE_READY, STATUS_DROP_SEEN, STATUS_EVICT_MISS, STATUS_FRAME_ERROR,
     STATUS_MAP_CLEARED, Block, Config, node_prefixes, pixel_direction, pixel_keys, root_of, slice_of,
 )
@@ -1126,10 +1126,11 @@ def run_config():
     script.read(REG_EVICT_KEY, (1 << 21) - 1)
     script.configure(third, commit=False, check=True)
     script.read(REG_ID, ID_VALUE)
-    for address in (0x01C, 0x038, 0x0FC, 0x14C, 0x200, 0xFFC):
+    for address in (0x01C, 0x03C, 0x0FC, 0x14C, 0x200, 0xFFC):
         script.read(address, error=True, mask=0)
         script.write(address, 0x12345678, error=True)
-    for address in (REG_ID, REG_STATUS, REG_KEYS, REG_DROPS, REG_ENTRIES, REG_FRAMES, REG_EVICTIONS, REG_FREE_IDS):
+    for address in (REG_ID, REG_STATUS, REG_KEYS, REG_DROPS, REG_ENTRIES, REG_FRAMES, REG_EVICTIONS, REG_FREE_IDS,
+                    REG_MIN_FREE_IDS):
         script.write(address, 0xFFFFFFFF, error=True)
     for address in (REG_COMMIT, REG_STATUS_CLEAR, REG_EVICT, REG_MAP_CLEAR):
         script.read(address, 0)

@@ -42,6 +42,7 @@ REG_ENTRIES = 0x028
 REG_FRAMES = 0x02C
 REG_EVICTIONS = 0x030
 REG_FREE_IDS = 0x034
+REG_MIN_FREE_IDS = 0x038
 REG_IMAGE_WIDTH = 0x100
 REG_IMAGE_HEIGHT = 0x104
 REG_BAND = 0x108
@@ -51,8 +52,8 @@ REG_DIR_ORIGIN = (0x120, 0x124, 0x128)
 REG_DIR_COLUMN = (0x130, 0x134, 0x138)
 REG_DIR_ROW = (0x140, 0x144, 0x148)
 
-ID_VALUE = 0x0BA10100
-IDCODE_VALUE = 0x10BA1001
+ID_VALUE = 0x0BA10101
+IDCODE_VALUE = 0x20BA1001
 
 STATUS_CORE_READY = 1 << 0
 STATUS_MAP_CLEARED = 1 << 1
@@ -65,6 +66,9 @@ STATUS_BIST_RUNNING = 1 << 7
 STATUS_BIST_FAIL = 1 << 8
 STATUS_EVICT_MISS = 1 << 9
 STATUS_STICKY = STATUS_MAP_CLEARED | STATUS_FRAME_ERROR | STATUS_DROP_SEEN | STATUS_EVICT_MISS
+
+# STATUS_CLEAR bit that loads MIN_FREE_IDS with FREE_IDS
+CLEAR_MIN_REARM = 1 << 10
 
 # Staging registers and the bits that they keep
 STAGING_WIDTHS = {REG_IMAGE_WIDTH: 11, REG_IMAGE_HEIGHT: 11, REG_BAND: 16, REG_BAND_STEP: 16}
@@ -384,6 +388,7 @@ class Allocator:
         self.prefix_maybe = [set() for _ in range(SLICES)]
         self.nodes = [Interval(NODES_PER_SLICE, NODES_PER_SLICE) for _ in range(SLICES)]
         self.free = Interval(FREE_LIST_AT_REST, FREE_LIST_AT_REST)
+        self.min_free = self.free
         self.buffer = [Interval(BRICK_BUFFER, BRICK_BUFFER) for _ in range(SLICES)]
         self.quarantine = 0
         self.frame: Optional[FrameResult] = None
@@ -615,6 +620,7 @@ class Allocator:
         else:
             remaining = self.ids_free().shift(-self.quarantine, -self.quarantine).shift(-used_hi, -used_lo)
             self._settle(remaining, changed=set(range(SLICES)))
+        self._follow_free()
 
     def evict(self, key: int) -> bool:
         """Eviction of a key while the block is quiet; returns whether it held a brick."""
@@ -703,15 +709,26 @@ class Allocator:
         deficits = [index for index in range(SLICES) if self.buffer[index].lo < BRICK_BUFFER]
         if self.free.hi > 0 or not deficits:
             self.free = self.free.shift(count, count)
-            return
-        if len(deficits) == 1 and all(self.buffer[index].exact() for index in range(SLICES)):
+        elif len(deficits) == 1 and all(self.buffer[index].exact() for index in range(SLICES)):
             index = deficits[0]
             granted = min(count, BRICK_BUFFER - self.buffer[index].lo)
             self.buffer[index] = self.buffer[index].shift(granted, granted)
             self.free = Interval(count - granted, count - granted)
-            return
-        total = self.ids_free().shift(-self.quarantine, -self.quarantine).shift(count, count)
-        self._settle(total, changed=set(deficits))
+        else:
+            total = self.ids_free().shift(-self.quarantine, -self.quarantine).shift(count, count)
+            self._settle(total, changed=set(deficits))
+        self._follow_free()
+
+    def rearm_min_free(self) -> None:
+        self.min_free = self.free
+
+    def _follow_free(self) -> None:
+        """Low-water mark after a change of the free list at rest.
+
+        Within a segment the free list only falls and a release only raises
+        it, so its value at rest is the lowest it took in between.
+        """
+        self.min_free = Interval(min(self.min_free.lo, self.free.lo), min(self.min_free.hi, self.free.hi))
 
     def _settle(self, total: Interval, changed: set) -> None:
         """Free list and brick buffers at rest, from the number of free IDs."""
@@ -802,6 +819,10 @@ class Block:
         self.config_pending = True
 
     def status_clear(self, bits: int) -> None:
+        """STATUS_CLEAR write; a re-arm is taken at a quiet point."""
+        if bits & CLEAR_MIN_REARM:
+            self._flush_segment()
+            self.map.rearm_min_free()
         if bits & STATUS_MAP_CLEARED:
             self.map_cleared = False
         if bits & STATUS_FRAME_ERROR:
@@ -886,6 +907,13 @@ class Block:
     # ------------------------------------------------------------------
     # Status at rest
     # ------------------------------------------------------------------
+
+    def free_ids(self) -> Interval:
+        return self.map.free
+
+    def min_free_ids(self) -> Interval:
+        """MIN_FREE_IDS at rest; every initialization re-arms it at the full count."""
+        return self.map.min_free
 
     def status(self) -> Tuple[int, int]:
         """STATUS value at rest and the bits that are known; drop_seen is left to the bench."""

@@ -202,3 +202,21 @@ fails = "bench:run/test=resets"
 [[fault]]
 patch = "tests/cases/faults/evict_during_clear.patch"
 fails = "bench:run/test=evict"
+
+# Each patch breaks one rule of the low-water mark MIN_FREE_IDS, and the
+# smoke run, which goes on with the low-water mark checks, must fail on it.
+[[fault]]
+patch = "tests/cases/faults/status_clear_rearm_ignored.patch"
+fails = "bench:run/test=smoke"
+
+[[fault]]
+patch = "tests/cases/faults/init_rearm_lost.patch"
+fails = "bench:run/test=smoke"
+
+[[fault]]
+patch = "tests/cases/faults/snapshot_registered_min.patch"
+fails = "bench:run/test=smoke"
+
+[[fault]]
+patch = "tests/cases/faults/min_follows_rises.patch"
+fails = "bench:run/test=smoke"

@@ -101,7 +101,7 @@ module oba_top_tb;
   localparam logic [3:0]  IR_BIST_START  = 4'b0010;
   localparam logic [3:0]  IR_BIST_STATUS = 4'b0011;
   localparam logic [3:0]  IR_BYPASS      = 4'b1111;
-  localparam logic [31:0] IDCODE_VALUE   = 32'h10BA1001;
+  localparam logic [31:0] IDCODE_VALUE   = 32'h20BA1001;
 
   // ====================================================================
   // Clocks
@@ -199,9 +199,10 @@ module oba_top_tb;
   // Errors
   // ====================================================================
 
-  int    errors = 0;
-  string test_name = "smoke";
-  bit    verbose = 1'b0;
+  int    errors       = 0;
+  string test_name    = "smoke";
+  string cases_folder = "tests/cases";
+  bit    verbose      = 1'b0;
 
   function automatic void fail(input string message);
     errors++;
@@ -235,12 +236,25 @@ module oba_top_tb;
   logic [63:0] expect_mem [EXPECT_WORDS];
   int          frame_position [$];
 
+  // The cases lie in the tests folder beside the bench's own folder, so
+  // that a copy of the sources in another folder reads its own cases.
+  function automatic string cases_beside_bench();
+    string file;
+    string suffix;
+    file   = `__FILE__;
+    suffix = "tb/oba_top_tb.sv";
+    if (file.len() > suffix.len() && file.substr(file.len() - suffix.len(), file.len() - 1) == suffix) begin
+      return {file.substr(0, file.len() - suffix.len() - 1), "tests/cases"};
+    end
+    return "tests/cases";
+  endfunction
+
   task automatic load_files();
     string stim_file;
     string expect_file;
     int    index;
-    stim_file   = {"tests/cases/top_", test_name, "_stim.hex"};
-    expect_file = {"tests/cases/top_", test_name, "_expect.hex"};
+    stim_file   = {cases_folder, "/top_", test_name, "_stim.hex"};
+    expect_file = {cases_folder, "/top_", test_name, "_expect.hex"};
     for (index = 0; index < STIM_WORDS; index++) begin
       stim_mem[index] = '0;
     end
@@ -1677,6 +1691,528 @@ module oba_top_tb;
   endtask
 
   // ====================================================================
+  // Free ID low-water mark
+  // ====================================================================
+
+  localparam logic [11:0] REG_MIN_FREE_IDS   = 12'h038;
+  localparam logic [31:0] CLEAR_REARM        = 32'h0000_0400;
+  localparam logic [31:0] CLEAR_STICKY       = 32'h0000_020E;
+  localparam logic [31:0] CLEAR_EVICT_MISS   = 32'h0000_0200;
+  localparam int          FREE_AFTER_INIT    = 6144;
+  localparam int          STATUS_MAP_CLEARED = 1;
+
+  // Two geometries, written from IMAGE_WIDTH (0x100) on. In the plane,
+  // pixel (column, row) of a 64 x 16 frame at depth 4096 looks into brick
+  // (column, row, 0). In the line, pixel 0 of a 4 x 2 frame at depth 256 j
+  // looks into brick (100, 100, j).
+  localparam int PLANE_DEPTH = 4096;
+  localparam int LINE_ANCHOR = 1;
+
+  localparam logic [31:0] PLANE_SET [16] = '{64, 16, 0, 0, 128, 128, 128, 0, 0, 0, 256, 0, 0, 0, 256, 0};
+  localparam logic [31:0] LINE_SET  [16] = '{4, 2, 0, 0, 25728, 25728, 128, 0, 0, 4096, 0, 0, 0, 0, 0, 0};
+  localparam logic [11:0] SET_ADDRESS [16] = '{12'h100, 12'h104, 12'h108, 12'h10C, 12'h110, 12'h114, 12'h118,
+                                               12'h120, 12'h124, 12'h128, 12'h130, 12'h134, 12'h138, 12'h140,
+                                               12'h144, 12'h148};
+
+  // Offsets from a depth beat to the start of a STATUS_CLEAR write, swept
+  // in half core cycles across the cycle in which the beat's allocation
+  // (or the frame close that frees a quarantined ID) changes FREE_IDS.
+  // The windows come from the latencies of this design, not from the
+  // specification, which leaves them free.
+  localparam real SWEEP_ALLOC_NS = 20.5;
+  localparam real SWEEP_CLOSE_NS = 4.5;
+  localparam real SWEEP_STEP_NS  = 0.5;
+  localparam int  SWEEP_TRIALS   = 12;
+
+  int unsigned low_frames   = 0;
+  bit          low_stop     = 1'b0;
+  bit          low_watching = 1'b0;
+  int unsigned low_floor    = 0;
+  logic [31:0] low_last     = '0;
+  int          low_pairs    = 0;
+  int          low_falls    = 0;
+  int          low_count    = 0;
+  real         sweep_placed [SWEEP_TRIALS];
+  bit          sweep_raised [SWEEP_TRIALS];
+
+  task automatic low_configure(input bit plane);
+    for (int index = 0; index < 16; index++) begin
+      apb_write(SET_ADDRESS[index], plane ? PLANE_SET[index] : LINE_SET[index], 1'b0);
+    end
+    apb_write(REG_COMMIT, 32'd1, 1'b0);
+  endtask
+
+  function automatic logic [63:0] line_depth(input int brick);
+    return 64'(brick * 256);
+  endfunction
+
+  // One beat, given up once low_stop is set
+  task automatic low_beat(input logic [63:0] data, input bit user, input bit last);
+    @(negedge core_clk);
+    depth_tdata  = data;
+    depth_tuser  = user;
+    depth_tlast  = last;
+    depth_tvalid = 1'b1;
+    do begin
+      @(posedge core_clk);
+    end while (!(depth_tready === 1'b1 && core_rst_n === 1'b1) && !low_stop);
+    @(negedge core_clk);
+    depth_tvalid = 1'b0;
+    depth_tuser  = 1'b0;
+    depth_tlast  = 1'b0;
+  endtask
+
+  // Pixels first to first + count - 1 of the plane, row by row
+  task automatic plane_frame(input int first, input int count);
+    logic [63:0] data;
+    int          index;
+    for (int row = 0; row < 16; row++) begin
+      for (int beat = 0; beat < 16; beat++) begin
+        data = '0;
+        for (int pixel = 0; pixel < 4; pixel++) begin
+          index = row * 64 + beat * 4 + pixel;
+          if (index >= first && index < first + count) begin
+            data[16*pixel +: 16] = 16'(PLANE_DEPTH);
+          end
+        end
+        if (low_stop) begin
+          return;
+        end
+        low_beat(data, row == 0 && beat == 0, beat == 15);
+      end
+    end
+    low_frames++;
+  endtask
+
+  function automatic logic [20:0] plane_key(input int index);
+    return {7'(index % 64), 7'(index / 64), 7'd0};
+  endfunction
+
+  // FREE_IDS is read first. MIN_FREE_IDS only falls in later snapshots
+  // until a re-arm, so the pair must hold also when a snapshot lands
+  // between the two reads.
+  task automatic read_pair(output logic [31:0] free, output logic [31:0] low, output bit error);
+    bit error_low;
+    apb_read(REG_FREE_IDS, free, error);
+    apb_aligned = 1'b1;
+    apb_read(REG_MIN_FREE_IDS, low, error_low);
+    error = error || error_low;
+    if (!error && (low > free || free[31:13] != '0 || low[31:13] != '0)) begin
+      fail($sformatf("MIN_FREE_IDS %0d read after FREE_IDS %0d", low, free));
+    end
+  endtask
+
+  task automatic expect_pair(input int free_expected, input int low_expected, input string label);
+    logic [31:0] free;
+    logic [31:0] low;
+    bit          error;
+    status_settle();
+    read_pair(free, low, error);
+    if (error || free != free_expected || low != low_expected) begin
+      fail($sformatf("%s: FREE_IDS %0d and MIN_FREE_IDS %0d (pslverr %0b), %0d and %0d expected", label, free,
+                     low, error, free_expected, low_expected));
+    end
+    low_last = low;
+  endtask
+
+  // Pairs during traffic, with no re-arm: the mark never rises and never
+  // goes below the lowest count the traffic can reach
+  task automatic watch_pairs();
+    logic [31:0] free;
+    logic [31:0] low;
+    bit          error;
+    while (low_watching) begin
+      read_pair(free, low, error);
+      if (error) begin
+        fail("FREE_IDS or MIN_FREE_IDS answers with pslverr during traffic");
+        continue;
+      end
+      if (low > low_last) begin
+        fail($sformatf("MIN_FREE_IDS rises from %0d to %0d without a re-arm", low_last, low));
+      end
+      if (low < low_floor || free < low_floor) begin
+        fail($sformatf("FREE_IDS %0d or MIN_FREE_IDS %0d is below %0d", free, low, low_floor));
+      end
+      if (low < low_last) begin
+        low_falls++;
+      end
+      low_last = low;
+      low_pairs++;
+    end
+  endtask
+
+  task automatic wait_low_frames();
+    logic [31:0] value;
+    bit          error;
+    realtime     limit;
+    limit = $realtime + 100000.0;
+    forever begin
+      apb_read(REG_FRAMES, value, error);
+      if (!error && value == low_frames) begin
+        break;
+      end
+      if ($realtime > limit) begin
+        fail($sformatf("FRAMES stays at %0d, %0d expected", value, low_frames));
+        break;
+      end
+      repeat (8) @(posedge apb_pclk);
+    end
+  endtask
+
+  task automatic low_evict(input logic [20:0] key);
+    apb_write(REG_EVICT_KEY, {11'd0, key}, 1'b0);
+    apb_write(REG_EVICT, 32'd1, 1'b0);
+    status_settle();
+    poll_status(32'd1 << STATUS_CORE_READY, (32'd1 << STATUS_EVICT_BUSY) | (32'd1 << STATUS_CORE_READY), 20);
+  endtask
+
+  task automatic expect_sticky(input bit map_cleared, input bit evict_miss, input string label);
+    logic [31:0] value;
+    bit          error;
+    apb_read(REG_STATUS, value, error);
+    if (error || value[STATUS_MAP_CLEARED] !== map_cleared || value[STATUS_EVICT_MISS] !== evict_miss) begin
+      fail($sformatf("%s: STATUS %08h, map_cleared %0b and evict_miss %0b expected", label, value, map_cleared,
+                     evict_miss));
+    end
+  endtask
+
+  // Reads during a reset or an initialization answer with pslverr and 0,
+  // until the first one after core_ready rises. That one comes from a
+  // snapshot taken before the re-arm (0) or after it. It is read alone,
+  // since a pair may straddle the re-arm.
+  task automatic low_after_reset(input string label);
+    logic [31:0] low;
+    bit          error;
+    int          refused;
+    realtime     limit;
+    refused = 0;
+    limit   = $realtime + 20000.0;
+    forever begin
+      apb_read(REG_MIN_FREE_IDS, low, error);
+      if (!error) begin
+        break;
+      end
+      if (low !== 32'd0) begin
+        fail($sformatf("%s: a refused read of MIN_FREE_IDS returns %08h", label, low));
+      end
+      refused++;
+      if ($realtime > limit) begin
+        fail($sformatf("%s: MIN_FREE_IDS answers with pslverr for 20 us", label));
+        break;
+      end
+      repeat (4) @(posedge apb_pclk);
+    end
+    if (low != 0 && (low < FREE_AT_REST || low > FREE_AFTER_INIT)) begin
+      fail($sformatf("%s: first MIN_FREE_IDS after the initialization is %0d", label, low));
+    end
+    if (refused == 0) begin
+      fail($sformatf("%s: no read met the initialization", label));
+    end
+    if (verbose) begin
+      $display("%0.1f ns %s: %0d refused reads, then MIN_FREE_IDS %0d", $realtime, label, refused, low);
+    end
+    expect_pair(FREE_AT_REST, FREE_AT_REST, {label, ", at rest"});
+  endtask
+
+  // --------------------------------------------------------------------
+  // Re-arm against a change of FREE_IDS
+  // --------------------------------------------------------------------
+
+  // A depth beat that ends the frame at core negedge B, and a STATUS_CLEAR
+  // re-arm whose setup phase starts at APB negedge S, with S - B from
+  // offset to offset plus half a core cycle. Both times are found ahead
+  // from the clock periods, which the bench itself sets.
+  task automatic rearm_near_beat(input logic [63:0] data, input real offset, output real placed);
+    realtime start;
+    realtime period;
+    realtime beat_at;
+    realtime write_at;
+    int      cycles;
+    @(negedge core_clk);
+    start = $realtime;
+    @(negedge core_clk);
+    period = $realtime - start;
+    start  = $realtime;
+    for (cycles = 4; cycles < 64; cycles++) begin
+      beat_at  = start + cycles * period;
+      write_at = 5.0 * $ceil((beat_at + offset) / 5.0 - 1.0e-6);
+      if (write_at - beat_at - offset < 0.5 * period && write_at > start + 0.1) begin
+        break;
+      end
+    end
+    placed = write_at - beat_at;
+    fork
+      begin
+        repeat (cycles) @(negedge core_clk);
+        if ($realtime - beat_at > 0.002 || beat_at - $realtime > 0.002) begin
+          fail($sformatf("sweep beat placed at %0.3f ns, %0.3f ns planned", $realtime, beat_at));
+        end
+        depth_tdata  = data;
+        depth_tuser  = 1'b0;
+        depth_tlast  = 1'b1;
+        depth_tvalid = 1'b1;
+        @(posedge core_clk);
+        if (depth_tready !== 1'b1) begin
+          fail("sweep beat not taken at its first edge");
+          while (depth_tready !== 1'b1) begin
+            @(posedge core_clk);
+          end
+        end
+        @(negedge core_clk);
+        depth_tvalid = 1'b0;
+        depth_tlast  = 1'b0;
+      end
+      begin
+        while ($realtime < write_at - 0.001) begin
+          @(negedge apb_pclk);
+        end
+        if ($realtime - write_at > 0.002) begin
+          fail($sformatf("sweep write placed at %0.3f ns, %0.3f ns planned", $realtime, write_at));
+        end
+        apb_aligned = 1'b1;
+        apb_write(REG_STATUS_CLEAR, CLEAR_REARM, 1'b0);
+      end
+    join
+  endtask
+
+  // The anchor's hit opens the frame, and the last beat allocates brick
+  // (100, 100, brick). The re-arm and the allocation meet in some order,
+  // and in each the mark ends equal to the count.
+  task automatic sweep_allocation(input int brick, input real offset);
+    real placed;
+    low_beat(line_depth(LINE_ANCHOR), 1'b1, 1'b1);
+    rearm_near_beat(line_depth(brick), offset, placed);
+    low_frames++;
+    wait_low_frames();
+    low_count--;
+    expect_pair(low_count, low_count, $sformatf("allocation %0.2f ns before the re-arm", placed));
+  endtask
+
+  // The brick is evicted in an open frame, so its ID waits in quarantine
+  // until the last beat closes the frame. A re-arm before the release
+  // keeps the old count, one after it takes the new one.
+  task automatic sweep_release(input int trial, input int brick, input real offset);
+    logic [31:0] free;
+    logic [31:0] low;
+    bit          error;
+    real         placed;
+    low_beat(line_depth(LINE_ANCHOR), 1'b1, 1'b1);
+    repeat (40) @(posedge core_clk);
+    low_evict({7'd100, 7'd100, 7'(brick)});
+    rearm_near_beat(64'd0, offset, placed);
+    low_frames++;
+    wait_low_frames();
+    status_settle();
+    read_pair(free, low, error);
+    sweep_placed[trial] = placed;
+    if (error || free != low_count + 1 || (low != low_count && low != low_count + 1)) begin
+      fail($sformatf("release %0.2f ns before the re-arm: FREE_IDS %0d and MIN_FREE_IDS %0d (pslverr %0b) from %0d",
+                     placed, free, low, error, low_count));
+    end
+    sweep_raised[trial] = low == low_count + 1;
+    low_count++;
+  endtask
+
+  // Outcomes of the release sweep in order of offset: the old count up to
+  // one offset and the new count from there on
+  task automatic check_release_sweep();
+    int  order [SWEEP_TRIALS];
+    int  swap;
+    int  steps;
+    real step_at;
+    for (int index = 0; index < SWEEP_TRIALS; index++) begin
+      order[index] = index;
+    end
+    for (int first = 0; first < SWEEP_TRIALS; first++) begin
+      for (int second = first + 1; second < SWEEP_TRIALS; second++) begin
+        if (sweep_placed[order[second]] < sweep_placed[order[first]]) begin
+          swap          = order[first];
+          order[first]  = order[second];
+          order[second] = swap;
+        end
+      end
+    end
+    steps   = 0;
+    step_at = 0.0;
+    for (int index = 1; index < SWEEP_TRIALS; index++) begin
+      if (sweep_raised[order[index]] != sweep_raised[order[index - 1]]) begin
+        steps++;
+        step_at = sweep_placed[order[index]];
+        if (!sweep_raised[order[index]]) begin
+          fail($sformatf("a re-arm %0.2f ns after the beat keeps the old count, one at %0.2f ns took the new",
+                         sweep_placed[order[index]], sweep_placed[order[index - 1]]));
+        end
+      end
+    end
+    if (steps == 0) begin
+      fail($sformatf("the release sweep (%0.2f to %0.2f ns) never met the release", sweep_placed[order[0]],
+                     sweep_placed[order[SWEEP_TRIALS - 1]]));
+    end
+    $display("%0.1f ns release sweep: the new count is taken from %0.2f ns, %0d step(s)", $realtime, step_at,
+             steps);
+  endtask
+
+  // --------------------------------------------------------------------
+  // Run
+  // --------------------------------------------------------------------
+
+  task automatic run_min_free();
+    logic [31:0] value;
+    logic [31:0] unused;
+    bit          error;
+    int          waits;
+    int          accepted;
+
+    // Power-on: the mark is 0 until the initialization has re-armed it
+    do_all_resets(0);
+    apb_read_check(REG_ID, 32'h0BA1_0101, 32'hFFFF_FFFF, 1'b0);
+    tap_check_idcode(1'b1);
+    low_after_reset("power-on");
+    expect_sticky(1'b1, 1'b0, "power-on");
+    apb_write(REG_MIN_FREE_IDS, 32'd0, 1'b1);
+    expect_pair(FREE_AT_REST, FREE_AT_REST, "write to MIN_FREE_IDS");
+
+    // Allocations: the mark follows the count down
+    low_configure(1'b1);
+    low_floor = FREE_AT_REST - 512;
+    low_last  = FREE_AT_REST;
+    low_watching = 1'b1;
+    fork
+      begin
+        plane_frame(0, 512);
+        low_watching = 1'b0;
+      end
+      watch_pairs();
+    join
+    wait_low_frames();
+    if (low_falls < 4) begin
+      fail($sformatf("MIN_FREE_IDS fell %0d times in %0d reads during 512 allocations", low_falls, low_pairs));
+    end
+    if (verbose) begin
+      $display("%0.1f ns allocations: MIN_FREE_IDS fell %0d times in %0d reads", $realtime, low_falls, low_pairs);
+    end
+    expect_pair(FREE_AT_REST - 512, FREE_AT_REST - 512, "after 512 allocations");
+
+    // Evictions with no frame open free their IDs at once, and the mark stays
+    for (int index = 0; index < 8; index++) begin
+      low_evict(plane_key(index));
+    end
+    expect_pair(FREE_AT_REST - 504, FREE_AT_REST - 512, "after 8 evictions");
+
+    // Re-arm alone leaves the sticky bits, sticky clears alone leave the mark
+    low_evict(plane_key(0));
+    expect_sticky(1'b1, 1'b1, "eviction of a freed brick");
+    apb_write(REG_STATUS_CLEAR, CLEAR_REARM, 1'b0);
+    expect_pair(FREE_AT_REST - 504, FREE_AT_REST - 504, "re-arm alone");
+    expect_sticky(1'b1, 1'b1, "re-arm alone");
+    for (int index = 8; index < 12; index++) begin
+      low_evict(plane_key(index));
+    end
+    apb_write(REG_STATUS_CLEAR, CLEAR_STICKY, 1'b0);
+    expect_pair(FREE_AT_REST - 500, FREE_AT_REST - 504, "sticky clear alone");
+    expect_sticky(1'b0, 1'b0, "sticky clear alone");
+
+    // Re-arm and sticky clears in one write
+    low_evict(plane_key(12));
+    low_evict(plane_key(0));
+    apb_write(REG_STATUS_CLEAR, CLEAR_REARM | CLEAR_STICKY, 1'b0);
+    expect_sticky(1'b0, 1'b0, "re-arm with sticky clears, at once");
+    expect_pair(FREE_AT_REST - 499, FREE_AT_REST - 499, "re-arm with sticky clears");
+    expect_sticky(1'b0, 1'b0, "re-arm with sticky clears");
+
+    // A clear written while another is in flight is merged into the next
+    low_evict(plane_key(13));
+    low_evict(plane_key(0));
+    apb_write(REG_STATUS_CLEAR, CLEAR_EVICT_MISS, 1'b0);
+    apb_aligned = 1'b1;
+    apb_write(REG_STATUS_CLEAR, CLEAR_REARM, 1'b0);
+    expect_pair(FREE_AT_REST - 498, FREE_AT_REST - 498, "re-arm merged after a sticky clear");
+    expect_sticky(1'b0, 1'b0, "re-arm merged after a sticky clear");
+    low_evict(plane_key(14));
+    low_evict(plane_key(0));
+    apb_write(REG_STATUS_CLEAR, CLEAR_REARM, 1'b0);
+    apb_aligned = 1'b1;
+    apb_write(REG_STATUS_CLEAR, CLEAR_EVICT_MISS, 1'b0);
+    expect_pair(FREE_AT_REST - 497, FREE_AT_REST - 497, "sticky clear merged after a re-arm");
+    expect_sticky(1'b0, 1'b0, "sticky clear merged after a re-arm");
+
+    // Re-arms swept across a change of the count, first a fall, then a rise
+    low_configure(1'b0);
+    low_beat(line_depth(LINE_ANCHOR), 1'b1, 1'b1);
+    low_beat(64'd0, 1'b0, 1'b1);
+    low_frames++;
+    wait_low_frames();
+    low_count = FREE_AT_REST - 498;
+    expect_pair(low_count, low_count, "line anchor");
+    for (int trial = 0; trial < SWEEP_TRIALS; trial++) begin
+      sweep_allocation(2 + trial, SWEEP_ALLOC_NS + trial * SWEEP_STEP_NS);
+      sweep_release(trial, 2 + trial, SWEEP_CLOSE_NS + trial * SWEEP_STEP_NS);
+    end
+    check_release_sweep();
+
+    // Map clears, each with a re-arm written behind it, which the core takes
+    // before or during the initialization, or which is refused
+    accepted = 0;
+    for (int gap = 0; gap < 3; gap++) begin
+      low_evict({7'd100, 7'd100, 7'(LINE_ANCHOR)});
+      apb_write(REG_MAP_CLEAR, 32'd1, 1'b0);
+      apb_gap(gap);
+      apb_transfer(1'b1, REG_STATUS_CLEAR, CLEAR_REARM | CLEAR_EVICT_MISS, unused, error, waits);
+      accepted += int'(!error);
+      if (verbose) begin
+        $display("%0.1f ns re-arm %0d APB cycles after MAP_CLEAR: pslverr %0b", $realtime, gap, error);
+      end
+      wait_commands_done();
+      expect_pair(FREE_AT_REST, FREE_AT_REST, $sformatf("map clear, re-arm %0d cycles behind", gap));
+      low_beat(line_depth(LINE_ANCHOR), 1'b1, 1'b1);
+      low_beat(64'd0, 1'b0, 1'b1);
+      low_frames++;
+      wait_low_frames();
+    end
+    if (accepted == 0) begin
+      fail("every re-arm written behind a MAP_CLEAR was refused");
+    end
+    expect_pair(FREE_AT_REST - 1, FREE_AT_REST - 1, "anchor after the map clears");
+
+    // Memory test: the mark is below the count before it, and full after
+    low_evict({7'd100, 7'd100, 7'(LINE_ANCHOR)});
+    expect_pair(FREE_AT_REST, FREE_AT_REST - 1, "before the memory test");
+    tap_bist_start();
+    tap_bist_wait(1'b1, 1'b0, 20);
+    read_pair(value, unused, error);
+    tap_bist_wait(1'b0, 1'b0, 100);
+    wait_commands_done();
+    expect_pair(FREE_AT_REST, FREE_AT_REST, "after the memory test");
+
+    // Core reset in mid-traffic
+    low_configure(1'b1);
+    low_stop = 1'b0;
+    fork
+      plane_frame(0, 1024);
+      begin
+        repeat (1500) @(negedge core_clk);
+        low_stop = 1'b1;
+        core_reset_pulse(8);
+      end
+      begin
+        repeat (1400) @(negedge core_clk);
+        read_pair(value, unused, error);
+        while (core_rst_n === 1'b1) begin
+          @(negedge apb_pclk);
+        end
+        read_pair(value, unused, error);
+        if (!error) begin
+          fail("FREE_IDS and MIN_FREE_IDS answer without pslverr in a core reset");
+        end
+      end
+    join
+    low_stop   = 1'b0;
+    low_frames = 0;
+    apb_read_check(REG_ID, 32'h0BA1_0101, 32'hFFFF_FFFF, 1'b0);
+    low_after_reset("core reset");
+  endtask
+
+  // ====================================================================
   // Script
   // ====================================================================
 
@@ -1837,6 +2373,9 @@ module oba_top_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "smoke";
     end
+    if (!$value$plusargs("cases=%s", cases_folder)) begin
+      cases_folder = cases_beside_bench();
+    end
     verbose = $test$plusargs("verbose");
     ram_fault_given = $test$plusargs("ram_fault=");
     reset_map_state();
@@ -1844,12 +2383,23 @@ module oba_top_tb;
     for (int id = 0; id < BRICKS; id++) begin
       id_listed[id] = 0;
     end
-    load_files();
-    monitor_armed = 1'b1;
-    run_script();
+    if (test_name == "min_free") begin
+      run_min_free();
+    end else begin
+      load_files();
+      monitor_armed = 1'b1;
+      run_script();
+    end
     wait_frames(frame_position.size(), 100);
     if (frames_checked != frame_position.size()) begin
       fail($sformatf("%0d frames checked, %0d expected", frames_checked, frame_position.size()));
+    end
+
+    // The smoke run goes on with the low-water mark checks, with the frame
+    // monitor off, so that the bench keeps its number of runs.
+    if (test_name == "smoke") begin
+      monitor_armed = 1'b0;
+      run_min_free();
     end
     if (window_entries > 0) begin
       real cycles;

@@ -25,8 +25,8 @@ module oba_top_xcheck_tb;
   localparam logic [11:0] REG_STATUS       = 12'h008;
   localparam logic [11:0] REG_IMAGE_WIDTH  = 12'h100;
   localparam logic [11:0] REG_IMAGE_HEIGHT = 12'h104;
-  localparam logic [31:0] ID_VALUE         = 32'h0BA1_0100;
-  localparam logic [31:0] IDCODE_VALUE     = 32'h10BA_1001;
+  localparam logic [31:0] ID_VALUE         = 32'h0BA1_0101;
+  localparam logic [31:0] IDCODE_VALUE     = 32'h20BA_1001;
 
   // ====================================================================
   // Clocks and design

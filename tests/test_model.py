@@ -167,3 +167,103 @@ def test_free_list_empty_but_buffers_full_is_exact():
     block.map.segment(keys)
     frame = block.map.end_frame()
     assert frame.new_lo == frame.new_hi == model.BRICK_BUFFER
+
+
+# ======================================================================
+# Free ID low-water mark and identifiers
+# ======================================================================
+
+
+def plane_keys(count, z=0):
+    return [model.make_key(x, y, z) for y in range(16) for x in range(64)][:count]
+
+
+def allocate_singly(block, keys):
+    """One new brick a frame, so that each can be evicted by its key."""
+    for key in keys:
+        block.map.begin_frame()
+        block.map.segment([key])
+        block.map.end_frame()
+
+
+def test_identifiers_of_release_1_1():
+    assert model.ID_VALUE == 0x0BA10101
+    assert model.IDCODE_VALUE == 0x20BA1001
+    assert model.REG_MIN_FREE_IDS == 0x038
+    assert model.CLEAR_MIN_REARM == 1 << 10
+    assert not model.CLEAR_MIN_REARM & model.STATUS_STICKY
+
+
+def test_min_free_follows_allocations_down():
+    block = fill_block(0)
+    assert block.min_free_ids() == block.free_ids() == model.Interval(6132, 6132)
+    block.map.begin_frame()
+    block.map.segment(plane_keys(512))
+    block.map.end_frame()
+    assert block.free_ids() == model.Interval(6132 - 512, 6132 - 512)
+    assert block.min_free_ids() == block.free_ids()
+
+
+def test_min_free_does_not_rise_with_evictions():
+    block = fill_block(0)
+    keys = plane_keys(40)
+    allocate_singly(block, keys)
+    for key in keys[:8]:
+        assert block.evict(key)
+    assert block.free_ids().lo == 6132 - 40 + 8
+    assert block.min_free_ids() == model.Interval(6132 - 40, 6132 - 40)
+
+
+def test_evictions_in_an_open_frame_leave_the_mark_alone():
+    block = fill_block(0)
+    keys = plane_keys(20)
+    allocate_singly(block, keys)
+    block.map.begin_frame()
+    block.map.segment(keys[10:11])
+    assert block.evict(keys[0])
+    assert block.free_ids().lo == 6132 - 20
+    block.map.end_frame()
+    assert block.free_ids().lo == 6132 - 19
+    assert block.min_free_ids().lo == 6132 - 20
+
+
+def test_status_clear_bit_10_rearms_alone():
+    block = fill_block(0)
+    keys = plane_keys(30)
+    allocate_singly(block, keys)
+    for key in keys[:5]:
+        block.evict(key)
+    block.evict(keys[0])
+    assert block.evict_miss and block.map_cleared
+
+    # Sticky clears leave the mark, and the re-arm leaves the sticky bits
+    block.status_clear(model.STATUS_MAP_CLEARED)
+    assert block.min_free_ids().lo == 6132 - 30
+    block.status_clear(model.CLEAR_MIN_REARM)
+    assert block.min_free_ids() == block.free_ids() == model.Interval(6132 - 25, 6132 - 25)
+    assert block.evict_miss
+
+    # Both in one write
+    block.evict(keys[5])
+    block.status_clear(model.CLEAR_MIN_REARM | model.STATUS_EVICT_MISS)
+    assert block.min_free_ids().lo == 6132 - 24 and not block.evict_miss
+
+
+def test_every_initialization_rearms_at_the_full_count():
+    for finish in ('map_clear', 'bist', 'core_reset'):
+        block = fill_block(0)
+        keys = plane_keys(100)
+        allocate_singly(block, keys)
+        block.evict(keys[0])
+        getattr(block, finish)()
+        assert block.min_free_ids() == block.free_ids() == model.Interval(6132, 6132), finish
+
+
+def test_min_free_bounds_when_ids_run_dry():
+    block = fill_block(model.BRICK_COUNT - 100)
+    block.map.begin_frame()
+    extra = [model.make_key(x, y, z) for x in range(64, 80) for y in range(16) for z in range(2)][:200]
+    block.map.segment(extra)
+    block.map.end_frame()
+    assert block.min_free_ids() == block.free_ids()
+    assert block.min_free_ids().lo == 0

@@ -25,7 +25,7 @@ module oba_apb_regs
   output logic [20:0] held_evict_key,
   output logic        clear_toggle,
   output logic        status_clear_toggle,
-  output logic [3:0]  held_clear_mask,
+  output logic [4:0]  held_clear_mask,
 
   input  logic        snapshot_toggle_far,
   output logic        snapshot_ack,
@@ -35,6 +35,7 @@ module oba_apb_regs
   input  logic [31:0] snapshot_frames,
   input  logic [31:0] snapshot_evictions,
   input  logic [12:0] snapshot_free_ids,
+  input  logic [12:0] snapshot_min_free_ids,
   input  logic [9:1]  snapshot_status,
   input  logic        snapshot_commit_ack,
   input  logic        snapshot_evict_ack,
@@ -59,6 +60,7 @@ module oba_apb_regs
   localparam logic [9:0] WORD_FRAMES       = 10'h00B;
   localparam logic [9:0] WORD_EVICTIONS    = 10'h00C;
   localparam logic [9:0] WORD_FREE_IDS     = 10'h00D;
+  localparam logic [9:0] WORD_MIN_FREE_IDS = 10'h00E;
   localparam logic [9:0] WORD_IMAGE_WIDTH  = 10'h040;
   localparam logic [9:0] WORD_IMAGE_HEIGHT = 10'h041;
   localparam logic [9:0] WORD_BAND         = 10'h042;
@@ -76,7 +78,7 @@ module oba_apb_regs
   localparam logic [9:0] WORD_DV_Y         = 10'h051;
   localparam logic [9:0] WORD_DV_Z         = 10'h052;
 
-  localparam logic [31:0] ID_VALUE = 32'h0BA1_0100;
+  localparam logic [31:0] ID_VALUE = 32'h0BA1_0101;
 
   logic       pair_rst_n;
   logic [9:0] word;
@@ -118,6 +120,7 @@ module oba_apb_regs
   logic [31:0] copy_frames;
   logic [31:0] copy_evictions;
   logic [12:0] copy_free_ids;
+  logic [12:0] copy_min_free_ids;
   logic [9:1]  copy_status;
   logic        copy_commit_ack;
   logic        copy_evict_ack;
@@ -141,6 +144,7 @@ module oba_apb_regs
       copy_frames           <= '0;
       copy_evictions        <= '0;
       copy_free_ids         <= '0;
+      copy_min_free_ids     <= '0;
       copy_status           <= '0;
       copy_commit_ack       <= 1'b0;
       copy_evict_ack        <= 1'b0;
@@ -153,6 +157,7 @@ module oba_apb_regs
       copy_frames           <= snapshot_frames;
       copy_evictions        <= snapshot_evictions;
       copy_free_ids         <= snapshot_free_ids;
+      copy_min_free_ids     <= snapshot_min_free_ids;
       copy_status           <= snapshot_status;
       copy_commit_ack       <= snapshot_commit_ack;
       copy_evict_ack        <= snapshot_evict_ack;
@@ -172,7 +177,7 @@ module oba_apb_regs
   logic       evict_outstanding;
   logic       clear_outstanding;
   logic       status_clear_outstanding;
-  logic [3:0] waiting_clear_mask;
+  logic [4:0] waiting_clear_mask;
   logic [3:0] masked_sticky;
   logic       evict_busy;
   logic       clear_busy;
@@ -191,7 +196,7 @@ module oba_apb_regs
   assign config_pending = commit_outstanding || copy_status[6];
 
   // Sticky bits under a clear not yet seen by the core read as cleared
-  assign masked_sticky = (status_clear_outstanding ? held_clear_mask : 4'b0000) | waiting_clear_mask;
+  assign masked_sticky = (status_clear_outstanding ? held_clear_mask[3:0] : 4'b0000) | waiting_clear_mask[3:0];
 
   assign status_word = {
     copy_status[9] && !masked_sticky[3],
@@ -266,6 +271,11 @@ module oba_apb_regs
         core_backed = 1'b1;
         read_only   = 1'b1;
         read_value  = {19'd0, copy_free_ids};
+      end
+      WORD_MIN_FREE_IDS: begin
+        core_backed = 1'b1;
+        read_only   = 1'b1;
+        read_value  = {19'd0, copy_min_free_ids};
       end
       WORD_IMAGE_WIDTH:  read_value = {21'd0, staging.image_width};
       WORD_IMAGE_HEIGHT: read_value = {21'd0, staging.image_height};
@@ -389,14 +399,14 @@ module oba_apb_regs
   logic       commit_write;
   logic       evict_write;
   logic       clear_write;
-  logic [3:0] clear_write_mask;
-  logic [3:0] clear_send_mask;
+  logic [4:0] clear_write_mask;
+  logic [4:0] clear_send_mask;
 
   assign commit_write     = write_done && (word == WORD_COMMIT) && command_bit;
   assign evict_write      = write_done && (word == WORD_EVICT) && command_bit;
   assign clear_write      = write_done && (word == WORD_MAP_CLEAR) && command_bit;
   assign clear_write_mask = (write_done && (word == WORD_STATUS_CLEAR))
-                            ? {apb_pwdata[9], apb_pwdata[3:1]} : 4'b0000;
+                            ? {apb_pwdata[10:9], apb_pwdata[3:1]} : 5'b00000;
   assign clear_send_mask  = clear_write_mask | waiting_clear_mask;
 
   always_ff @(posedge apb_pclk) begin
@@ -425,10 +435,10 @@ module oba_apb_regs
       end
 
       // Status clear, merged while one is in flight
-      if (!status_clear_outstanding && (clear_send_mask != 4'b0000)) begin
+      if (!status_clear_outstanding && (clear_send_mask != 5'b00000)) begin
         status_clear_toggle <= !status_clear_toggle;
         held_clear_mask     <= clear_send_mask;
-        waiting_clear_mask  <= 4'b0000;
+        waiting_clear_mask  <= 5'b00000;
       end else begin
         waiting_clear_mask  <= clear_send_mask;
       end

@@ -130,7 +130,7 @@ module oba_control
   logic [20:0] held_evict_key;
   logic        clear_toggle;
   logic        status_clear_toggle;
-  logic [3:0]  held_clear_mask;
+  logic [4:0]  held_clear_mask;
   logic        snapshot_toggle;
   logic        snapshot_ack;
   logic [31:0] snapshot_keys;
@@ -139,6 +139,7 @@ module oba_control
   logic [31:0] snapshot_frames;
   logic [31:0] snapshot_evictions;
   logic [12:0] snapshot_free_ids;
+  logic [12:0] snapshot_min_free_ids;
   logic [9:1]  snapshot_status;
   logic        snapshot_commit_ack;
   logic        snapshot_evict_ack;
@@ -173,6 +174,7 @@ module oba_control
     .snapshot_frames           (snapshot_frames),
     .snapshot_evictions        (snapshot_evictions),
     .snapshot_free_ids         (snapshot_free_ids),
+    .snapshot_min_free_ids     (snapshot_min_free_ids),
     .snapshot_status           (snapshot_status),
     .snapshot_commit_ack       (snapshot_commit_ack),
     .snapshot_evict_ack        (snapshot_evict_ack),
@@ -259,6 +261,7 @@ module oba_control
     .snapshot_frames           (snapshot_frames),
     .snapshot_evictions        (snapshot_evictions),
     .snapshot_free_ids         (snapshot_free_ids),
+    .snapshot_min_free_ids     (snapshot_min_free_ids),
     .snapshot_status           (snapshot_status),
     .snapshot_commit_ack       (snapshot_commit_ack),
     .snapshot_evict_ack        (snapshot_evict_ack),

@@ -27,7 +27,7 @@ module oba_status_snapshot (
   input  logic        clear_ack,
 
   input  logic        status_clear_toggle_far,
-  input  logic [3:0]  held_clear_mask_far,
+  input  logic [4:0]  held_clear_mask_far,
 
   output logic        snapshot_toggle,
   input  logic        snapshot_ack_far,
@@ -37,6 +37,7 @@ module oba_status_snapshot (
   output logic [31:0] snapshot_frames,
   output logic [31:0] snapshot_evictions,
   output logic [12:0] snapshot_free_ids,
+  output logic [12:0] snapshot_min_free_ids,
   output logic [9:1]  snapshot_status,
   output logic        snapshot_commit_ack,
   output logic        snapshot_evict_ack,
@@ -111,7 +112,7 @@ module oba_status_snapshot (
 
   logic       status_clear_pending;
   logic       status_clear_ack;
-  logic [3:0] clear_mask;
+  logic [4:0] clear_mask;
   logic [3:0] sticky;
   logic [3:0] sticky_set;
 
@@ -124,8 +125,8 @@ module oba_status_snapshot (
     .reference  (status_clear_ack)
   );
 
-  // Bit order follows STATUS bits 1, 2, 3 and 9
-  assign clear_mask = status_clear_pending ? held_clear_mask_far : 4'b0000;
+  // Bit order follows STATUS_CLEAR bits 1, 2, 3, 9 and 10
+  assign clear_mask = status_clear_pending ? held_clear_mask_far : 5'b00000;
   assign sticky_set = {evict_miss_event, (drops_event != 2'b00), frame_error_event, map_cleared_event};
 
   // A set in the cycle of a clear wins, since its event came later
@@ -133,7 +134,29 @@ module oba_status_snapshot (
     if (!rst_n) begin
       sticky <= '0;
     end else begin
-      sticky <= (sticky & ~clear_mask) | sticky_set;
+      sticky <= (sticky & ~clear_mask[3:0]) | sticky_set;
+    end
+  end
+
+  // ====================================================================
+  // Free ID low-water mark
+  // ====================================================================
+
+  // A re-arm loads the count of its own cycle. A change of the count in
+  // that cycle is compared in the next, so no decrease is lost. The end
+  // of an initialization re-arms after any re-arm taken during it.
+  logic        min_rearm;
+  logic [12:0] min_free_ids;
+  logic [12:0] min_free_next;
+
+  assign min_rearm     = map_cleared_event || clear_mask[4];
+  assign min_free_next = (min_rearm || (free_ids < min_free_ids)) ? free_ids : min_free_ids;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      min_free_ids <= '0;
+    end else begin
+      min_free_ids <= min_free_next;
     end
   end
 
@@ -173,6 +196,7 @@ module oba_status_snapshot (
       snapshot_frames           <= '0;
       snapshot_evictions        <= '0;
       snapshot_free_ids         <= '0;
+      snapshot_min_free_ids     <= '0;
       snapshot_status           <= '0;
       snapshot_commit_ack       <= 1'b0;
       snapshot_evict_ack        <= 1'b0;
@@ -185,6 +209,7 @@ module oba_status_snapshot (
       snapshot_frames           <= frames_count;
       snapshot_evictions        <= evictions_count;
       snapshot_free_ids         <= free_ids;
+      snapshot_min_free_ids     <= min_free_next;
       snapshot_status           <= {sticky[3], bist_fail, bist_running, config_pending,
                                     clear_busy, evict_busy, sticky[2:0]};
       snapshot_commit_ack       <= commit_ack;

@@ -21,7 +21,7 @@ module oba_tap (
   localparam logic [3:0]  IR_BIST_START  = 4'b0010;
   localparam logic [3:0]  IR_BIST_STATUS = 4'b0011;
   localparam logic [3:0]  IR_CAPTURE     = 4'b0001;
-  localparam logic [31:0] IDCODE_VALUE   = 32'h10BA_1001;
+  localparam logic [31:0] IDCODE_VALUE   = 32'h20BA_1001;
 
   typedef enum logic [3:0] {
     TEST_LOGIC_RESET,
