@@ -102,6 +102,7 @@ module oba_top_tb;
   localparam logic [3:0]  IR_BIST_STATUS = 4'b0011;
   localparam logic [3:0]  IR_BYPASS      = 4'b1111;
   localparam logic [31:0] IDCODE_VALUE   = 32'h20BA1001;
+  localparam int          COMMIT_TAKE_CYCLES = 5;
 
   // ====================================================================
   // Clocks
@@ -135,7 +136,10 @@ module oba_top_tb;
   // Design
   // ====================================================================
 
-  logic        core_rst_n   = 1'b0;
+  // core_rst_n goes from X to 0 at time 0, so that flops cleared by its
+  // falling edge alone (the TCK end of the BIST start) see the reset.
+  logic        core_rst_n;
+  initial core_rst_n = 1'b0;
   logic [63:0] depth_tdata  = '0;
   logic        depth_tvalid = 1'b0;
   logic        depth_tready;
@@ -889,6 +893,11 @@ module oba_top_tb;
       end
       if (address == REG_COMMIT && value[0]) begin
         expect_ready_low = 1'b0;
+        // A frame uses the set that is pending when its first beat is
+        // taken, and the core takes the held set within four core cycles
+        // of the completing edge (interface specification, section 9), so
+        // the host waits that long before it sends the next frame.
+        repeat (COMMIT_TAKE_CYCLES) @(posedge core_clk);
       end
     end
   endtask

@@ -5,7 +5,6 @@
 module oba_apb_commands (
   input  logic        core_clk,
   input  logic        rst_n,
-  input  logic        pair_rst_n,
   input  logic        core_ready,
   input  logic        bist_busy,
 
@@ -23,6 +22,7 @@ module oba_apb_commands (
   output logic        clear_request,
   input  logic        clear_busy,
   output logic        clear_ack,
+  output logic        clear_waiting,
   output logic        clear_busy_status
 );
 
@@ -46,7 +46,7 @@ module oba_apb_commands (
 
   oba_toggle_receive u_evict_receive (
     .clk        (core_clk),
-    .pair_rst_n (pair_rst_n),
+    .rst_n      (rst_n),
     .toggle_in  (evict_toggle_far),
     .take       (evict_take),
     .pending    (evict_pending),
@@ -87,7 +87,7 @@ module oba_apb_commands (
 
   oba_toggle_receive u_clear_receive (
     .clk        (core_clk),
-    .pair_rst_n (pair_rst_n),
+    .rst_n      (rst_n),
     .toggle_in  (clear_toggle_far),
     .take       (clear_take),
     .pending    (clear_pending),
@@ -109,5 +109,9 @@ module oba_apb_commands (
   end
 
   assign clear_busy_status = clear_busy || (clear_hold != '0) || clear_request;
+
+  // A map clear that has arrived and waits to be taken (behind a BIST run
+  // or an eviction) already stops the depth input
+  assign clear_waiting = clear_pending;
 
 endmodule

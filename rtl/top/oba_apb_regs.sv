@@ -94,7 +94,9 @@ module oba_apb_regs
   // ====================================================================
 
   // The local copy of the core reset clears the level at once, so no access
-  // is taken in the cycles before the synchronized level falls.
+  // is taken in the cycles before the synchronized level falls. The APB
+  // reset leaves the synchronizer alone, so core_ready is known in the
+  // first cycle after an APB reset.
   logic core_ready_sync;
   logic core_ready;
 
@@ -102,7 +104,7 @@ module oba_apb_regs
     .WIDTH (1)
   ) u_core_ready_sync (
     .clk   (apb_pclk),
-    .rst_n (rst_n),
+    .rst_n (core_rst_n),
     .d     (core_ready_far),
     .q     (core_ready_sync)
   );
@@ -114,6 +116,8 @@ module oba_apb_regs
   // ====================================================================
 
   logic        snapshot_pending;
+  logic [1:0]  copy_count;
+  logic        copy_ready;
   logic [31:0] copy_keys;
   logic [31:0] copy_drops;
   logic [31:0] copy_entries;
@@ -129,7 +133,7 @@ module oba_apb_regs
 
   oba_toggle_receive u_snapshot_receive (
     .clk        (apb_pclk),
-    .pair_rst_n (pair_rst_n),
+    .rst_n      (pair_rst_n),
     .toggle_in  (snapshot_toggle_far),
     .take       (1'b1),
     .pending    (snapshot_pending),
@@ -138,33 +142,55 @@ module oba_apb_regs
 
   always_ff @(posedge apb_pclk) begin
     if (!pair_rst_n) begin
-      copy_keys             <= '0;
-      copy_drops            <= '0;
-      copy_entries          <= '0;
-      copy_frames           <= '0;
-      copy_evictions        <= '0;
-      copy_free_ids         <= '0;
-      copy_min_free_ids     <= '0;
-      copy_status           <= '0;
+      copy_keys         <= '0;
+      copy_drops        <= '0;
+      copy_entries      <= '0;
+      copy_frames       <= '0;
+      copy_evictions    <= '0;
+      copy_free_ids     <= '0;
+      copy_min_free_ids <= '0;
+      copy_status       <= '0;
+    end else if (snapshot_pending) begin
+      copy_keys         <= snapshot_keys;
+      copy_drops        <= snapshot_drops;
+      copy_entries      <= snapshot_entries;
+      copy_frames       <= snapshot_frames;
+      copy_evictions    <= snapshot_evictions;
+      copy_free_ids     <= snapshot_free_ids;
+      copy_min_free_ids <= snapshot_min_free_ids;
+      copy_status       <= snapshot_status;
+    end
+  end
+
+  // The acknowledges are kept through an APB reset, like the toggles that
+  // they answer, so that a request in flight stays outstanding until the
+  // core has taken it.
+  always_ff @(posedge apb_pclk) begin
+    if (!core_rst_n) begin
       copy_commit_ack       <= 1'b0;
       copy_evict_ack        <= 1'b0;
       copy_clear_ack        <= 1'b0;
       copy_status_clear_ack <= 1'b0;
     end else if (snapshot_pending) begin
-      copy_keys             <= snapshot_keys;
-      copy_drops            <= snapshot_drops;
-      copy_entries          <= snapshot_entries;
-      copy_frames           <= snapshot_frames;
-      copy_evictions        <= snapshot_evictions;
-      copy_free_ids         <= snapshot_free_ids;
-      copy_min_free_ids     <= snapshot_min_free_ids;
-      copy_status           <= snapshot_status;
       copy_commit_ack       <= snapshot_commit_ack;
       copy_evict_ack        <= snapshot_evict_ack;
       copy_clear_ack        <= snapshot_clear_ack;
       copy_status_clear_ack <= snapshot_status_clear_ack;
     end
   end
+
+  // The copy is whole again after two snapshots have arrived since a reset:
+  // the core sends the second only after the first was acknowledged, so it
+  // was taken after the reset. Core registers wait for it.
+  always_ff @(posedge apb_pclk) begin
+    if (!pair_rst_n) begin
+      copy_count <= '0;
+    end else if (snapshot_pending && !copy_ready) begin
+      copy_count <= copy_count + 1'b1;
+    end
+  end
+
+  assign copy_ready = copy_count == 2'd2;
 
   // ====================================================================
   // Status as seen from APB
@@ -196,7 +222,8 @@ module oba_apb_regs
   assign config_pending = commit_outstanding || copy_status[6];
 
   // Sticky bits under a clear not yet seen by the core read as cleared
-  assign masked_sticky = (status_clear_outstanding ? held_clear_mask[3:0] : 4'b0000) | waiting_clear_mask[3:0];
+  assign masked_sticky = (status_clear_outstanding ? held_clear_mask[3:0] : 4'b0000) | waiting_clear_mask[3:0]
+                         | clear_write_mask[3:0];
 
   assign status_word = {
     copy_status[9] && !masked_sticky[3],
@@ -302,25 +329,31 @@ module oba_apb_regs
   // ====================================================================
 
   logic command_bit;
+  logic fixed_error;
+  logic busy_error;
   logic access_error;
+  logic access_wait;
 
   assign command_bit = apb_pwdata[0];
 
-  always_comb begin
-    access_error = !mapped || (core_backed && !core_ready) || (apb_pwrite && read_only);
-    if (apb_pwrite && command_bit && (word == WORD_EVICT) && evict_busy) begin
-      access_error = 1'b1;
-    end
-    if (apb_pwrite && command_bit && (word == WORD_MAP_CLEAR) && (clear_busy || evict_outstanding)) begin
-      access_error = 1'b1;
-    end
-  end
+  // An access to a core register waits while the copy of the status is not
+  // whole, and a COMMIT also while the last one is outstanding. Refusals
+  // that read the copy are judged only once the access no longer waits.
+  assign fixed_error  = !mapped || (core_backed && !core_ready) || (apb_pwrite && read_only);
+  assign busy_error   = (apb_pwrite && command_bit && (word == WORD_EVICT) && evict_busy)
+                        || (apb_pwrite && command_bit && (word == WORD_MAP_CLEAR)
+                            && (clear_busy || evict_outstanding));
+  assign access_wait  = !fixed_error && core_backed
+                        && (!copy_ready || (apb_pwrite && command_bit && (word == WORD_COMMIT)
+                                            && commit_outstanding));
+  assign access_error = fixed_error || busy_error;
 
   // Response registered in the setup phase
   // A transfer selected during reset gets its response once the reset has
-  // ended, so it waits instead of completing with reset values. A COMMIT
-  // that must wait keeps pready low and is rechecked every cycle, and it
-  // ends with pslverr if the core leaves the ready state meanwhile.
+  // ended, so it waits instead of completing with reset values. An access
+  // that must wait keeps pready low and is judged again every cycle, with
+  // the data read again, and it ends with pslverr if the core leaves the
+  // ready state meanwhile.
   logic        response_valid;
   logic        response_ready;
   logic        response_error;
@@ -336,16 +369,16 @@ module oba_apb_regs
       response_data  <= '0;
     end else if (apb_psel && !response_valid) begin
       response_valid <= 1'b1;
-      response_ready <= !(apb_pwrite && command_bit && (word == WORD_COMMIT)
-                          && commit_outstanding && !access_error);
+      response_ready <= !access_wait;
       response_error <= access_error;
       response_core  <= core_backed;
       response_data  <= (apb_pwrite || access_error) ? 32'd0 : read_value;
     end else if (!apb_psel || (access_phase && apb_pready)) begin
       response_valid <= 1'b0;
     end else if (access_phase && !response_ready) begin
-      response_ready <= !commit_outstanding || !core_ready;
-      response_error <= !core_ready;
+      response_ready <= !access_wait;
+      response_error <= access_error;
+      response_data  <= (apb_pwrite || access_error) ? 32'd0 : read_value;
     end
   end
 
@@ -394,54 +427,102 @@ module oba_apb_regs
   // Requests to the core
   // ====================================================================
 
-  // Held data changes only together with its toggle, and a new request
-  // waits for the previous acknowledge, so the core reads stable data.
+  // Held data is stable while its request is outstanding, and a new
+  // request waits for the previous acknowledge, so the core reads stable
+  // data. The toggles are cleared only by the APB copy of the core reset,
+  // while the core end is itself in reset and takes them as its reference.
+  // The APB reset leaves toggles, held data and the status clear in flight
+  // alone, so it creates no event and a request in flight is taken whole.
+  //
+  // A write's completion can meet the asynchronous edge of a reset, so it
+  // enables single flops only: the toggles, and the flag of a status clear
+  // that finds another in flight. The held words follow what the request
+  // would send whenever their request is not outstanding, so they take no
+  // enable from the write, and the mask bits beside the flag are
+  // registered without one.
   logic       commit_write;
   logic       evict_write;
   logic       clear_write;
+  logic       status_clear_write;
+  logic [4:0] status_clear_bits;
+  logic       status_clear_late;
+  logic [4:0] status_clear_late_bits;
   logic [4:0] clear_write_mask;
   logic [4:0] clear_send_mask;
+  logic       status_clear_send;
 
-  assign commit_write     = write_done && (word == WORD_COMMIT) && command_bit;
-  assign evict_write      = write_done && (word == WORD_EVICT) && command_bit;
-  assign clear_write      = write_done && (word == WORD_MAP_CLEAR) && command_bit;
-  assign clear_write_mask = (write_done && (word == WORD_STATUS_CLEAR))
-                            ? {apb_pwdata[10:9], apb_pwdata[3:1]} : 5'b00000;
-  assign clear_send_mask  = clear_write_mask | waiting_clear_mask;
+  assign commit_write       = write_done && (word == WORD_COMMIT) && command_bit;
+  assign evict_write        = write_done && (word == WORD_EVICT) && command_bit;
+  assign clear_write        = write_done && (word == WORD_MAP_CLEAR) && command_bit;
+  assign status_clear_write = write_done && (word == WORD_STATUS_CLEAR);
+  assign status_clear_bits  = {apb_pwdata[10:9], apb_pwdata[3:1]};
+
+  // A status clear written while one is in flight is merged one cycle
+  // later, from the flag and the registered bits
+  always_ff @(posedge apb_pclk) begin
+    if (!core_rst_n) begin
+      status_clear_late <= 1'b0;
+    end else begin
+      status_clear_late <= status_clear_write && status_clear_outstanding;
+    end
+  end
 
   always_ff @(posedge apb_pclk) begin
-    if (!pair_rst_n) begin
+    status_clear_late_bits <= status_clear_bits;
+  end
+
+  assign clear_write_mask  = status_clear_late ? status_clear_late_bits : 5'b00000;
+  assign clear_send_mask   = waiting_clear_mask | clear_write_mask
+                             | ((access_phase && apb_pwrite && (word == WORD_STATUS_CLEAR))
+                                ? status_clear_bits : 5'b00000);
+  assign status_clear_send = !status_clear_outstanding
+                             && (((waiting_clear_mask | clear_write_mask) != 5'b00000)
+                                 || (status_clear_write && (status_clear_bits != 5'b00000)));
+
+  always_ff @(posedge apb_pclk) begin
+    if (!core_rst_n) begin
       commit_toggle       <= 1'b0;
-      held_config         <= '0;
       evict_toggle        <= 1'b0;
-      held_evict_key      <= '0;
       clear_toggle        <= 1'b0;
       status_clear_toggle <= 1'b0;
-      held_clear_mask     <= '0;
-      waiting_clear_mask  <= '0;
     end else begin
       if (commit_write) begin
         commit_toggle <= !commit_toggle;
-        held_config   <= staging;
       end
-
       if (evict_write) begin
-        evict_toggle   <= !evict_toggle;
-        held_evict_key <= evict_key;
+        evict_toggle <= !evict_toggle;
       end
-
       if (clear_write) begin
         clear_toggle <= !clear_toggle;
       end
-
-      // Status clear, merged while one is in flight
-      if (!status_clear_outstanding && (clear_send_mask != 5'b00000)) begin
+      if (status_clear_send) begin
         status_clear_toggle <= !status_clear_toggle;
-        held_clear_mask     <= clear_send_mask;
-        waiting_clear_mask  <= 5'b00000;
-      end else begin
-        waiting_clear_mask  <= clear_send_mask;
       end
+    end
+  end
+
+  always_ff @(posedge apb_pclk) begin
+    if (!commit_outstanding) begin
+      held_config <= staging;
+    end
+    if (!evict_outstanding) begin
+      held_evict_key <= evict_key;
+    end
+    if (!status_clear_outstanding) begin
+      held_clear_mask <= clear_send_mask;
+    end
+  end
+
+  // Status clears that wait for the one in flight. Once none is in flight
+  // a waiting mask is always sent, so it then returns to zero whatever the
+  // write does.
+  always_ff @(posedge apb_pclk) begin
+    if (!core_rst_n) begin
+      waiting_clear_mask <= 5'b00000;
+    end else if (!status_clear_outstanding) begin
+      waiting_clear_mask <= 5'b00000;
+    end else begin
+      waiting_clear_mask <= waiting_clear_mask | clear_write_mask;
     end
   end
 

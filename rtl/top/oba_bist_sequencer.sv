@@ -7,7 +7,6 @@ module oba_bist_sequencer
 (
   input  logic        core_clk,
   input  logic        rst_n,
-  input  logic        pair_rst_n,
 
   input  logic        start_toggle_far,
   input  logic        core_idle,
@@ -58,7 +57,7 @@ module oba_bist_sequencer
 
   oba_toggle_receive u_start_receive (
     .clk        (core_clk),
-    .pair_rst_n (pair_rst_n),
+    .rst_n      (rst_n),
     .toggle_in  (start_toggle_far),
     .take       (1'b1),
     .pending    (start_pending),

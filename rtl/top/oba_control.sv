@@ -32,12 +32,14 @@ module oba_control
   output config_t     cfg_pending,
   output logic        cfg_pending_valid,
   input  logic        cfg_taken,
+  input  logic        cfg_hold,
 
   output logic        evict_request,
   output logic [20:0] evict_key,
   input  logic        evict_busy,
   input  logic        evict_active,
   output logic        clear_request,
+  output logic        clear_waiting,
   input  logic        clear_busy,
 
   input  logic        core_ready,
@@ -72,15 +74,15 @@ module oba_control
   // Resets
   // ====================================================================
 
-  // Each domain also gets a copy of the other domains' resets, so that both
-  // ends of a toggle pair return to zero when either side is reset.
+  // Each domain has its own reset. The core reset also has a copy in the
+  // APB domain, which clears the APB ends of the handshakes into the core
+  // while the core end takes their toggles as its reference, and it clears
+  // the TCK end of the BIST start asynchronously (oba_tap). No reset of
+  // another domain enters the core, so a reset of the APB or of the TAP
+  // alone changes no toggle that the core receives and creates no event.
   logic apb_rst_n;
   logic core_rst_apb_n;
-  logic apb_rst_core_n;
-  logic trst_core_n;
   logic tck_rst_n;
-  logic core_pair_rst_n;
-  logic bist_pair_rst_n;
 
   oba_reset_sync u_apb_reset (
     .clk         (apb_pclk),
@@ -96,29 +98,12 @@ module oba_control
     .rst_n       (core_rst_apb_n)
   );
 
-  oba_reset_sync u_apb_reset_core (
-    .clk         (core_clk),
-    .async_rst_n (apb_presetn),
-    .test_mode   (test_mode),
-    .rst_n       (apb_rst_core_n)
-  );
-
-  oba_reset_sync u_tap_reset_core (
-    .clk         (core_clk),
-    .async_rst_n (trst_n),
-    .test_mode   (test_mode),
-    .rst_n       (trst_core_n)
-  );
-
   oba_reset_sync u_tap_reset_tck (
     .clk         (tck),
     .async_rst_n (trst_n),
     .test_mode   (test_mode),
     .rst_n       (tck_rst_n)
   );
-
-  assign core_pair_rst_n = core_rst_n_sync && apb_rst_core_n;
-  assign bist_pair_rst_n = core_rst_n_sync && trst_core_n;
 
   // ====================================================================
   // APB domain
@@ -199,7 +184,7 @@ module oba_control
   oba_config_receive u_config_receive (
     .core_clk          (core_clk),
     .rst_n             (core_rst_n_sync),
-    .pair_rst_n        (core_pair_rst_n),
+    .hold              (cfg_hold),
     .commit_toggle_far (commit_toggle),
     .held_config_far   (held_config),
     .cfg_pending       (cfg_pending),
@@ -211,7 +196,6 @@ module oba_control
   oba_apb_commands u_apb_commands (
     .core_clk           (core_clk),
     .rst_n              (core_rst_n_sync),
-    .pair_rst_n         (core_pair_rst_n),
     .core_ready         (core_ready),
     .bist_busy          (bist_running),
     .evict_toggle_far   (evict_toggle),
@@ -227,13 +211,13 @@ module oba_control
     .clear_request      (clear_request),
     .clear_busy         (clear_busy),
     .clear_ack          (clear_ack),
+    .clear_waiting      (clear_waiting),
     .clear_busy_status  (clear_busy_status)
   );
 
   oba_status_snapshot u_status_snapshot (
     .core_clk                  (core_clk),
     .rst_n                     (core_rst_n_sync),
-    .pair_rst_n                (core_pair_rst_n),
     .map_cleared_set           (map_cleared_set),
     .frame_error_set           (frame_error_set),
     .keys_inc                  (keys_inc),
@@ -279,6 +263,7 @@ module oba_control
     .tck               (tck),
     .trst_n            (trst_n),
     .tck_rst_n         (tck_rst_n),
+    .core_rst_n        (core_rst_n),
     .tms               (tms),
     .tdi               (tdi),
     .tdo               (tdo),
@@ -289,7 +274,6 @@ module oba_control
   oba_bist_sequencer u_bist_sequencer (
     .core_clk         (core_clk),
     .rst_n            (core_rst_n_sync),
-    .pair_rst_n       (bist_pair_rst_n),
     .start_toggle_far (bist_start_toggle),
     .core_idle        (core_idle),
     .core_ready       (core_ready),

@@ -10,6 +10,7 @@ module oba_init
 
   // Requests
   input  logic              clear_request,
+  input  logic              clear_waiting,
   input  logic              bist_request,
   input  logic              bist_active,
   input  logic              bist_finished,
@@ -143,8 +144,10 @@ module oba_init
   end
 
   // The front end stays stopped from the BIST request until initialization
-  // has started, so no beat is taken in the cycles between them.
-  assign stop_request = clear_pending || bist_request || bist_active || bist_finished;
+  // has started, so no beat is taken in the cycles between them. A map
+  // clear stops it from its arrival, also while it waits behind a BIST run
+  // or an eviction, so no beat is taken between the two initializations.
+  assign stop_request = clear_waiting || clear_pending || bist_request || bist_active || bist_finished;
 
   // A pending map clear takes the idle core before a BIST can
   assign core_idle    = drained && !clear_pending;

@@ -17,6 +17,7 @@ module oba_ray_front
   input  config_t     cfg_pending,
   input  logic        cfg_pending_valid,
   output logic        cfg_taken,
+  output logic        cfg_hold,
 
   input  logic        init_active,
   input  logic        stop_request,
@@ -82,9 +83,18 @@ module oba_ray_front
   logic        input_last;
   logic        accept;
   logic        beat_load;
+  logic        start_free;
+  logic        start_taken;
+  logic        start_on_pending;
 
-  assign depth_tready = input_enable && !input_valid && rst_n && !init_active && !stop_request;
+  // A beat with depth_tuser is taken only when the bitmap of the new
+  // frame's parity is clean and no earlier first beat waits for its frame
+  // start, so the parity and the set it will use are known in the cycle it
+  // is taken.
+  assign depth_tready = input_enable && !input_valid && rst_n && !init_active && !stop_request
+                        && (!depth_tuser || start_free);
   assign accept       = depth_tvalid && depth_tready;
+  assign start_taken  = accept && depth_tuser;
 
   always_ff @(posedge core_clk) begin
     if (clear) begin
@@ -152,13 +162,14 @@ module oba_ray_front
 
   assign pixel_slot_free   = !pixel_valid || pixel_move;
   assign beat_live         = (beats_left != '0) ? beat_remaining : 4'b0000;
-  assign start_height      = cfg_pending_valid ? cfg_pending.image_height : active.image_height;
-  assign start_width_beats = cfg_pending_valid ? cfg_pending.image_width[10:2] : active.image_width[10:2];
-  assign start_origin      = cfg_pending_valid ? cfg_pending.dir_origin : active.dir_origin;
+  assign start_height      = start_on_pending ? cfg_pending.image_height : active.image_height;
+  assign start_width_beats = start_on_pending ? cfg_pending.image_width[10:2] : active.image_width[10:2];
+  assign start_origin      = start_on_pending ? cfg_pending.dir_origin : active.dir_origin;
+  assign start_free        = bitmap_clean[next_parity] && !(beat_valid && beat_user);
 
   // Beats already taken are worked off under a stop, frame starts included,
   // so the stop closes exactly the frames that the taken beats opened.
-  assign can_start = bitmap_clean[next_parity] && (cfg_pending_valid ? pipeline_idle : active_valid);
+  assign can_start = bitmap_clean[next_parity] && (start_on_pending ? pipeline_idle : active_valid);
 
   // Lowest live pixel first
   always_comb begin
@@ -203,7 +214,24 @@ module oba_ray_front
 
   assign beat_release = beat_done || discard;
   assign beat_load    = input_valid && (!beat_valid || beat_release);
-  assign cfg_taken    = frame_start && cfg_pending_valid;
+  assign cfg_taken    = frame_start && start_on_pending;
+
+  // Set of the next frame
+  // The frame uses the set that is pending in the cycle in which its beat
+  // with depth_tuser is taken at the port, or the active set if none is.
+  // From that cycle until the frame starts, the pending set is held: a
+  // later commit waits in the configuration receiver.
+  always_ff @(posedge core_clk) begin
+    if (clear) begin
+      start_on_pending <= 1'b0;
+    end else if (start_taken) begin
+      start_on_pending <= cfg_pending_valid;
+    end else if (frame_start) begin
+      start_on_pending <= 1'b0;
+    end
+  end
+
+  assign cfg_hold = start_on_pending || (start_taken && cfg_pending_valid);
 
   // Beat register
   always_ff @(posedge core_clk) begin
@@ -260,7 +288,7 @@ module oba_ray_front
         frame_state  <= OPEN;
         frame_parity <= next_parity;
         next_parity  <= !next_parity;
-        if (cfg_pending_valid) begin
+        if (start_on_pending) begin
           settling <= 1'b1;
         end
       end

@@ -5,7 +5,6 @@
 module oba_status_snapshot (
   input  logic        core_clk,
   input  logic        rst_n,
-  input  logic        pair_rst_n,
 
   input  logic        map_cleared_set,
   input  logic        frame_error_set,
@@ -118,7 +117,7 @@ module oba_status_snapshot (
 
   oba_toggle_receive u_status_clear_receive (
     .clk        (core_clk),
-    .pair_rst_n (pair_rst_n),
+    .rst_n      (rst_n),
     .toggle_in  (status_clear_toggle_far),
     .take       (1'b1),
     .pending    (status_clear_pending),
@@ -181,7 +180,7 @@ module oba_status_snapshot (
   assign snapshot_free = snapshot_toggle == snapshot_ack_sync;
 
   always_ff @(posedge core_clk) begin
-    if (!pair_rst_n) begin
+    if (!rst_n) begin
       snapshot_toggle <= 1'b0;
     end else if (snapshot_free) begin
       snapshot_toggle <= !snapshot_toggle;
@@ -202,7 +201,7 @@ module oba_status_snapshot (
       snapshot_evict_ack        <= 1'b0;
       snapshot_clear_ack        <= 1'b0;
       snapshot_status_clear_ack <= 1'b0;
-    end else if (pair_rst_n && snapshot_free) begin
+    end else if (snapshot_free) begin
       snapshot_keys             <= keys_count;
       snapshot_drops            <= drops_count;
       snapshot_entries          <= entries_count;

@@ -6,6 +6,7 @@ module oba_tap (
   input  logic       tck,
   input  logic       trst_n,
   input  logic       tck_rst_n,
+  input  logic       core_rst_n,
   input  logic       tms,
   input  logic       tdi,
   output logic       tdo,
@@ -71,8 +72,8 @@ module oba_tap (
     endcase
   end
 
-  // The test port and the start toggle reset asynchronously from trst_n,
-  // so the port can be reset while TCK is stopped.
+  // The test port resets asynchronously from trst_n, so the port can be
+  // reset while TCK is stopped.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       state <= TEST_LOGIC_RESET;
@@ -85,19 +86,31 @@ module oba_tap (
   // Instruction register
   // ====================================================================
 
+  // The shift stage captures and shifts on the rising edge of TCK, and the
+  // instruction is latched from it on the falling edge in Update-IR, as
+  // IEEE 1149.1 asks.
   logic [3:0] instruction_shift;
   logic [3:0] instruction;
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction_shift <= IR_CAPTURE;
-      instruction       <= IR_IDCODE;
     end else begin
       unique case (state)
-        TEST_LOGIC_RESET: instruction       <= IR_IDCODE;
-        CAPTURE_IR:       instruction_shift <= IR_CAPTURE;
-        SHIFT_IR:         instruction_shift <= {tdi, instruction_shift[3:1]};
-        UPDATE_IR:        instruction       <= instruction_shift;
+        CAPTURE_IR: instruction_shift <= IR_CAPTURE;
+        SHIFT_IR:   instruction_shift <= {tdi, instruction_shift[3:1]};
+        default: ;
+      endcase
+    end
+  end
+
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      instruction <= IR_IDCODE;
+    end else begin
+      unique case (state)
+        TEST_LOGIC_RESET: instruction <= IR_IDCODE;
+        UPDATE_IR:        instruction <= instruction_shift;
         default: ;
       endcase
     end
@@ -109,6 +122,8 @@ module oba_tap (
 
   // One shift register serves every data register. Its length follows
   // the instruction (32, 3 or 1 bits) and TDO always takes bit 0.
+  logic [2:0]  status_sample;
+  logic [2:0]  status_last;
   logic [2:0]  bist_status;
   logic [31:0] data_shift;
 
@@ -118,13 +133,29 @@ module oba_tap (
     .clk   (tck),
     .rst_n (tck_rst_n),
     .d     (bist_status_far),
-    .q     (bist_status)
+    .q     (status_sample)
   );
+
+  // The three levels are synchronized bit by bit, so a sample taken while
+  // the core changes two of them can mix the old and the new state. The
+  // core changes them at most once in many TCK periods, so two equal
+  // samples in a row are a state that the core has held, and only such a
+  // pair is passed on to the capture.
+  always_ff @(posedge tck) begin
+    if (!tck_rst_n) begin
+      status_last <= '0;
+      bist_status <= '0;
+    end else begin
+      status_last <= status_sample;
+      if (status_sample == status_last) begin
+        bist_status <= status_sample;
+      end
+    end
+  end
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      data_shift        <= '0;
-      bist_start_toggle <= 1'b0;
+      data_shift <= '0;
     end else begin
       unique case (state)
         CAPTURE_DR: begin
@@ -143,14 +174,25 @@ module oba_tap (
           endcase
         end
 
-        UPDATE_DR: begin
-          if ((instruction == IR_BIST_START) && data_shift[0]) begin
-            bist_start_toggle <= !bist_start_toggle;
-          end
-        end
-
         default: ;
       endcase
+    end
+  end
+
+  // ====================================================================
+  // BIST start
+  // ====================================================================
+
+  // Update-DR latches the start on the falling edge of TCK, as IEEE 1149.1
+  // has the parallel output of a data register latched. The toggle is
+  // cleared by the core reset and not by trst_n: the core end takes it as
+  // its reference while its own reset lasts, so neither reset creates a
+  // start, and a trst_n takes back no start that was made before it.
+  always_ff @(negedge tck or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      bist_start_toggle <= 1'b0;
+    end else if ((state == UPDATE_DR) && (instruction == IR_BIST_START) && data_shift[0]) begin
+      bist_start_toggle <= !bist_start_toggle;
     end
   end
 

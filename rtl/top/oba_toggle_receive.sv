@@ -4,7 +4,7 @@
 
 module oba_toggle_receive (
   input  logic clk,
-  input  logic pair_rst_n,
+  input  logic rst_n,
   input  logic toggle_in,
   input  logic take,
   output logic pending,
@@ -25,17 +25,19 @@ module oba_toggle_receive (
     .q     (toggle_sync)
   );
 
-  // Reference follows the far end during either reset
-  // An edge made by a reset of the sending domain is absorbed here, so no
-  // event is created. The reference doubles as the acknowledge toggle.
+  // Reference follows the far end during the reset
+  // rst_n is this domain's own reset, or a reset that the far end's
+  // toggle is also cleared by. An edge that such a reset makes is taken
+  // into the reference while the reset lasts, so no event is created. The
+  // reference doubles as the acknowledge toggle.
   always_ff @(posedge clk) begin
-    if (!pair_rst_n) begin
+    if (!rst_n) begin
       reference <= toggle_sync;
     end else if (take && pending) begin
       reference <= toggle_sync;
     end
   end
 
-  assign pending = pair_rst_n && (toggle_sync != reference);
+  assign pending = rst_n && (toggle_sync != reference);
 
 endmodule

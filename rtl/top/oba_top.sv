@@ -64,12 +64,14 @@ module oba_top
   config_t                              cfg_pending;
   logic                                 cfg_pending_valid;
   logic                                 cfg_taken;
+  logic                                 cfg_hold;
   logic                                 evict_request;
   logic [KEY_BITS-1:0]                  evict_key;
   logic                                 evict_busy;
   logic                                 evict_active;
   logic                                 merge_tvalid;
   logic                                 clear_request;
+  logic                                 clear_waiting;
   logic                                 clear_busy;
   logic                                 core_ready;
   logic                                 map_cleared_set;
@@ -197,11 +199,13 @@ module oba_top
     .cfg_pending       (cfg_pending),
     .cfg_pending_valid (cfg_pending_valid),
     .cfg_taken         (cfg_taken),
+    .cfg_hold          (cfg_hold),
     .evict_request     (evict_request),
     .evict_key         (evict_key),
     .evict_busy        (evict_busy),
     .evict_active      (evict_active),
     .clear_request     (clear_request),
+    .clear_waiting     (clear_waiting),
     .clear_busy        (clear_busy),
     .core_ready        (core_ready),
     .map_cleared_set   (map_cleared_set),
@@ -238,6 +242,7 @@ module oba_top
     .clk             (core_clk),
     .rst_n           (rst_n),
     .clear_request   (clear_request),
+    .clear_waiting   (clear_waiting),
     .bist_request    (bist_request),
     .bist_active     (bist_active),
     .bist_finished   (bist_finished),
@@ -271,6 +276,7 @@ module oba_top
     .cfg_pending       (cfg_pending),
     .cfg_pending_valid (cfg_pending_valid),
     .cfg_taken         (cfg_taken),
+    .cfg_hold          (cfg_hold),
     .init_active       (init_active),
     .stop_request      (stop_request),
     .fe_stopped        (fe_stopped),
