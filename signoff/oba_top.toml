@@ -76,18 +76,23 @@ reason = "the core reset pin is released through a synchronizer in each domain i
 scheme = "reset"
 modes  = ["func", "bist"]
 from   = ["apb_presetn"]
-to     = ["u_control.u_apb_reset.first_stage", "u_control.u_apb_reset.second_stage",
-          "u_control.u_apb_reset_core.first_stage", "u_control.u_apb_reset_core.second_stage"]
-reason = "the APB reset pin is released through a synchronizer in each domain it resets"
+to     = ["u_control.u_apb_reset.first_stage", "u_control.u_apb_reset.second_stage"]
+reason = "the APB reset pin is released through a synchronizer in the domain it resets"
 
 # Each reset is asserted at once through the clear pins of its
-# synchronizers, which reaches every register behind them; only the
-# release is synchronized. The TAP is cleared by trst_n directly, as IEEE
-# 1149.1 asks, and leaves reset in Test-Logic-Reset, where TMS holds it.
+# synchronizers, and only the release is synchronized. The APB reset and
+# trst_n reach registers of their own domain alone. The core reset also
+# reaches the APB domain, through a synchronizer there, as the reset of
+# the APB ends of the requests into the core, of the registers whose load
+# it gates, and as the error of a core-backed access; and it clears the
+# TCK end of the BIST start directly. Each such far end is cleared while
+# the core end is itself in reset and takes the far toggle as its
+# reference. The TAP is cleared by trst_n directly, as IEEE 1149.1 asks,
+# and leaves reset in Test-Logic-Reset, where TMS holds it.
 [[crossing]]
 scheme = "other"
 from   = ["apb_presetn", "core_rst_n", "trst_n"]
-reason = "asynchronous assertion of the resets; the release is synchronized, or held by TMS in the TAP"
+reason = "asynchronous assertion of the resets; in another domain the core reset reaches only registers that it clears and the response of a core-backed access, which it turns into an error at once; the core end of every handshake is held in reset by the core reset while its far end is cleared; the release is synchronized, or held by TMS in the TAP"
 
 # ----------------------------------------------------------------------
 # Modes
