@@ -86,15 +86,35 @@ module oba_ray_front
   logic        start_free;
   logic        start_taken;
   logic        start_on_pending;
+  logic        frame_boundary;
+  logic [10:0] port_rows_left;
+  logic [10:0] port_height;
 
-  // A beat with depth_tuser is taken only when the bitmap of the new
-  // frame's parity is clean and no earlier first beat waits for its frame
-  // start, so the parity and the set it will use are known in the cycle it
-  // is taken.
+  // depth_tready depends on no input, so it meets the port budgets. After
+  // a frame's last row has been taken at the port, the next beat is a
+  // frame's first, and it is taken only once the bitmap of the new frame's
+  // parity is clean. No beat is taken while a first beat waits for its
+  // frame start, so the parity and the set of a frame are known in the
+  // cycle in which its first beat is taken.
   assign depth_tready = input_enable && !input_valid && rst_n && !init_active && !stop_request
-                        && (!depth_tuser || start_free);
+                        && !(beat_valid && beat_user) && (!frame_boundary || start_free);
   assign accept       = depth_tvalid && depth_tready;
   assign start_taken  = accept && depth_tuser;
+  assign port_height  = cfg_pending_valid ? cfg_pending.image_height : active.image_height;
+
+  // Rows of the frame taken at the port
+  always_ff @(posedge core_clk) begin
+    if (clear) begin
+      frame_boundary <= 1'b1;
+      port_rows_left <= '0;
+    end else if (start_taken) begin
+      frame_boundary <= depth_tlast && (port_height == 11'd1);
+      port_rows_left <= port_height - 11'(depth_tlast);
+    end else if (accept && depth_tlast && !frame_boundary) begin
+      frame_boundary <= port_rows_left == 11'd1;
+      port_rows_left <= port_rows_left - 1'b1;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (clear) begin
@@ -165,7 +185,7 @@ module oba_ray_front
   assign start_height      = start_on_pending ? cfg_pending.image_height : active.image_height;
   assign start_width_beats = start_on_pending ? cfg_pending.image_width[10:2] : active.image_width[10:2];
   assign start_origin      = start_on_pending ? cfg_pending.dir_origin : active.dir_origin;
-  assign start_free        = bitmap_clean[next_parity] && !(beat_valid && beat_user);
+  assign start_free        = bitmap_clean[next_parity];
 
   // Beats already taken are worked off under a stop, frame starts included,
   // so the stop closes exactly the frames that the taken beats opened.
