@@ -123,12 +123,16 @@ budgets.
 Each clock domain has its own active-low reset. Each is asserted
 asynchronously and released inside the block through a two-flop synchronizer,
 so the chip need not release it in step with the clock. The minimum low times
-are derived in the specification, section 11.
+are derived in the specification, section 11. apb_pclk may run at any
+frequency up to 200 MHz, asynchronous to core_clk. The core reset's 8 cycles
+cover an APB period of up to five core cycles (172.8 MHz), and a slower
+apb_pclk lengthens the core reset as the table gives.
 
 =============  ===========  ================================================
 Reset          Domain       Minimum low time
 =============  ===========  ================================================
-core_rst_n     core_clk     8 core cycles
+core_rst_n     core_clk     8 core cycles or one APB period plus 3 core
+                            cycles, whichever is longer
 apb_presetn    apb_pclk     4 APB cycles
 trst_n         tck          4 TCK cycles, or 8 core cycles with TCK stopped
 =============  ===========  ================================================

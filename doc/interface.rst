@@ -323,14 +323,24 @@ depth_tready is low in these states:
 
 - core reset and initialization
 - after a core reset, until a configuration has been committed
-- map clear and BIST, from the request until the following initialization
-  has ended
+- map clear and BIST, from the stop given below until the following
+  initialization has ended
 - at a beat with depth_tuser, until the bitmap of the new frame's parity has
   been cleared
 - while the key path is full
 
+A map clear stops the depth input about three core cycles after its
+MAP_CLEAR write completes, also when an eviction that the core has taken is
+still finishing, although the clear itself is taken after the eviction. The
+input stays stopped until the map clear's initialization has ended, also
+while the clear waits behind a BIST run. A BIST start stops the input about
+four core cycles after the falling edge of TCK in Update-DR that makes the
+start. Beats taken before the stop belong to the frame that the map clear or
+BIST closes.
+
 After each initialization the front end takes and discards beats until one
-with depth_tuser, which starts frame parity 0.
+with depth_tuser, which starts frame parity 0. These discarded beats do not
+set frame_error.
 
 5.3 Frames that end early or late
 ---------------------------------
@@ -389,10 +399,12 @@ is formed at full width (23 bits signed suffice), so it does not wrap.
 Samples are taken in order k = 0 to 3, pixels in order within a beat and beats
 in order. A recent-key filter then drops a key equal to one of the last eight
 distinct keys issued in the frame, and the oldest of the eight is replaced by
-each new key. The filter is emptied at each frame start. The front end issues
-at most one key a cycle. A pixel therefore costs at most four cycles and a
-zero pixel none. An end-of-frame marker follows the frame's last key, also in
-a frame without keys.
+each new key. The filter is emptied at each frame start. The front end takes
+a beat at most every second cycle and issues at most one key a cycle. While
+dispatch takes every key, a beat therefore costs at least two cycles. Within
+it a pixel with depth costs one cycle for each sample with 0 < s_k <= 65535,
+at least one and at most four, and a zero pixel costs none. An end-of-frame
+marker follows the frame's last key, also in a frame without keys.
 
 7 Visible list
 ==============
@@ -467,7 +479,8 @@ APB reset.
      - COMMIT
      - WO, core
      - none
-     - write 1 to bit 0 to commit the staging set (section 9)
+     - write 1 to bit 0 to commit the staging set (section 9). A write
+       with bit 0 clear has no effect.
    * - 0x008
      - STATUS
      - RO, core
@@ -488,14 +501,16 @@ APB reset.
      - EVICT
      - WO, core
      - none
-     - write 1 to bit 0 to evict EVICT_KEY, refused while evict_busy
-       (section 13)
+     - write 1 to bit 0 to evict the key that EVICT_KEY holds at this
+       write, refused while evict_busy (section 13). A write with bit 0
+       clear has no effect.
    * - 0x018
      - MAP_CLEAR
      - WO, core
      - none
      - write 1 to bit 0 to drain and reinitialize, refused while
-       clear_busy or while an EVICT is outstanding (section 13)
+       clear_busy or while an EVICT is outstanding (section 13). A write
+       with bit 0 clear has no effect.
    * - 0x020
      - KEYS
      - RO, core
@@ -574,7 +589,10 @@ APB reset.
 
 Reads of the staging registers return the staging set, not the active set.
 Reads of the RO core registers return the latest status snapshot (section
-10).
+10). STATUS also shows what the APB side already knows. Its sticky bits read
+as cleared from the completion of the STATUS_CLEAR write that clears them.
+evict_busy, clear_busy and config_pending read high from the completion of
+the EVICT, MAP_CLEAR and COMMIT write respectively.
 
 8.3 STATUS
 ----------
@@ -592,10 +610,13 @@ Bit    Name             Kind    Meaning
 1      map_cleared      sticky  an initialization has cleared the map
 2      frame_error      sticky  a short or long frame was seen
 3      drop_seen        sticky  a key was dropped for want of a node or ID
-4      evict_busy       level   an eviction is in flight, the quarantine is
-                                full, a map clear is outstanding or in
-                                progress, or BIST is in progress
-5      clear_busy       level   a map clear is in progress
+4      evict_busy       level   an EVICT is outstanding (from the
+                                completion of its write), an eviction is in
+                                flight, the quarantine is full, a map clear
+                                is outstanding or in progress, or BIST is in
+                                progress
+5      clear_busy       level   a map clear is outstanding (section 13) or in
+                                progress
 6      config_pending   level   a committed set is not yet active
 7      bist_running     level   a BIST start has been taken, and the run and
                                 the initialization after it have not ended
@@ -627,8 +648,12 @@ Configuration takes effect as a whole at a frame start, in these steps:
 1. Software writes the staging registers, in any order.
 2. A COMMIT write copies the staging set into a held set in the APB domain
    and sends a request to the core. config_pending rises.
-3. The core copies the held set into its pending set and acknowledges. A
-   further COMMIT waits with apb_pready low until this acknowledgement.
+3. The core copies the held set into its pending set and acknowledges
+   within four core cycles of the apb_pclk edge that completes the COMMIT
+   write. Where a beat with depth_tuser has been taken on the pending set,
+   a set that arrives before that frame has started is copied, and
+   acknowledged, once the frame has started. A further COMMIT waits with
+   apb_pready low until the acknowledgement.
 4. At the next frame start (the next beat with depth_tuser that is taken) the
    pending set becomes the active set and config_pending falls.
 
@@ -657,9 +682,13 @@ KEYS        lookup keys taken by dispatch from the front end, whether later
             dropped or not (evictions and end-of-frame markers excluded)
 DROPS       lookup keys dropped for want of a node or an ID, in a slice or
             after a failed root allocation
-ENTRIES     visible-list entries sent
+ENTRIES     visible-list entries, counted when packed into a beat, so up to
+            12 entries may still wait for vis_tready
 FRAMES      frames closed, empty frames included
-EVICTIONS   evicted IDs placed on the free list after quarantine
+EVICTIONS   evicted IDs placed on the free list after quarantine. Whether an
+            ID still in quarantine when a map clear or BIST closes its frame
+            is counted is free, because the initialization empties the
+            quarantine.
 FREE_IDS    IDs the free list can grant now, not counting the quarantine and
             the slices' brick buffers
 ==========  ===================================================================
@@ -699,7 +728,12 @@ the cycle of the re-arm at the
 end of an initialization
 A STATUS_CLEAR write that sets    The re-arm and the sticky clears are carried
 bit 10 together with sticky bits  by one transfer and take effect in the same
-                                  core cycle.
+                                  core cycle. A read shows the sticky clears
+                                  from the completion of the write (section
+                                  8.2) but the re-arm only from the first
+                                  snapshot taken after the core has taken the
+                                  write, so STATUS and MIN_FREE_IDS need not
+                                  change together.
 ================================  ============================================
 
 MIN_FREE_IDS and the re-arm through STATUS_CLEAR bit 10 hold from release 1.1.
@@ -761,8 +795,9 @@ lengths are derived in the specification, section 11.
      - During the reset
      - After the reset
    * - core_rst_n
-     - depth_tready, vis_tvalid and the slices' key_ready are low from the
-       first core_clk edge of the reset. An open visible-list packet is cut.
+     - depth_tready, vis_tvalid and the slices' key_ready are low while
+       core_rst_n is low, also at the first core_clk edge that samples it
+       low. An open visible-list packet is cut.
        Core registers answer with apb_pslverr and have no effect, also in an
        access that started before the reset, and a COMMIT waiting for its
        acknowledgement completes with apb_pslverr.
@@ -833,10 +868,11 @@ resource. Where the order is free, any order listed is correct.
    * - A frame with no keys or no entries
      - One beat with vis_tkeep zero and vis_tlast high.
    * - A commit against a frame start
-     - The frame uses the old set or the new set as a whole. Which one is
-       free unless the set was acknowledged before the beat with depth_tuser
-       was taken, in which case the frame uses it. config_pending falls when
-       the set becomes active.
+     - The frame uses, as a whole, the set that is pending in the cycle in
+       which its beat with depth_tuser is taken, or the active set if none
+       is. A commit that reaches the core after that cycle goes to a later
+       frame (section 9, step 3). config_pending falls when the set becomes
+       active.
    * - Two commits
      - The second waits with apb_pready low until the first is acknowledged.
        The later set replaces an earlier one that is not yet active.

@@ -136,7 +136,9 @@ The outline arithmetic and the frozen outlines are in section 15.
 ----------
 
 The three clocks are asynchronous to each other. Their SDC names equal the
-port names, and their periods are listed below.
+port names, and their periods are listed below. apb_pclk may run at any
+frequency up to 200 MHz. An APB period longer than five core cycles (below
+172.8 MHz) lengthens the core reset (section 11.2).
 
 ==========  ==========  ===========  ==========  =============================
 Clock       Frequency   Functional   Shift       Uncertainty (setup / hold)
@@ -684,11 +686,12 @@ domain. The chains and the resulting minimum lengths are listed below.
      - Longest chain
      - Minimum low time
    * - core_rst_n
-     - The APB ends answer on apb_pclk within one APB period (5 core cycles
-       at most), then two core synchronizer stages and the reference
-       register (3). The slices, registered at the top and held at least 4
-       cycles, settle within this time.
-     - 8 core cycles
+     - The APB ends answer on apb_pclk within one APB period, then two
+       core synchronizer stages and the reference register (3). The slices,
+       registered at the top and held at least 4 cycles, settle within this
+       time.
+     - 8 core cycles or one APB period plus 3 core cycles, whichever is
+       longer
    * - apb_presetn
      - The core ends answer within one APB cycle (1), then two APB
        synchronizer stages and the reference register (3).
@@ -778,12 +781,13 @@ Root table             256         2,560
 Bitmaps                2 x 256     5,120
 Brick free list        2,048       20,480
 Slice banks            4 x 256     10,240
-Total                              38,400
+Total                              30,720
 =====================  ==========  =============
 
-The four slices test at the same time and their banks count once. The total
-assumes that the top's macros are tested one after another. A core reset
-during BIST aborts it, and the usual initialization follows.
+The top's four macros are tested at the same time, so the free list's 20,480
+cycles set their share. The four slices then test at the same time, and their
+banks add 10,240 cycles. The initialization follows the 30,720 cycles. A core
+reset during BIST aborts it, and the usual initialization follows.
 
 14 Test modes and scan
 ======================
