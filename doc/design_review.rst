@@ -81,9 +81,10 @@ below. Bench runs are named as top or slice test=NAME.
      - Configuration copied at a frame start mixes old and new pose, and a
        reset of one domain alone creates or loses a toggle edge.
      - serious
-     - Staging set, commit and acknowledged toggle handshake, active at the
-       next frame start. Each end of a toggle pair also reset by the far
-       domain's synchronized reset.
+     - Staging set, commit and acknowledged toggle handshake. A frame uses
+       the set pending when its first beat is taken. The far ends of the
+       requests into the core are cleared only with the core reset, while
+       the core end takes their toggles as its reference.
      - top test=config, top test=resets
    * - L3
      - Core reset alone in mid-traffic. After initialization the front end
@@ -157,9 +158,10 @@ below. Bench runs are named as top or slice test=NAME.
        reset, and the second change starts a run that erases the live map.
        trst_n cannot reset the TAP without TCK.
      - serious
-     - TAP flops and the TCK end of the handshake reset asynchronously from
-       trst_n and left out of the scan chains. The core end follows the
-       synchronized toggle while the core reset or trst_n is active.
+     - TAP flops reset asynchronously from trst_n and left out of the scan
+       chains. The TCK end of the start toggle cleared asynchronously by
+       core_rst_n, and the core end follows the synchronized toggle while
+       the core reset is active.
      - top test=resets (planted fault tap_reset_synchronous), top test=bist
    * - R3
      - One lost depth row hangs the block. 479 of 480 rows arrive and then a

@@ -325,8 +325,9 @@ depth_tready is low in these states:
 - after a core reset, until a configuration has been committed
 - map clear and BIST, from the stop given below until the following
   initialization has ended
-- at a beat with depth_tuser, until the bitmap of the new frame's parity has
-  been cleared
+- after a frame's last row has been taken, until the bitmap of the next
+  frame's parity has been cleared (the extra beats of a long frame wait too)
+- while a beat with depth_tuser waits for its frame to start
 - while the key path is full
 
 A map clear stops the depth input about three core cycles after its
@@ -443,8 +444,10 @@ All registers are 32 bits wide. apb_paddr[1:0] are ignored, reserved bits read
 0, and writes to them are ignored. The access rules are:
 
 - apb_pready is high in the access phase, except for a COMMIT that must wait
-  (section 9) and while the APB logic is in reset. An access started in the
-  cycle after apb_presetn rises therefore waits and then completes normally.
+  (section 9), while the APB logic is in reset, and for a core register
+  until two status snapshots have arrived since the APB logic left reset (a
+  few APB cycles). An access started in the cycle after apb_presetn rises
+  therefore waits and then completes normally.
 - Registers marked core answer with apb_pslverr and have no effect while
   core_ready is low.
 - An unmapped address, and a write to a read-only register, answer with
@@ -770,16 +773,21 @@ Bits       Value      Field
 =========  =========  ===================================
 
 tdo changes on the falling edge of tck and is driven low outside Shift-IR and
-Shift-DR. The block has no boundary-scan register, so codes that IEEE 1149.1
-gives to boundary scan select BYPASS. trst_n resets the TAP asynchronously,
-also with tck stopped, and tms must be high at the first rising edge of tck
-after trst_n rises.
+Shift-DR. As IEEE 1149.1 asks, the instruction is latched in Update-IR and
+BIST_START's bit in Update-DR on the falling edge of tck, so a start is made
+at the falling edge in Update-DR, also when tck then stops low. The block has
+no boundary-scan register, so codes that IEEE 1149.1 gives to boundary scan
+select BYPASS. trst_n resets the TAP asynchronously, also with tck stopped,
+and tms must be high at the first rising edge of tck after trst_n rises.
 
 A BIST start while a run is requested or in progress is ignored, and one
-given during a core reset is discarded. done is set at the end of a run and
-cleared at the next start, fail is valid with done, and running is high from
-the start being taken until the run and the initialization after it have
-ended. A core reset clears all three.
+given during a core reset is discarded. trst_n makes no start and takes back
+none that was made before it. done is set at the end of a run and cleared at
+the next start, fail is valid with done, and running is high from the start
+being taken until the run and the initialization after it have ended. A core
+reset clears all three. BIST_STATUS captures only a state that two rising
+edges of tck in a row have sampled, so a capture reads the state before a
+change or the state after it, about four tck periods late.
 
 12 Resets at the ports
 ======================
@@ -810,10 +818,14 @@ lengths are derived in the specification, section 11.
        until the master leaves it, and a write has no effect. The depth input
        and the visible list go on with the active set.
      - apb_pready is low until the APB logic leaves reset. Staging registers
-       and EVICT_KEY read 0.
+       and EVICT_KEY read 0. An access to a core register waits until two
+       status snapshots have arrived and then answers with the current
+       values, without apb_pslverr while core_ready is high. A request
+       written before the reset is carried out.
    * - trst_n
      - The TAP is in Test-Logic-Reset, and tdo is low.
-     - IDCODE is selected. No BIST start has been created.
+     - IDCODE is selected. No BIST start has been created, and a start made
+       before the reset stands.
 
 13 Contention
 =============

@@ -659,17 +659,23 @@ Each domain has its own reset (core_rst_n, apb_presetn, trst_n), asserted
 asynchronously and released through a two-flop reset synchronizer. All other
 flops use synchronous reset, because no ASAP7 scan flop has an asynchronous
 reset. The TAP flops and the TCK end of the BIST start handshake are the
-exception. They are reset asynchronously by trst_n and are left out of the
-scan chains, so that trst_n resets the TAP with TCK stopped. The top registers
-each slice's core_rst_n and also holds it low during map clear and after
-BIST.
+exception. The TAP flops are reset asynchronously by trst_n, so that trst_n
+resets the TAP with TCK stopped, and the TCK end of the BIST start by
+core_rst_n. Both are left out of the scan chains. The top registers each
+slice's core_rst_n and also holds it low during map clear and after BIST.
 
-Each end of a toggle handshake is reset by its own domain's reset and by the
-far domain's synchronized reset. While either reset is active the receiving
-end takes the synchronized toggle as its reference, so both ends agree when
-the resets end and no event is created. The core also receives trst_n through
-a reset synchronizer, and its end of the BIST start handshake then follows the
-toggle before the toggle's reset value can arrive.
+Only the core reset crosses into other domains. Its copy in the APB domain,
+taken through a reset synchronizer there, clears the APB ends of the requests
+into the core (commit, eviction, map clear and status clear), and the pin
+clears the TCK end of the BIST start. While the core reset is active the core
+end of each of these handshakes takes the synchronized toggle as its
+reference, so both ends agree when the reset ends and no event is created.
+The core's end of the status snapshot is cleared with the core, and the APB
+end follows the far toggle during either reset. No reset of the APB domain or
+of the TAP reaches the core, and neither changes a toggle that the core
+receives, so a reset of either alone creates no event. A write's completion
+enables single flops only, the toggles among them, so a reset edge can never
+take a request in part.
 
 11.2 Minimum lengths
 --------------------
@@ -693,17 +699,18 @@ domain. The chains and the resulting minimum lengths are listed below.
      - 8 core cycles or one APB period plus 3 core cycles, whichever is
        longer
    * - apb_presetn
-     - The core ends answer within one APB cycle (1), then two APB
-       synchronizer stages and the reference register (3).
+     - The APB registers clear at the first edge (1), and the APB end of the
+       status snapshot takes the far toggle as its reference after two
+       synchronizer stages (3). No core register takes part.
      - 4 APB cycles
    * - trst_n, TCK running
-     - The TCK-side synchronizers of the BIST levels clear at the first edge
-       (1), then two stages and the BIST_STATUS capture register (3).
+     - The TCK-side synchronizers and the agreement register of the BIST
+       levels clear at the first edge (1), then two stages and the
+       BIST_STATUS capture register (3).
      - 4 TCK cycles
    * - trst_n, TCK stopped
-     - The TCK end changes at once, and the core end follows after the edge
-       is met, two synchronizer stages and the reference register (4 core
-       cycles). The minimum covers this chain twice.
+     - The TAP flops clear at once, and no other domain takes part. The
+       minimum gives their clear pins ample width.
      - 8 core cycles
 
 11.3 Reset of one domain
@@ -721,14 +728,15 @@ given in the interface specification, section 12.
    * - core_rst_n
      - Resets the core logic and the slices, aborts a BIST run and cuts an
        open visible-list packet. The block then initializes, which clears the
-       map and sets the sticky map_cleared bit. APB keeps its staging set, held
-       set and EVICT_KEY. A command or commit not yet taken by the core is
-       discarded.
+       map and sets the sticky map_cleared bit. APB keeps its staging set and
+       EVICT_KEY. A command or commit not yet taken by the core is discarded.
    * - apb_presetn
      - Resets the APB registers (staging set and EVICT_KEY to zero). The core
        keeps its active and pending sets and keeps running. A request in
-       flight is taken whole by the core or discarded whole, because the held
-       set is not reset.
+       flight is taken whole by the core, because neither its toggle nor its
+       held set, key or mask is reset, and a status clear that waits for one
+       in flight is kept. Core registers answer once two status snapshots
+       have arrived after the reset.
    * - trst_n
      - Puts the TAP into Test-Logic-Reset with IDCODE selected. No BIST start
        is created, and a BIST run in progress continues.
