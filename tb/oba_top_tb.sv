@@ -2222,6 +2222,220 @@ module oba_top_tb;
   endtask
 
   // ====================================================================
+  // Directed runs
+  // ====================================================================
+
+  // A row of eight pixels at depth 4096 looks into bricks (x, y, z + column)
+  // of the set written by write_row_set
+  localparam logic [63:0] ROW_BEAT = 64'h1000_1000_1000_1000;
+
+  task automatic write_row_set(input int x, input int y, input int z);
+    logic [31:0] values [16];
+    values = '{8, 1, 0, 0, 0, 0, 0, x * 256 + 128, y * 256 + 128, z * 256 + 128, 0, 0, 256, 0, 256, 0};
+    for (int index = 0; index < 16; index++) begin
+      apb_write(SET_ADDRESS[index], values[index], 1'b0);
+    end
+  endtask
+
+  task automatic write_row_origin(input int x, input int y, input int z);
+    apb_write(12'h120, x * 256 + 128, 1'b0);
+    apb_write(12'h124, y * 256 + 128, 1'b0);
+    apb_write(12'h128, z * 256 + 128, 1'b0);
+  endtask
+
+  task automatic send_row();
+    send_beat(ROW_BEAT, 1'b1, 1'b0, 0, 1'b0);
+    send_beat(ROW_BEAT, 1'b0, 1'b1, 0, 1'b0);
+  endtask
+
+  // Visible list as seen at the pins, entry by entry
+  bit record_armed  = 1'b0;
+  int record_frames = 0;
+  int record_id    [$];
+  bit record_new   [$];
+  int record_frame [$];
+
+  always @(posedge core_clk) begin
+    if (record_armed && core_rst_n === 1'b1 && vis_tvalid === 1'b1 && vis_tready === 1'b1) begin
+      for (int entry = 0; entry < 4; entry++) begin
+        if (vis_tkeep[2*entry +: 2] == 2'b11) begin
+          record_id.push_back(int'(vis_tdata[16*entry +: 13]));
+          record_new.push_back(vis_tdata[16*entry + 15]);
+          record_frame.push_back(record_frames);
+        end
+      end
+      if (vis_tlast === 1'b1) begin
+        record_frames++;
+      end
+    end
+  end
+
+  task automatic wait_recorded(input int count, input int limit_us);
+    realtime limit;
+    limit = $realtime + limit_us * 1000.0;
+    while (record_frames < count && $realtime < limit) begin
+      @(posedge core_clk);
+    end
+    if (record_frames < count) begin
+      fail($sformatf("visible-list frame %0d never ended", count - 1));
+    end
+  endtask
+
+  task automatic frame_entries(input int frame, output int ids [$], output int new_count);
+    ids.delete();
+    new_count = 0;
+    foreach (record_id[index]) begin
+      if (record_frame[index] == frame) begin
+        ids.push_back(record_id[index]);
+        new_count += int'(record_new[index]);
+      end
+    end
+  endtask
+
+  // Frame of a row: the bricks expected, each once, all new or none
+  task automatic check_row_frame(input int frame, input int expected [$], input bit all_new, input string label);
+    int ids [$];
+    int new_count;
+    int found [$];
+    frame_entries(frame, ids, new_count);
+    if (ids.size() != expected.size() || new_count != (all_new ? ids.size() : 0)) begin
+      fail($sformatf("%s: frame %0d lists %0d bricks, %0d new, %0d expected %s", label, frame, ids.size(),
+                     new_count, expected.size(), all_new ? "all new" : "none new"));
+      return;
+    end
+    foreach (expected[index]) begin
+      found = ids.find_index(id) with (id == expected[index]);
+      if (found.size() != 1) begin
+        fail($sformatf("%s: frame %0d does not list brick ID %0d", label, frame, expected[index]));
+      end
+    end
+  endtask
+
+  task automatic wait_core_ready();
+    apb_wait_allowed = 1'b1;
+    poll_status(32'd1 << STATUS_CORE_READY, 32'd1 << STATUS_CORE_READY, 20);
+    status_settle();
+    apb_wait_allowed = 1'b0;
+  endtask
+
+  task automatic power_on();
+    do_all_resets(0);
+    wait_core_ready();
+    record_armed = 1'b1;
+  endtask
+
+  // A row frame on a new set, whose bricks are all allocated by it
+  task automatic allocate_row(input int x, input int y, input int z, output int ids [$]);
+    int new_count;
+    int frame;
+    write_row_set(x, y, z);
+    apb_write(REG_COMMIT, 32'd1, 1'b0);
+    frame = record_frames;
+    send_row();
+    wait_recorded(frame + 1, 20);
+    frame_entries(frame, ids, new_count);
+    if (ids.size() != 8 || new_count != 8) begin
+      fail($sformatf("row (%0d, %0d, %0d): %0d bricks, %0d new, 8 new expected", x, y, z, ids.size(), new_count));
+    end
+  endtask
+
+  // --------------------------------------------------------------------
+  // Frame start against a commit
+  // --------------------------------------------------------------------
+
+  int closes_seen = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b1 && dut.frames_inc === 1'b1) begin
+      closes_seen++;
+    end
+  end
+
+  task automatic run_frame_set();
+    int      ids_a [$];
+    int      ids_b [$];
+    int      first;
+    int      closes_needed;
+    realtime offered_at;
+    realtime taken_at;
+    realtime commit_start;
+    realtime commit_end;
+
+    power_on();
+    allocate_row(20, 21, 22, ids_a);
+    allocate_row(40, 41, 42, ids_b);
+    write_row_origin(20, 21, 22);
+    apb_write(REG_COMMIT, 32'd1, 1'b0);
+
+    // Both bitmaps have been cleared again before frame N
+    repeat (400) @(negedge core_clk);
+
+    // Frames N and N+1 on set A with the output stopped
+    ready_low_percent = 100;
+    repeat (2) @(posedge core_clk);
+    first         = record_frames;
+    closes_needed = closes_seen + 1;
+    send_row();
+    repeat (2) @(negedge core_clk);
+    fork
+      send_row();
+      repeat (32) @(negedge core_clk);
+    join
+
+    // Frame N+2 is offered while frame N is still open or its bitmap is
+    // being cleared, and set B is committed meanwhile
+    fork
+      begin
+        depth_tdata  = ROW_BEAT;
+        depth_tuser  = 1'b1;
+        depth_tlast  = 1'b0;
+        depth_tvalid = 1'b1;
+        offered_at   = $realtime;
+        do begin
+          @(posedge core_clk);
+        end while (!(depth_tready === 1'b1 && core_rst_n === 1'b1));
+        taken_at = $realtime;
+        if (closes_seen < closes_needed || dut.u_bitmap.bank_clean[first % 2] !== 1'b1) begin
+          fail($sformatf("first beat of frame N+2 taken %0.1f ns after it was offered, %s", taken_at - offered_at,
+                         "before frame N closed and its bitmap was cleared"));
+        end
+        @(negedge core_clk);
+        depth_tvalid = 1'b0;
+        depth_tuser  = 1'b0;
+        send_beat(ROW_BEAT, 1'b0, 1'b1, 0, 1'b0);
+      end
+      begin
+        repeat (50) @(negedge core_clk);
+        write_row_origin(40, 41, 42);
+        commit_start = $realtime;
+        apb_write(REG_COMMIT, 32'd1, 1'b0);
+        commit_end = $realtime;
+        repeat (20) @(negedge core_clk);
+        ready_low_percent = 0;
+      end
+    join
+    if (verbose) begin
+      $display("%0.1f ns frame N+2 offered at %0.1f ns and taken at %0.1f ns, COMMIT from %0.1f to %0.1f ns",
+               $realtime, offered_at, taken_at, commit_start, commit_end);
+    end
+
+    // Frame N+2 uses set A if its first beat was taken before the COMMIT
+    // and set B if after it, and frame N+3 uses set B
+    send_row();
+    wait_recorded(first + 4, 20);
+    check_row_frame(first, ids_a, 1'b0, "frame N");
+    check_row_frame(first + 1, ids_a, 1'b0, "frame N+1");
+    if (taken_at < commit_start) begin
+      check_row_frame(first + 2, ids_a, 1'b0, "frame N+2, first beat taken before the COMMIT");
+    end else if (taken_at > commit_end) begin
+      check_row_frame(first + 2, ids_b, 1'b0, "frame N+2, first beat taken after the COMMIT");
+    end else begin
+      fail("first beat of frame N+2 taken while the COMMIT was in flight, so the set is not known");
+    end
+    check_row_frame(first + 3, ids_b, 1'b0, "frame N+3");
+  endtask
+
+  // ====================================================================
   // Script
   // ====================================================================
 
@@ -2394,6 +2608,8 @@ module oba_top_tb;
     end
     if (test_name == "min_free") begin
       run_min_free();
+    end else if (test_name == "frame_set") begin
+      run_frame_set();
     end else begin
       load_files();
       monitor_armed = 1'b1;
