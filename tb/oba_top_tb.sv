@@ -2435,6 +2435,80 @@ module oba_top_tb;
     check_row_frame(first + 3, ids_b, 1'b0, "frame N+3");
   endtask
 
+  // --------------------------------------------------------------------
+  // Accesses after an APB reset alone
+  // --------------------------------------------------------------------
+
+  // The access that follows starts its setup phase at the first apb_pclk
+  // edge after the release
+  task automatic apb_reset_alone(input int cycles);
+    @(negedge apb_pclk);
+    apb_presetn = 1'b0;
+    repeat (cycles) @(negedge apb_pclk);
+    apb_presetn = 1'b1;
+    apb_aligned = 1'b1;
+  endtask
+
+  task automatic run_apb_release();
+    int          ids [$];
+    logic [31:0] keys;
+    logic [31:0] value;
+    logic [31:0] unused;
+    bit          error;
+    int          waits;
+    int          new_count;
+
+    power_on();
+    allocate_row(20, 21, 22, ids);
+    status_settle();
+    apb_read(REG_KEYS, keys, error);
+    if (error || keys == 0) begin
+      fail($sformatf("KEYS reads %0d (pslverr %0b) after a frame of eight keys", keys, error));
+    end
+
+    // Reads back to back from the first cycle after the release
+    for (int cycles = 4; cycles <= 7; cycles++) begin
+      apb_reset_alone(cycles);
+      apb_wait_allowed = 1'b1;
+      apb_transfer(1'b0, REG_STATUS, '0, value, error, waits);
+      if (error || !value[STATUS_CORE_READY] || !value[STATUS_MAP_CLEARED]) begin
+        fail($sformatf("STATUS after an APB reset of %0d cycles: %08h, pslverr %0b, %0d wait cycles", cycles,
+                       value, error, waits));
+      end
+      apb_aligned = 1'b1;
+      apb_transfer(1'b0, REG_KEYS, '0, value, error, waits);
+      if (error || value != keys) begin
+        fail($sformatf("KEYS after an APB reset of %0d cycles: %0d, pslverr %0b, %0d expected", cycles, value,
+                       error, keys));
+      end
+      apb_wait_allowed = 1'b0;
+    end
+
+    // A MAP_CLEAR in the first cycle after the release is carried out
+    apb_write(REG_STATUS_CLEAR, 32'd1 << STATUS_MAP_CLEARED, 1'b0);
+    status_settle();
+    apb_read_check(REG_STATUS, 32'd1, (32'd1 << STATUS_MAP_CLEARED) | 32'd1, 1'b0);
+    apb_reset_alone(5);
+    apb_wait_allowed = 1'b1;
+    apb_transfer(1'b1, REG_MAP_CLEAR, 32'd1, unused, error, waits);
+    apb_wait_allowed = 1'b0;
+    if (error) begin
+      fail($sformatf("MAP_CLEAR after an APB reset answers with pslverr after %0d wait cycles", waits));
+    end
+    wait_commands_done();
+    apb_read(REG_STATUS, value, error);
+    if (error || !value[STATUS_MAP_CLEARED]) begin
+      fail($sformatf("STATUS %08h (pslverr %0b) after the MAP_CLEAR, map_cleared expected", value, error));
+    end
+    apb_read_check(REG_FREE_IDS, FREE_AT_REST, 32'hFFFF_FFFF, 1'b0);
+    send_row();
+    wait_recorded(2, 20);
+    frame_entries(1, ids, new_count);
+    if (ids.size() != 8 || new_count != 8) begin
+      fail($sformatf("row after the map clear lists %0d bricks, %0d new, 8 new expected", ids.size(), new_count));
+    end
+  endtask
+
   // ====================================================================
   // Script
   // ====================================================================
@@ -2610,6 +2684,8 @@ module oba_top_tb;
       run_min_free();
     end else if (test_name == "frame_set") begin
       run_frame_set();
+    end else if (test_name == "apb_release") begin
+      run_apb_release();
     end else begin
       load_files();
       monitor_armed = 1'b1;
