@@ -2509,6 +2509,74 @@ module oba_top_tb;
     end
   endtask
 
+  // --------------------------------------------------------------------
+  // BIST start on the falling TCK edge
+  // --------------------------------------------------------------------
+
+  // BIST_START data scan up to the rising edge that enters Update-DR
+  task automatic tap_start_to_update();
+    bit bit_out;
+    tap_instruction(IR_BIST_START);
+    tap_quiet_step(1'b1);
+    tap_quiet_step(1'b0);
+    tap_quiet_step(1'b0);
+    tap_step(1'b1, 1'b1, bit_out);
+    tap_quiet_step(1'b1);
+  endtask
+
+  task automatic expect_bist_running(input string label);
+    logic [31:0] value;
+    bit          error;
+    realtime     limit;
+    limit = $realtime + 5000.0;
+    forever begin
+      apb_read(REG_STATUS, value, error);
+      if (!error && value[STATUS_BIST_RUN]) begin
+        break;
+      end
+      if ($realtime > limit) begin
+        fail($sformatf("%s: no BIST run starts (STATUS %08h)", label, value));
+        break;
+      end
+      repeat (10) @(posedge apb_pclk);
+    end
+  endtask
+
+  // A core reset ends the run, so the next trial starts on an idle core
+  task automatic abort_bist();
+    core_reset_pulse(8);
+    wait_core_ready();
+  endtask
+
+  task automatic run_bist_update();
+    real fractions [3] = '{0.6, 0.75, 0.9};
+
+    power_on();
+
+    // trst_n after the falling edge in Update-DR
+    foreach (fractions[index]) begin
+      tap_start_to_update();
+      tms = 1'b1;
+      #(fractions[index] * 40.0);
+      trst_n = 1'b0;
+      repeat (4) @(negedge tck);
+      trst_n = 1'b1;
+      tap_at_reset = 1'b1;
+      expect_bist_running($sformatf("trst_n %0.2f TCK periods into Update-DR", fractions[index]));
+      abort_bist();
+    end
+
+    // TCK stopped low after the falling edge in Update-DR
+    tap_start_to_update();
+    @(negedge tck);
+    tck_running = 1'b0;
+    tms         = 1'b0;
+    expect_bist_running("TCK stopped in Update-DR");
+    repeat (4) @(posedge apb_pclk);
+    tck_running = 1'b1;
+    tap_bist_wait(1'b0, 1'b0, 100);
+  endtask
+
   // ====================================================================
   // Script
   // ====================================================================
@@ -2686,6 +2754,8 @@ module oba_top_tb;
       run_frame_set();
     end else if (test_name == "apb_release") begin
       run_apb_release();
+    end else if (test_name == "bist_update") begin
+      run_bist_update();
     end else begin
       load_files();
       monitor_armed = 1'b1;
