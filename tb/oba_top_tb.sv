@@ -2577,6 +2577,101 @@ module oba_top_tb;
     tap_bist_wait(1'b0, 1'b0, 100);
   endtask
 
+  // --------------------------------------------------------------------
+  // MAP_CLEAR accepted during BIST
+  // --------------------------------------------------------------------
+
+  // One beat held at the depth input until it is taken
+  task automatic offer_beat(input logic [63:0] data, input bit user, input bit last, input int limit_us);
+    realtime limit;
+    limit = $realtime + limit_us * 1000.0;
+    @(negedge core_clk);
+    depth_tdata  = data;
+    depth_tuser  = user;
+    depth_tlast  = last;
+    depth_tvalid = 1'b1;
+    do begin
+      @(posedge core_clk);
+    end while (!(depth_tready === 1'b1 && core_rst_n === 1'b1) && $realtime < limit);
+    if (!(depth_tready === 1'b1 && core_rst_n === 1'b1)) begin
+      fail($sformatf("depth beat not taken within %0d us", limit_us));
+    end
+    @(negedge core_clk);
+    depth_tvalid = 1'b0;
+    depth_tuser  = 1'b0;
+    depth_tlast  = 1'b0;
+  endtask
+
+  task automatic run_clear_bist();
+    int          ids [$];
+    int          new_count;
+    int          first;
+    int          ready_rises;
+    int          ready_high;
+    logic [31:0] value;
+    logic [2:0]  bist;
+    bit          error;
+    bit          ready_last;
+
+    power_on();
+    allocate_row(20, 21, 22, ids);
+    wait_commands_done();
+    first = record_frames;
+
+    // From the BIST request until two initializations have ended the depth
+    // input takes nothing
+    fork
+      begin
+        tap_bist_start();
+        repeat (1000) @(negedge core_clk);
+        apb_write(REG_MAP_CLEAR, 32'd1, 1'b0);
+        offer_beat(ROW_BEAT, 1'b1, 1'b0, 80);
+        offer_beat(ROW_BEAT, 1'b0, 1'b1, 5);
+      end
+      begin
+        wait (dut.u_control.u_bist_sequencer.bist_request === 1'b1);
+        ready_rises = 0;
+        ready_high  = 0;
+        ready_last  = dut.u_init.core_ready;
+        while (ready_rises < 2) begin
+          @(posedge core_clk);
+          if (depth_tready === 1'b1) begin
+            if (ready_high == 0) begin
+              fail($sformatf("depth_tready high after %0d of the two initializations", ready_rises));
+            end
+            ready_high++;
+          end
+          if (dut.u_init.core_ready === 1'b1 && ready_last !== 1'b1) begin
+            ready_rises++;
+          end
+          ready_last = dut.u_init.core_ready;
+        end
+      end
+    join
+
+    // The frame runs whole on the cleared map
+    wait_recorded(first + 1, 20);
+    repeat (200) @(posedge core_clk);
+    if (record_frames != first + 1) begin
+      fail($sformatf("%0d visible-list frames after the map clear, one expected", record_frames - first));
+    end
+    frame_entries(first, ids, new_count);
+    if (ids.size() != 8 || new_count != 8) begin
+      fail($sformatf("frame after BIST and map clear lists %0d bricks, %0d new, 8 new expected", ids.size(),
+                     new_count));
+    end
+    status_settle();
+    apb_read(REG_STATUS, value, error);
+    if (error || value[2] || !value[STATUS_MAP_CLEARED]) begin
+      fail($sformatf("STATUS %08h (pslverr %0b) after the frame, map_cleared without frame_error expected", value,
+                     error));
+    end
+    tap_bist_status(bist);
+    if (bist !== 3'b001) begin
+      fail($sformatf("BIST_STATUS %03b after the run, 001 expected", bist));
+    end
+  endtask
+
   // ====================================================================
   // Script
   // ====================================================================
@@ -2756,6 +2851,8 @@ module oba_top_tb;
       run_apb_release();
     end else if (test_name == "bist_update") begin
       run_bist_update();
+    end else if (test_name == "clear_bist") begin
+      run_clear_bist();
     end else begin
       load_files();
       monitor_armed = 1'b1;
