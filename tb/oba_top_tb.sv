@@ -2672,6 +2672,190 @@ module oba_top_tb;
     end
   endtask
 
+  // --------------------------------------------------------------------
+  // No reset of another domain enters the core
+  // --------------------------------------------------------------------
+
+  localparam int PENDING_COMMIT = 0;
+  localparam int PENDING_EVICT  = 1;
+  localparam int PENDING_CLEAR  = 2;
+  localparam int PENDING_START  = 3;
+
+  function automatic logic core_pending(input int which);
+    case (which)
+      PENDING_COMMIT: return dut.u_control.u_config_receive.commit_pending;
+      PENDING_EVICT:  return dut.u_control.u_apb_commands.evict_pending;
+      PENDING_CLEAR:  return dut.u_control.u_apb_commands.clear_pending;
+      default:        return dut.u_control.u_bist_sequencer.start_pending;
+    endcase
+  endfunction
+
+  function automatic string pending_name(input int which);
+    case (which)
+      PENDING_COMMIT: return "commit";
+      PENDING_EVICT:  return "eviction";
+      PENDING_CLEAR:  return "map clear";
+      default:        return "BIST start";
+    endcase
+  endfunction
+
+  // BIST runs, and the sequencer state against bist_running
+  bit bist_watch  = 1'b0;
+  int bist_starts = 0;
+  bit bist_was_idle;
+
+  always @(posedge core_clk) begin
+    if (bist_watch && core_rst_n === 1'b1) begin
+      if (dut.u_control.u_bist_sequencer.state == 0 && dut.u_control.u_bist_sequencer.bist_running === 1'b1) begin
+        fail("bist_running is high with the BIST sequencer idle");
+      end
+      if (bist_was_idle && dut.u_control.u_bist_sequencer.state != 0) begin
+        bist_starts++;
+      end
+    end
+    bist_was_idle = dut.u_control.u_bist_sequencer.state == 0;
+  end
+
+  // The reset is asserted halfway between two rising core edges in which
+  // the flag is high, and the flag is sampled on both sides of it
+  task automatic reset_at_pending(input int which, input bit tap, input int limit_cycles);
+    logic earlier;
+    logic later;
+    int   waited;
+    waited = 0;
+    do begin
+      @(negedge core_clk);
+      waited++;
+    end while (core_pending(which) !== 1'b1 && waited < limit_cycles);
+    if (core_pending(which) !== 1'b1) begin
+      fail($sformatf("no %s arrives at the core within %0d cycles", pending_name(which), limit_cycles));
+    end
+    #0.1;
+    earlier = core_pending(which);
+    if (tap) begin
+      tms    = 1'b1;
+      trst_n = 1'b0;
+    end else begin
+      apb_presetn = 1'b0;
+    end
+    #0.2;
+    later = core_pending(which);
+    if (later !== earlier) begin
+      fail($sformatf("%s pending at the core goes from %b to %b at the %s reset, between core edges",
+                     pending_name(which), earlier, later, tap ? "TAP" : "APB"));
+    end
+    if (tap) begin
+      repeat (4) @(negedge tck);
+      trst_n       = 1'b1;
+      tap_at_reset = 1'b1;
+    end else begin
+      repeat (5) @(negedge apb_pclk);
+      apb_presetn = 1'b1;
+    end
+  endtask
+
+  // The frame lists one of two sets of bricks whole, none new
+  task automatic check_row_either(input int frame, input int first_ids [$], input int second_ids [$],
+                                  input string label);
+    int ids [$];
+    int new_count;
+    int matched_first;
+    int matched_second;
+    int found [$];
+    frame_entries(frame, ids, new_count);
+    matched_first  = 0;
+    matched_second = 0;
+    foreach (ids[index]) begin
+      found = first_ids.find_index(id) with (id == ids[index]);
+      matched_first += found.size();
+      found = second_ids.find_index(id) with (id == ids[index]);
+      matched_second += found.size();
+    end
+    if (ids.size() != 8 || new_count != 0 || (matched_first != 8 && matched_second != 8)) begin
+      fail($sformatf("%s: frame %0d lists %0d bricks, %0d new, %0d and %0d of the two sets", label, frame,
+                     ids.size(), new_count, matched_first, matched_second));
+    end
+  endtask
+
+  task automatic run_domain_reset();
+    int          ids_a [$];
+    int          ids_b [$];
+    logic [31:0] evictions;
+    logic [31:0] free;
+    logic [31:0] value;
+    bit          error;
+    int          frame;
+
+    power_on();
+    allocate_row(20, 21, 22, ids_a);
+    allocate_row(40, 41, 42, ids_b);
+    bist_watch = 1'b1;
+
+    // COMMIT of set A arriving at an APB reset
+    write_row_set(20, 21, 22);
+    fork
+      apb_write(REG_COMMIT, 32'd1, 1'b0);
+      reset_at_pending(PENDING_COMMIT, 1'b0, 40);
+    join
+    apb_wait_allowed = 1'b1;
+    status_settle();
+    frame = record_frames;
+    send_row();
+    wait_recorded(frame + 1, 20);
+    check_row_either(frame, ids_a, ids_b, "row after a commit met an APB reset");
+
+    // EVICT arriving at an APB reset
+    status_settle();
+    apb_read(REG_EVICTIONS, evictions, error);
+    apb_read(REG_FREE_IDS, free, error);
+    apb_write(REG_EVICT_KEY, {11'd0, 7'd40, 7'd41, 7'd42}, 1'b0);
+    fork
+      apb_write(REG_EVICT, 32'd1, 1'b0);
+      reset_at_pending(PENDING_EVICT, 1'b0, 40);
+    join
+    wait_commands_done();
+    apb_read(REG_EVICTIONS, value, error);
+    if (error || (value != evictions && value != evictions + 1)) begin
+      fail($sformatf("EVICTIONS %0d after an eviction met an APB reset, %0d or one more expected", value,
+                     evictions));
+    end
+    apb_read_check(REG_FREE_IDS, free + (value - evictions), 32'hFFFF_FFFF, 1'b0);
+
+    // BIST start arriving at a TAP reset: the start was made, so it runs
+    fork
+      tap_bist_start();
+      reset_at_pending(PENDING_START, 1'b1, 2000);
+    join
+    expect_bist_running("BIST start met by trst_n");
+
+    // MAP_CLEAR waiting behind the run meets an APB reset
+    apb_write(REG_MAP_CLEAR, 32'd1, 1'b0);
+    reset_at_pending(PENDING_CLEAR, 1'b0, 400);
+
+    // trst_n during the run: no start is created and the run goes on
+    repeat (2000) @(negedge core_clk);
+    #0.3;
+    tms    = 1'b1;
+    trst_n = 1'b0;
+    #0.2;
+    if (dut.u_control.u_bist_sequencer.start_pending !== 1'b0) begin
+      fail("trst_n during a BIST run makes a start pending at the core");
+    end
+    repeat (4) @(negedge tck);
+    trst_n       = 1'b1;
+    tap_at_reset = 1'b1;
+    repeat (20) @(negedge core_clk);
+    if (dut.u_control.u_bist_sequencer.bist_running !== 1'b1) begin
+      fail("the BIST run ends at a trst_n");
+    end
+    tap_bist_wait(1'b0, 1'b0, 100);
+    wait_commands_done();
+    if (bist_starts != 1) begin
+      fail($sformatf("%0d BIST runs, one expected", bist_starts));
+    end
+    apb_wait_allowed = 1'b0;
+  endtask
+
   // ====================================================================
   // Script
   // ====================================================================
@@ -2853,6 +3037,8 @@ module oba_top_tb;
       run_bist_update();
     end else if (test_name == "clear_bist") begin
       run_clear_bist();
+    end else if (test_name == "domain_reset") begin
+      run_domain_reset();
     end else begin
       load_files();
       monitor_armed = 1'b1;
