@@ -2856,6 +2856,134 @@ module oba_top_tb;
     apb_wait_allowed = 1'b0;
   endtask
 
+  // --------------------------------------------------------------------
+  // No reset of the sending domain creates an event
+  // --------------------------------------------------------------------
+
+  function automatic logic [4:0] request_toggles();
+    return {dut.u_control.u_tap.bist_start_toggle, dut.u_control.u_apb_regs.status_clear_toggle,
+            dut.u_control.u_apb_regs.clear_toggle, dut.u_control.u_apb_regs.evict_toggle,
+            dut.u_control.u_apb_regs.commit_toggle};
+  endfunction
+
+  // Requests that reach the core's units
+  bit request_watch  = 1'b0;
+  int core_commits   = 0;
+  int core_evictions = 0;
+  int core_clears    = 0;
+
+  always @(posedge core_clk) begin
+    if (request_watch && core_rst_n === 1'b1) begin
+      if (dut.u_control.u_config_receive.commit_pending === 1'b1) begin
+        core_commits++;
+      end
+      if (dut.u_control.u_apb_commands.evict_request === 1'b1) begin
+        core_evictions++;
+      end
+      if (dut.u_control.u_apb_commands.clear_request === 1'b1) begin
+        core_clears++;
+      end
+    end
+  end
+
+  // The toggles are compared at every edge of either clock until the
+  // receiving ends have settled after the reset
+  task automatic reset_keeps_toggles(input bit tap, input string label);
+    logic [4:0] earlier;
+    bit         changed;
+    earlier = request_toggles();
+    changed = 1'b0;
+    fork
+      begin
+        if (tap) begin
+          @(negedge tck);
+          tms    = 1'b1;
+          trst_n = 1'b0;
+          repeat (4) @(negedge tck);
+          trst_n       = 1'b1;
+          tap_at_reset = 1'b1;
+          repeat (2) @(negedge tck);
+        end else begin
+          @(negedge apb_pclk);
+          apb_presetn = 1'b0;
+          repeat (5) @(negedge apb_pclk);
+          apb_presetn = 1'b1;
+          repeat (8) @(negedge apb_pclk);
+        end
+        repeat (20) @(negedge core_clk);
+        changed = 1'b1;
+      end
+      begin
+        while (!changed) begin
+          @(posedge core_clk or posedge apb_pclk or negedge tck);
+          if (request_toggles() !== earlier && !changed) begin
+            fail($sformatf("%s: request toggles go from %05b to %05b (BIST start, status clear, map clear, %s)",
+                           label, earlier, request_toggles(), "evict, commit"));
+            changed = 1'b1;
+          end
+        end
+      end
+    join
+    changed = 1'b0;
+  endtask
+
+  task automatic run_toggle_reset();
+    int          ids [$];
+    logic [31:0] status;
+    logic [31:0] evictions;
+    logic [31:0] free;
+    logic [2:0]  bist;
+    bit          error;
+
+    // One COMMIT, EVICT, MAP_CLEAR and STATUS_CLEAR since the core reset
+    power_on();
+    allocate_row(20, 21, 22, ids);
+    apb_write(REG_EVICT_KEY, {11'd0, 7'd20, 7'd21, 7'd22}, 1'b0);
+    apb_write(REG_EVICT, 32'd1, 1'b0);
+    wait_commands_done();
+    apb_write(REG_MAP_CLEAR, 32'd1, 1'b0);
+    wait_commands_done();
+    apb_write(REG_STATUS_CLEAR, 32'd1 << STATUS_MAP_CLEARED, 1'b0);
+    status_settle();
+    if (request_toggles() !== 5'b01111) begin
+      fail($sformatf("request toggles read %05b before the resets, 01111 expected", request_toggles()));
+    end
+    apb_read(REG_STATUS, status, error);
+    apb_read(REG_EVICTIONS, evictions, error);
+    apb_read(REG_FREE_IDS, free, error);
+    bist_watch    = 1'b1;
+    request_watch = 1'b1;
+
+    // APB reset alone
+    reset_keeps_toggles(1'b0, "APB reset");
+    apb_wait_allowed = 1'b1;
+    status_settle();
+    apb_read_check(REG_STATUS, status, 32'h0000_03FF, 1'b0);
+    apb_read_check(REG_EVICTIONS, evictions, 32'hFFFF_FFFF, 1'b0);
+    apb_read_check(REG_FREE_IDS, free, 32'hFFFF_FFFF, 1'b0);
+    apb_wait_allowed = 1'b0;
+
+    // TAP reset alone after one BIST start, during the run and after it
+    tap_bist_start();
+    tap_bist_wait(1'b1, 1'b0, 20);
+    if (request_toggles() !== 5'b11111) begin
+      fail($sformatf("request toggles read %05b after the BIST start, 11111 expected", request_toggles()));
+    end
+    reset_keeps_toggles(1'b1, "TAP reset during BIST");
+    tap_bist_wait(1'b0, 1'b0, 100);
+    wait_commands_done();
+    reset_keeps_toggles(1'b1, "TAP reset after BIST");
+    repeat (2000) @(negedge core_clk);
+    tap_bist_status(bist);
+    if (bist !== 3'b001) begin
+      fail($sformatf("BIST_STATUS %03b after a TAP reset that followed the run, 001 expected", bist));
+    end
+    if (bist_starts != 1 || core_commits != 0 || core_evictions != 0 || core_clears != 0) begin
+      fail($sformatf("%0d BIST runs, %0d commits, %0d evictions and %0d map clears at the core, %s", bist_starts,
+                     core_commits, core_evictions, core_clears, "one BIST run and nothing else expected"));
+    end
+  endtask
+
   // ====================================================================
   // Script
   // ====================================================================
@@ -3039,6 +3167,8 @@ module oba_top_tb;
       run_clear_bist();
     end else if (test_name == "domain_reset") begin
       run_domain_reset();
+    end else if (test_name == "toggle_reset") begin
+      run_toggle_reset();
     end else begin
       load_files();
       monitor_armed = 1'b1;
