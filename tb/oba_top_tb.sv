@@ -2984,6 +2984,104 @@ module oba_top_tb;
     end
   endtask
 
+  // --------------------------------------------------------------------
+  // BIST_STATUS captured as a whole state
+  // --------------------------------------------------------------------
+
+  // done is given to the TCK synchronizer late, as a skew in the crossing
+  // would, so that exactly one TCK edge samples running low and done low
+  logic skew_done         = 1'b0;
+  bit   skew_on           = 1'b0;
+  bit   capture_watch     = 1'b0;
+  bit   capture_done_seen = 1'b0;
+  logic capture_fail;
+  bit   mixed_seen        = 1'b0;
+
+  // The force is given again at every change, since a simulator may take
+  // the forced expression's value once only
+  always @(dut.u_control.bist_running or dut.u_control.bist_fail or skew_done or skew_on) begin
+    if (skew_on) begin
+      force dut.u_control.u_tap.u_status_sync.d = {dut.u_control.bist_running, dut.u_control.bist_fail, skew_done};
+    end
+  end
+
+  // Every TCK edge is a capture edge for the value the capture would load
+  always @(posedge tck) begin
+    if (capture_watch && tck_running) begin
+      check_capture(dut.u_control.u_tap.bist_status, "the value at Capture-DR");
+      mixed_seen = mixed_seen || dut.u_control.u_tap.u_status_sync.q === 3'b000;
+    end
+  end
+
+  function automatic void check_capture(input logic [2:0] value, input string label);
+    if (value[2] == value[0]) begin
+      fail($sformatf("%s reads BIST_STATUS %03b during or after a run", label, value));
+    end else if (value[0]) begin
+      if (capture_done_seen && value[1] !== capture_fail) begin
+        fail($sformatf("%s reads fail %0b with done, %0b before", label, value[1], capture_fail));
+      end
+      capture_done_seen = 1'b1;
+      capture_fail      = value[1];
+    end
+  endfunction
+
+  task automatic run_bist_capture();
+    bit          bit_out;
+    bit          bits [3];
+    logic [63:0] captured;
+
+    power_on();
+    skew_on = 1'b1;
+    tap_bist_start();
+    tap_bist_wait(1'b1, 1'b0, 20);
+    capture_watch = 1'b1;
+
+    // Wait in Run-Test/Idle for the end, with BIST_STATUS selected
+    wait (dut.u_control.u_bist_sequencer.bist_finished === 1'b1);
+    tap_instruction(IR_BIST_STATUS);
+    @(negedge dut.u_control.bist_running);
+    if (dut.u_control.bist_done !== 1'b1) begin
+      fail("done does not rise with the fall of running");
+    end
+
+    // Select-DR at the edge that samples the mixed state, so that Capture-DR
+    // loads it two edges later
+    tms = 1'b1;
+    fork
+      begin
+        @(posedge tck);
+        #1.0;
+        skew_done = 1'b1;
+      end
+    join_none
+    @(posedge tck);
+    tap_quiet_step(1'b0);
+    tap_quiet_step(1'b0);
+    for (int index = 0; index < 3; index++) begin
+      tap_step(index == 2, 1'b0, bit_out);
+      bits[index] = bit_out;
+    end
+    tap_quiet_step(1'b1);
+    tap_quiet_step(1'b0);
+    check_capture({bits[2], bits[1], bits[0]}, "the capture two TCK edges after the change");
+
+    // Later captures
+    for (int index = 0; index < 4; index++) begin
+      tap_scan(1'b0, 3, 64'd0, captured);
+      check_capture(captured[2:0], $sformatf("capture %0d after the change", index + 1));
+    end
+    if (captured[2:0] !== 3'b001) begin
+      fail($sformatf("BIST_STATUS %03b after the run, 001 expected", captured[2:0]));
+    end
+    capture_watch = 1'b0;
+    skew_on = 1'b0;
+    release dut.u_control.u_tap.u_status_sync.d;
+    if (!mixed_seen) begin
+      fail("the synchronizer never gave the mixed state, so the skew was not applied");
+    end
+    wait_commands_done();
+  endtask
+
   // ====================================================================
   // Script
   // ====================================================================
@@ -3169,6 +3267,8 @@ module oba_top_tb;
       run_domain_reset();
     end else if (test_name == "toggle_reset") begin
       run_toggle_reset();
+    end else if (test_name == "bist_capture") begin
+      run_bist_capture();
     end else begin
       load_files();
       monitor_armed = 1'b1;
