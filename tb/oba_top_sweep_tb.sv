@@ -66,7 +66,7 @@ module oba_top_sweep_tb;
   localparam logic [3:0]  IR_IDCODE      = 4'b0001;
   localparam logic [3:0]  IR_BIST_START  = 4'b0010;
   localparam logic [3:0]  IR_BIST_STATUS = 4'b0011;
-  localparam logic [31:0] IDCODE_VALUE   = 32'h10BA1001;
+  localparam logic [31:0] IDCODE_VALUE   = 32'h20BA1001;
 
   // Keys of the check frame: x brick 1 to 8 at y brick 16, z brick 32
   localparam logic [20:0] KEY_FIRST   = {7'd1, 7'd16, 7'd32};
@@ -484,8 +484,9 @@ module oba_top_sweep_tb;
     end
   endtask
 
-  // The update takes place at the edge that leaves Update-DR or Update-IR,
-  // and tap_update marks it.
+  // The update takes place at the falling edge in Update-DR or Update-IR,
+  // and tap_update marks it. A sweep may stop TCK there, low, and the TAP
+  // then leaves Update-DR at the next rising edge once TCK runs again.
   task automatic tap_scan(input bit instruction, input int length, input logic [31:0] data_in,
                           output logic [31:0] data_out);
     bit bit_out;
@@ -506,8 +507,14 @@ module oba_top_sweep_tb;
       data_out[index] = bit_out;
     end
     tap_quiet_step(1'b1);
-    tap_quiet_step(1'b0);
+    @(negedge tck);
+    tms = 1'b0;
+    tdi = 1'b0;
     -> tap_update;
+    #0;
+    if (tck_running) begin
+      @(posedge tck);
+    end
   endtask
 
   task automatic tap_instruction(input logic [3:0] code);
