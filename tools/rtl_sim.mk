@@ -61,19 +61,18 @@ $(SWEEP_DIR)/slice_%.log:
 # Bad input
 # ====================================================================
 
-# A toggle receiver whose reference resets to zero instead of following
-# the far end. A core reset then turns a TCK toggle left at one into a
-# false BIST start, which the BIST sweep must report as such, since other
-# misses may stand in the same run.
-SWEEP_BAD_MESSAGE = BIST_STATUS 1.. after a core reset|a second memory test started
+# A BIST sequencer whose done level survives a core reset. After a run,
+# BIST_STATUS then reads done once the core has been reset, which the BIST
+# sweep must report, since other misses may stand in the same run.
+SWEEP_BAD_MESSAGE = BIST_STATUS [01]{3} after a core reset
 sim-sweep-bad: $(CELL_MODELS)
 	rm -rf $(SWEEP_BAD_DIR) && mkdir -p $(SWEEP_BAD_DIR)
-	sed '0,/reference <= toggle_sync;/s//reference <= 1\x27b0;/' rtl/top/oba_toggle_receive.sv \
-	  > $(SWEEP_BAD_DIR)/oba_toggle_receive.sv
-	! cmp -s rtl/top/oba_toggle_receive.sv $(SWEEP_BAD_DIR)/oba_toggle_receive.sv
-	@echo "run top_bist.log with the bad receiver"
-	@$(RTL_SIM) --top oba_top_sweep_tb $(filter-out rtl/top/oba_toggle_receive.sv,$(SWEEP_TOP_FILES)) \
-	  $(SWEEP_BAD_DIR)/oba_toggle_receive.sv +sweep=bist $(call sweep_record,$(SWEEP_BAD_DIR)/top_bist.log)
+	sed '0,/^      bist_done        <= 1.b0;$$/{/^      bist_done        <= 1.b0;$$/d}' \
+	  rtl/top/oba_bist_sequencer.sv > $(SWEEP_BAD_DIR)/oba_bist_sequencer.sv
+	! cmp -s rtl/top/oba_bist_sequencer.sv $(SWEEP_BAD_DIR)/oba_bist_sequencer.sv
+	@echo "run top_bist.log with the bad sequencer"
+	@$(RTL_SIM) --top oba_top_sweep_tb $(filter-out rtl/top/oba_bist_sequencer.sv,$(SWEEP_TOP_FILES)) \
+	  $(SWEEP_BAD_DIR)/oba_bist_sequencer.sv +sweep=bist $(call sweep_record,$(SWEEP_BAD_DIR)/top_bist.log)
 	python3 scripts/sweep_summary.py --expect-failures $(SWEEP_BAD_DIR)/top_bist.log
 	@grep -m4 -E "$(SWEEP_BAD_MESSAGE)" $(SWEEP_BAD_DIR)/top_bist.log \
-	  || { echo "BAD INPUT NOT CAUGHT: no false BIST start reported"; exit 1; }
+	  || { echo "BAD INPUT NOT CAUGHT: no BIST_STATUS reported after a core reset"; exit 1; }
