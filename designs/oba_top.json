@@ -42,14 +42,7 @@
       "+test=bist +ram_fault=fakeram7_2048x39 +ram_fault_word=2046",
       "+test=clear +ram_fault=fakeram_256x128 +ram_fault_word=254 +ram_fault_path=u_slice2",
       "+test=short_frame",
-      "+test=workload",
-      "+test=frame_set",
-      "+test=apb_release",
-      "+test=bist_update",
-      "+test=clear_bist",
-      "+test=domain_reset",
-      "+test=toggle_reset",
-      "+test=bist_capture"
+      "+test=workload"
     ]
   },
   "spec": "doc/specification.rst",

@@ -76,3 +76,28 @@ sim-sweep-bad: $(CELL_MODELS)
 	python3 scripts/sweep_summary.py --expect-failures $(SWEEP_BAD_DIR)/top_bist.log
 	@grep -m4 -E "$(SWEEP_BAD_MESSAGE)" $(SWEEP_BAD_DIR)/top_bist.log \
 	  || { echo "BAD INPUT NOT CAUGHT: no BIST_STATUS reported after a core reset"; exit 1; }
+
+# ====================================================================
+# Directed runs
+# ====================================================================
+
+# The top testbench with its directed runs compiled in, each run on its
+# own. These runs read and force signals inside the design, so the
+# sign-off command's bench, which tests at the pins, leaves them out.
+DIRECTED_DIR   ?= $(CURDIR)/build/rtl_sim/directed
+DIRECTED_TESTS  = frame_set apb_release bist_update clear_bist domain_reset toggle_reset bist_capture
+DIRECTED_FILES  = $(NETSIM_TOP_RTL) $(TOP_MODELS) $(CELL_MODELS) tb/oba_top_tb.sv
+
+.PHONY: sim-directed
+
+sim-directed: $(CELL_MODELS)
+	rm -rf $(DIRECTED_DIR) && mkdir -p $(DIRECTED_DIR)
+	status=0; \
+	for test in $(DIRECTED_TESTS); do \
+	  $(RTL_SIM) --top oba_top_tb +define+OBA_DIRECTED +incdir+tb $(DIRECTED_FILES) +test=$$test \
+	    > $(DIRECTED_DIR)/$$test.log 2>&1; \
+	  result=$$(grep -h -E "^BENCH (PASS|FAIL)" $(DIRECTED_DIR)/$$test.log | tail -1); \
+	  echo "$$test: $${result:-no verdict}"; \
+	  [ "$$result" = "BENCH PASS" ] || status=1; \
+	done; \
+	exit $$status
