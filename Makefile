@@ -84,7 +84,7 @@ ci-early-top: early-views slice-abstract
 # Checks of every landing
 # ======================================================================
 
-CI_TARGETS = test-model check-cases ci-function-slice ci-function-top ci-flow ci-equivalence ci-floorplan \
+CI_TARGETS = test-model check-cases ci-function-slice ci-function-top sim-directed ci-flow ci-equivalence ci-floorplan \
              ci-floorplan-bad check-physical-bad ci-early-slice ci-early-top
 
 ci:
@@ -103,7 +103,7 @@ clean:
 SIGNOFF_STEPS = packages slice-signoff check-bumps top-signoff \
                 check-physical-slice check-physical-top \
                 flat-timing flat-timing-bad sim-netlist check-physical-bad \
-                sim-sweep sim-sweep-bad ir-maps ir-maps-bad \
+                sim-sweep sim-sweep-bad sim-directed ir-maps ir-maps-bad \
                 views views-check views-check-bad \
                 picture-block picture-cells
 
