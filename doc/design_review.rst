@@ -85,7 +85,8 @@ below. Bench runs are named as top or slice test=NAME.
        the set pending when its first beat is taken. The far ends of the
        requests into the core are cleared only with the core reset, while
        the core end takes their toggles as its reference.
-     - top test=config, top test=resets
+     - top test=config, top test=resets, directed runs frame_set,
+       domain_reset and toggle_reset
    * - L3
      - Core reset alone in mid-traffic. After initialization the front end
        takes mid-frame beats as row 0, the open visible packet has no TLAST,
@@ -162,7 +163,8 @@ below. Bench runs are named as top or slice test=NAME.
        chains. The TCK end of the start toggle cleared asynchronously by
        core_rst_n, and the core end follows the synchronized toggle while
        the core reset is active.
-     - top test=resets (planted fault tap_reset_synchronous), top test=bist
+     - top test=resets (planted fault tap_reset_synchronous), top test=bist,
+       directed runs bist_update and toggle_reset
    * - R3
      - One lost depth row hangs the block. 479 of 480 rows arrive and then a
        beat with depth_tuser. The frame never gets its marker, dispatch holds
@@ -446,7 +448,8 @@ rests on slice 2's seed 66, which brings a claim and a read of two rows
 one bit apart into adjacent cycles of bank 2; none of twelve other seeds
 caught it, and the waiter frames reach only 7 of the 256 bank, bit and
 polarity faults of prior_row. The top's figures are now 29 of 30 and 16 of
-20 (run R14).
+20 (run R14). Release 1.2's top gives the same figures with the same
+survivors, two of them renumbered by the draw (run R17).
 
 The mutants check simulates the RTL without its assertions, so the
 design's own assertions kill none. The survivors left and their reasons
@@ -464,9 +467,9 @@ top        20       slice 2 key queue enabled during initialization      the top
 top        90       reset of the top March engine's check registers      no output changes, see below
 top        101      bank entry_free_mask[3] stuck at 0 (slice 0)         a claim with no free entry reads again; only
                                                                          timing moves
-top        106      core clear_take without its clear_busy term          APB refuses a second MAP_CLEAR until the first
+top        107      core clear_take without its clear_busy term          APB refuses a second MAP_CLEAR until the first
                                                                          has finished
-top        107      context woken reset value stuck at 0 (slice 1)       results come later but unchanged; the
+top        108      context woken reset value stuck at 0 (slice 1)       results come later but unchanged; the
                                                                          specification bounds only uncontended latency
 =========  =======  ===================================================  =================================================
 

@@ -20,7 +20,8 @@ levels from a clean checkout, and each names the report it was read from.
 The bump-phase runs of section 5.3 are the one exception, and they name their
 own runs. Release 1.1 changes only the top's own logic, and section 11 gives
 what differs for the chip; sections 7.1 and 7.2 give its scan chains and
-IDCODE.
+IDCODE. Release 1.2 again changes only the top's own logic, and section 12
+gives what differs from release 1.1.
 
 ==========================  ===================================================
 Item                        Value (R13)
@@ -548,3 +549,39 @@ release run, found the same agreement. At every bump phase of section 5.3
 the release 1.1 top stays within its 1.4% (worst 0.950% on VDD, half a
 pitch in y).
 
+12 Release 1.2
+==============
+
+Release 1.2 is release 1.1 with the mends of the release notes, section 6.1,
+and its top is laid out anew from RTL with the slice unchanged. Pins, pin
+order, outline, the slices' places and the supply grid are those of release
+1.0 and 1.1. What the chip sees differently is listed below.
+
+===========================  ======================  ======================
+Item                         Release 1.1 (R16)       Release 1.2 (R17)
+===========================  ======================  ======================
+A frame's first beat         taken, and waits        waits at the port after
+                             inside for the bitmap   a frame's last row
+                                                     until the bitmap of
+                                                     its parity is clean
+BIST start and instruction   rising edge leaving     falling edge in
+update                       Update-DR or Update-IR  Update-DR or Update-IR
+Scan chains 0 and 3, top     2,115 and 822           2,097 and 830
+Shift cycles of a pattern    2,115                   2,101
+Top setup slack, SS          +46.9 ps                +52.6 ps
+Top hold slack, FF           +12.7 ps                +9.1 ps
+Clock-path slew, SS          66.0 ps                 70.1 ps
+Block skew, SS               38.1 ps                 52.3 ps
+Power, workload window       152.2 mW                152.2 mW
+Top drop, VDD and VSS        0.92%, 0.64%            0.92%, 0.64%
+===========================  ======================  ======================
+
+The core reset's minimum is 8 core cycles or one APB period plus 3 core
+cycles, whichever is longer (section 4), and apb_pclk may run at any
+frequency up to 200 MHz. After an APB reset alone, an access to a core
+register waits with apb_pready low until two status snapshots have arrived,
+a few APB cycles, and then completes without apb_pslverr while core_ready is
+high. depth_tready takes no input combinationally, as before. The views
+of release 1.2 agree with flat timing within 0.4 ps in every mode and
+corner (R17). Release 1.2 is not yet signed off (release notes, section
+6.4), and the figures in this section are those of R17.

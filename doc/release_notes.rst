@@ -130,8 +130,9 @@ re-arm in every cycle case and the identifiers.
 5.2 How it is made
 ------------------
 
-The RTL, testbenches and scripts of release 1.0 stay as they were, so
-``make`` still builds release 1.0. The change is eco/release_1_1.patch,
+At commit c23fa7e the RTL, testbenches and scripts of release 1.0 stay as
+they were, so ``make`` there builds release 1.0 and then release 1.1. The
+change is eco/release_1_1.patch,
 which carries the RTL, the top testbench, the four-state testbench, the
 reference model and its cases. make applies it to a copy of the sources in
 build/eco/tree and synthesizes the copy with the top's synthesis settings.
@@ -208,3 +209,111 @@ Mutants, all and control          26 of 30, 14 of 20        29, 16
   cones, because their synthesized cones read another set of sources
   (runs/r14_release_1_1.rst, section 1).
 - The limits of release 1.0 (section 4) hold for release 1.1 too.
+
+6 Release 1.2
+=============
+
+6.1 Change
+----------
+
+Release 1.2 is release 1.1 with seven mends of the top's own logic, each
+with a directed run of the top testbench that fails on the RTL before the
+mend and passes on the mended RTL (``make sim-directed``). The slice is
+unchanged, and the identifiers are release 1.1's.
+
+=================  ==========================================================
+Run                Rule now held
+=================  ==========================================================
+frame_set          A frame uses the set pending in the cycle in which its
+                   first beat is taken. After a frame's last row that beat
+                   waits for the bitmap of its parity, and a commit that
+                   arrives while the frame waits to start on the pending set
+                   is taken once it has started (interface specification,
+                   sections 5.2 and 9).
+apb_release        After an APB reset alone, core registers wait until two
+                   status snapshots have arrived and then answer without
+                   apb_pslverr; core_ready, the request toggles, the held
+                   words and their acknowledges are kept (sections 8.1 and
+                   12).
+bist_update        Update-IR and Update-DR latch on the falling edge of TCK,
+                   so a BIST start stands against a later trst_n and with TCK
+                   stopped low (section 11).
+clear_bist         A map clear that waits behind a BIST run keeps the depth
+                   input stopped until its own initialization has ended
+                   (section 5.2).
+domain_reset       No reset of the APB domain or of the TAP enters the core,
+                   so a request meets such a reset only whole (specification,
+                   section 11.3).
+toggle_reset       The request toggles and the BIST start toggle are cleared
+                   only with the core reset, while the core end follows them,
+                   so no reset of a sending domain creates an event
+                   (specification, section 11.1).
+bist_capture       BIST_STATUS passes on a sample only when two samples in a
+                   row agree, so every capture reads a state that the core
+                   has held (interface specification, section 11).
+=================  ==========================================================
+
+6.2 How it is made
+------------------
+
+rtl/, tb/, model/ and tests/ hold release 1.1 with the mends, and the top
+is laid out from that RTL in one run of the flow, as release 1.0 was. The
+slice is rebuilt from its unchanged RTL and scripts. The functional ECO of
+release 1.1 (eco/release_1_1.patch, mk/eco.mk, tools/eco.mk, flow/eco,
+flow/oba_top_eco, designs/oba_top_eco.json and signoff/oba_top_eco*.toml)
+stays in the tree outside the build and CI; it runs at commit c23fa7e.
+
+6.3 Runs
+--------
+
+Release 1.2 is not yet signed off. Run R17 (runs/r17_release_1_2.rst)
+built both levels in the project's build folder and ran the steps of
+``make signoff`` one by one. The sign-off command's verdicts::
+
+    SIGNOFF PASS oba_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF FAIL oba_top (not signed off): 30 passed; failed: record; not applicable: frozen, antenna, rebuilt
+
+The top's record check failed on one figure, the endpoints under timing
+exceptions, which fell from 38,205 to 32,359 because the core no longer
+holds synchronizers of the APB and TAP resets. The record was renewed for
+that check alone. Every own check passed except flat timing, whose hold at
+FF is +9.1 ps against the +10 ps hand-off margin.
+
+The main figures of R17 are listed below.
+
+================================  ========================  ======================
+Figure                            Target                    R17
+================================  ========================  ======================
+Top setup, SS                     +25 ps margin             +52.6 ps
+Top hold, FF                      +10 ps margin             +9.1 ps, missed
+Flat setup, SS, every mode        +25 ps margin             +52.5 ps
+Flat hold, FF, every mode         +10 ps margin             +9.1 ps, missed
+Skew, slice and block             80 ps, 100 ps             28.1 ps, 52.3 ps
+Clock-path slew, SS               80 ps                     70.1 ps
+SLVT share of the block           32%                       1.7%
+Drop, slice and top, 1.25 x       3% per rail               1.54% VDD, 1.26% VSS
+Placed standard cells             about 104,000             182,705
+Top throughput                    500 per 1,000 cycles      650.2
+Block power, workload window      n/a                       152.2 mW
+Mutants, all and control          26 of 30, 14 of 20        29, 16
+================================  ========================  ======================
+
+6.4 Open items
+--------------
+
+- The top's hold at FF misses the +10 ps hand-off margin by 0.9 ps on one
+  scan-in hop (u_dispatch.hold_push_data[19] to u_dispatch.p1_valid), both
+  in the sign-off command's timing and flat. The top's post-route ECO aims
+  hold at +10 ps on the flow's own timing, which read this path 1.4 ps
+  better than sign-off; it needs a higher aim and a new run of the top.
+- The top's sign-off must be run again at the release bars once its
+  record holds the renewed exceptions figure.
+- The drop at other bump phases was not run on release 1.2's layout,
+  whose grid and bump sites equal release 1.1's.
+- A beat with depth_tuser that cuts a frame short is taken at once and
+  waits inside for its frame start, as before; only a first beat that
+  follows a frame's last row waits at the port.
+- The directed runs read and force signals inside the design, so they run
+  in the simulator outside the sign-off command's bench, and its mutants
+  are not judged against them.
+- The ID register and IDCODE are release 1.1's.

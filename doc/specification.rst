@@ -1033,11 +1033,19 @@ Release  ID, IDCODE      Content
          32'h10BA1001
 1.1      0x0BA1_0101,    Release 1.0 with the register MIN_FREE_IDS and its
          32'h20BA1001    re-arm through STATUS_CLEAR bit 10.
+1.2      0x0BA1_0101,    Release 1.1 with the frame start, the access after an
+         32'h20BA1001    APB reset, the TAP's updates, the map clear during
+                         BIST, the reset structure and the BIST_STATUS capture
+                         as this specification and the interface
+                         specification give them.
 =======  ==============  =====================================================
 
-Release 1.1 changes only the top's own logic. It is made as a functional ECO
-on the routed database of release 1.0. The new and changed registers' logic is
-synthesized from the release 1.1 RTL and copied into that database, the
-placement of every existing cell is kept, and the slice is the one of release
-1.0. The RTL of release 1.0 stays the project's own, and the changes of
-release 1.1 are carried as a patch beside it (release notes, section 5).
+Release 1.1 changes only the top's own logic. It was made as a functional ECO
+on the routed database of release 1.0: the new and changed registers' logic
+was synthesized from the release 1.1 RTL and copied into that database, with
+the placement of every existing cell kept and the slice of release 1.0.
+
+Release 1.2 also changes only the top's own logic, and keeps release 1.1's
+identifiers. Its RTL, which holds release 1.1, is the project's own, and the
+top is laid out from it in one run with the slice of release 1.0 (release
+notes, section 6).

@@ -292,6 +292,28 @@ uncertainty. A record of each run is in the file named in the last column.
      - 0
      - 190,344 (die)
      - r16_release_1_1.rst
+   * - R17 slice
+     - 8b65761
+     - release 1.2's slice: rebuilt equal to R16's, whole sign-off at the
+       release bars
+     - +55.8
+     - 0
+     - +16.6
+     - 0
+     - 0
+     - 22,557 (die)
+     - r17_release_1_2.rst
+   * - R17 top
+     - a25070c
+     - release 1.2's top laid out from RTL, whole sign-off at the release
+       bars (record failed), own checks (flat hold missed)
+     - +52.6
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 190,344 (die)
+     - r17_release_1_2.rst
 
 The RTL was frozen at commit 3892887, with the slice's liveness fix
 (6eeecfa) and the top's free-list timing fix as its last changes; R5 to
@@ -309,7 +331,10 @@ R14b wrote the release 1.1 top's record, and R15b judged it at the release
 bars after R15's tops had failed on a full disk, but was stopped before
 its verdict. R16 is release 1.1: one ``make signoff
 SIGNOFF_ARGS=--release`` from a clean checkout, with SIGNOFF PASS on the
-slice and both tops and every step passing.
+slice and both tops and every step passing. R17 is release 1.2, the top
+laid out from its mended RTL: SIGNOFF PASS on the slice, and on the top 30
+of 31 checks with the record failed on a figure that the change moved, and
+flat hold 0.9 ps short of its margin.
 Pictures of the layouts are in pictures/ and short report excerpts in
 excerpts/. The routed pictures are the flow's own drawings, reduced by
 ``make pictures-routed`` (scripts/reduce_picture.py), and the picture of
@@ -318,6 +343,6 @@ the whole block is drawn from the merged GDS by ``make picture-block``.
 The drop maps in pictures/ (``LEVEL_ir_RAIL.png``) are written by
 ``make ir-maps`` (scripts/ir_maps.py) from the voltage files of the sign-off
 runs' ir check, so they hold the signed-off currents and bump sites. Those
-now committed were made from R13's files, and those of the release 1.1 top
+now committed were made from R17's files, and those of the release 1.1 top
 in pictures/release_1_1/ from R14b's. The worst point of each map is
 marked, and the script fails unless it equals the sign-off report's.
