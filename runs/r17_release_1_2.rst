@@ -35,7 +35,7 @@ tolerances of the record, among them setup +52.6 ps (recorded +51.8),
 hold +9.1 ps (+13.1), 29,736 synthesized cells (29,495), 292,200 um of
 wire (286,698), 152.23 mW (152.21) and 650.2 keys per 1,000 cycles
 (651.5). The record was renewed for the exceptions check alone (R17b,
-section 5), as the command asks after a change that moves a figure.
+section 6), as the command asks after a change that moves a figure.
 
 The slice's rebuilt DEF and netlist are equal byte for byte to those of
 R16 (the SHA-256 sums of its record). The top's layout is new. Its sums
@@ -167,7 +167,21 @@ and a CI run of the tree. Memory in use never exceeded 25 GB of the 47 GB
 whenever ``free`` was read, and no swap was used. The disk kept 73 GB
 free.
 
-6 Not run or open
+6 Record
+========
+
+R17b renewed the record: ``signoff run signoff/oba_top.toml --record
+--only exceptions`` on the same layout wrote the exceptions check's three
+figures to runs/signoff.csv (01:44)::
+
+    PASS  exceptions   3 of 3 items passed, 4836 s
+    N/A   record       3 figures were written to runs/signoff.csv, not compared
+    figures: exceptions=24 excepted_endpoints=32359 max_delays_ns=56.157
+
+Only excepted_endpoints changed. The top's sign-off at the release bars
+has not been run again since.
+
+7 Not run or open
 =================
 
 - Flat hold at FF is +9.1 ps, 0.9 ps short of the hand-off margin (section

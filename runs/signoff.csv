@@ -20,7 +20,7 @@ oba_top,bench_window_start_ns,2802.9
 oba_top,cell_area_um2,5673.63
 oba_top,core_area_um2,186370
 oba_top,die_area_um2,190344
-oba_top,excepted_endpoints,38205
+oba_top,excepted_endpoints,32359
 oba_top,exceptions,24
 oba_top,hold_slack_ns,0.013123
 oba_top,max_delays_ns,56.157
