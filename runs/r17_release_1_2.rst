@@ -111,7 +111,7 @@ u_dispatch.p1_valid (QN to SI). The sign-off command's own timing of the
 top reads the same path at +9.1 ps and passes it, since it judges slack
 against zero. The flow's last report read +10.5 ps at FF, 1.4 ps above
 sign-off, so its post-route ECO, which aims hold at +10 ps on the top,
-stopped short. The miss stands as a listed item (section 6). The views of
+stopped short. The miss stands as a listed item (section 7). The views of
 both levels agree with flat timing within 0.4 ps in every mode and corner.
 
 4 Figures
