@@ -54,13 +54,16 @@ export POST_DETAIL_ROUTE_TCL = $(abspath flow/common/detail_route_check.tcl)
 # ====================================================================
 
 # The routed and filled database is timed on extracted wires in every
-# mode and repaired to the hand-off margins (ps). Its result replaces
-# 5_route.odb, from which the final stages follow.
+# mode and repaired to these margins (ps). Its result replaces
+# 5_route.odb, from which the final stages follow. The hold aim stands
+# 5 ps above the hand-off margin of 10 ps, since sign-off's timing of
+# the routed top read a scan-in hop 1.4 ps worse than this stage's own
+# timing did.
 export ECO_MODES        = func shift bist
 export ECO_INPUT        = 5_3_fillcell.odb
 export ECO_OUTPUT       = 5_route.odb
 export ECO_SETUP_MARGIN = 25
-export ECO_HOLD_MARGIN  = 10
+export ECO_HOLD_MARGIN  = 15
 
 # ====================================================================
 # Fill
