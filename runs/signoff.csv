@@ -17,7 +17,7 @@ oba_slice,wire_length_um,289375
 oba_top,bench_keys_per_kcycle,651.5
 oba_top,bench_window_end_ns,4546.9
 oba_top,bench_window_start_ns,2802.9
-oba_top,cell_area_um2,5673.63
+oba_top,cell_area_um2,5775.5
 oba_top,core_area_um2,186370
 oba_top,die_area_um2,190344
 oba_top,excepted_endpoints,32359
@@ -29,7 +29,7 @@ oba_top,power_mw,152.212
 oba_top,setup_slack_ns,0.051759
 oba_top,synth_cells,29495
 oba_top,timed_endpoints,51388
-oba_top,wire_length_um,286698
+oba_top,wire_length_um,292813
 oba_top_eco,bench_keys_per_kcycle,651.5
 oba_top_eco,bench_window_end_ns,4546.9
 oba_top_eco,bench_window_start_ns,2802.9
