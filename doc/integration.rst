@@ -558,7 +558,7 @@ order, outline, the slices' places and the supply grid are those of release
 1.0 and 1.1. What the chip sees differently is listed below.
 
 ===========================  ======================  ======================
-Item                         Release 1.1 (R16)       Release 1.2 (R17)
+Item                         Release 1.1 (R16)       Release 1.2 (R18)
 ===========================  ======================  ======================
 A frame's first beat         taken, and waits        waits at the port after
                              inside for the bitmap   a frame's last row
@@ -568,8 +568,8 @@ BIST start and instruction   rising edge leaving     falling edge in
 update                       Update-DR or Update-IR  Update-DR or Update-IR
 Scan chains 0 and 3, top     2,115 and 822           2,097 and 830
 Shift cycles of a pattern    2,115                   2,101
-Top setup slack, SS          +46.9 ps                +52.6 ps
-Top hold slack, FF           +12.7 ps                +9.1 ps
+Top setup slack, SS          +46.9 ps                +52.5 ps
+Top hold slack, FF           +12.7 ps                +17.1 ps
 Clock-path slew, SS          66.0 ps                 70.1 ps
 Block skew, SS               38.1 ps                 52.3 ps
 Power, workload window       152.2 mW                152.2 mW
@@ -582,6 +582,8 @@ frequency up to 200 MHz. After an APB reset alone, an access to a core
 register waits with apb_pready low until two status snapshots have arrived,
 a few APB cycles, and then completes without apb_pslverr while core_ready is
 high. depth_tready takes no input combinationally, as before. The views
-of release 1.2 agree with flat timing within 0.4 ps in every mode and
-corner (R17). Release 1.2 is not yet signed off (release notes, section
-6.4), and the figures in this section are those of R17.
+of release 1.2 agree with flat timing within 0.5 ps in the functional and
+BIST modes, and shift-mode paths out of the slices read up to 9.1 ps
+pessimistic on the views, as in releases 1.0 and 1.1 (R18). Release 1.2 is
+signed off by R18 (release notes, section 6.3), and the figures in this
+section are those of R18.

@@ -266,33 +266,40 @@ stays in the tree outside the build and CI; it runs at commit c23fa7e.
 6.3 Runs
 --------
 
-Release 1.2 is not yet signed off. Run R17 (runs/r17_release_1_2.rst)
-built both levels in the project's build folder and ran the steps of
-``make signoff`` one by one. The sign-off command's verdicts::
+Release 1.2 is commit 7e85ef3, signed off by run R18
+(runs/r18_release_1_2.rst); later commits change only documents and run
+records. R18 ran the steps of ``make signoff`` one by
+one in the project's build folder, not as one ``make signoff`` from a clean
+clone. The sign-off command's verdicts, both at the release bars::
 
     SIGNOFF PASS oba_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
-    SIGNOFF FAIL oba_top (not signed off): 30 passed; failed: record; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS oba_top: 31 passed; not applicable: frozen, antenna, rebuilt
 
-The top's record check failed on one figure, the endpoints under timing
-exceptions, which fell from 38,205 to 32,359 because the core no longer
-holds synchronizers of the APB and TAP resets. The record was renewed for
-that check alone. Every own check passed except flat timing, whose hold at
-FF is +9.1 ps against the +10 ps hand-off margin.
+Every own check passed. An earlier run, R17, laid the top out with the
+post-route ECO's hold aim at +10 ps: its flat hold at FF was +9.1 ps,
+0.9 ps short of the hand-off margin, on one scan-in hop. With the aim at
++15 ps the ECO added 881 hold cells, and the worst hold path at FF is
+now inside the slices in flat timing. The record was renewed twice in
+runs of its own, for figures that the change moved: the endpoints under
+timing exceptions (R17b), which fell from 38,205 to 32,359 because the
+core no longer holds synchronizers of the APB and TAP resets, and the
+top's cell area and wire length (R18a), which the hold cells raised by
+1.8% and 2.1%.
 
-The main figures of R17 are listed below.
+The main figures of R18 are listed below.
 
 ================================  ========================  ======================
-Figure                            Target                    R17
+Figure                            Target                    R18
 ================================  ========================  ======================
-Top setup, SS                     +25 ps margin             +52.6 ps
-Top hold, FF                      +10 ps margin             +9.1 ps, missed
+Top setup, SS                     +25 ps margin             +52.5 ps
+Top hold, FF                      +10 ps margin             +17.1 ps
 Flat setup, SS, every mode        +25 ps margin             +52.5 ps
-Flat hold, FF, every mode         +10 ps margin             +9.1 ps, missed
+Flat hold, FF, every mode         +10 ps margin             +16.7 ps
 Skew, slice and block             80 ps, 100 ps             28.1 ps, 52.3 ps
 Clock-path slew, SS               80 ps                     70.1 ps
 SLVT share of the block           32%                       1.7%
 Drop, slice and top, 1.25 x       3% per rail               1.54% VDD, 1.26% VSS
-Placed standard cells             about 104,000             182,705
+Placed standard cells             about 104,000             183,586
 Top throughput                    500 per 1,000 cycles      650.2
 Block power, workload window      n/a                       152.2 mW
 Mutants, all and control          26 of 30, 14 of 20        29, 16
@@ -301,13 +308,10 @@ Mutants, all and control          26 of 30, 14 of 20        29, 16
 6.4 Open items
 --------------
 
-- The top's hold at FF misses the +10 ps hand-off margin by 0.9 ps on one
-  scan-in hop (u_dispatch.hold_push_data[19] to u_dispatch.p1_valid), both
-  in the sign-off command's timing and flat. The top's post-route ECO aims
-  hold at +10 ps on the flow's own timing, which read this path 1.4 ps
-  better than sign-off; it needs a higher aim and a new run of the top.
-- The top's sign-off must be run again at the release bars once its
-  record holds the renewed exceptions figure.
+- Release 1.2 was not built by one ``make signoff`` from a clean clone.
+  Its steps ran one by one in the project's build folder, and the slice
+  was not laid out again after R17, whose slice equals release 1.1's byte
+  for byte.
 - The drop at other bump phases was not run on release 1.2's layout,
   whose grid and bump sites equal release 1.1's.
 - A beat with depth_tuser that cuts a frame short is taken at once and

@@ -179,9 +179,10 @@ Setup       SS          +25 ps
 Hold        FF          +10 ps
 ==========  ==========  ===============
 
-A post-route ECO on each level repairs what falls below these margins. The
-slice's ECO aims hold at +15 ps, because flat timing reads hold inside a
-slice 4 to 6 ps worse than the slice alone.
+A post-route ECO on each level repairs what falls below these margins. Both
+ECOs aim hold at +15 ps: flat timing reads hold inside a slice 4 to 6 ps
+worse than the slice alone, and the sign-off timing of the top read one of
+its paths 1.4 ps worse than the ECO's own timing did.
 
 4 Units
 =======
