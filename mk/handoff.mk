@@ -34,6 +34,33 @@ ir-maps:
 	  --level oba_top $(IR_TOP_RUN) $(IR_TOP_RUN)/layout/final.def \
 	  --pictures $(IR_PICTURES) --table $(IR_DIR)/ir_table.txt
 
+# Drop of the top with its bump grids moved from the assumed sites: half
+# a pitch (25 um) in x, in y and in both, and a quarter pitch in y. Each
+# phase runs the sign-off command's drop check alone, on a copy of the
+# configuration that reads the moved sites; phases may run side by side
+# (make -j2 ir-phases).
+TOP_PHASES      ?= x25:25:0 y25:0:25 xy25:25:25 y12:0:12.5
+TOP_PHASE_DIR   := $(HANDOFF_OUT)/ir_phases
+TOP_PHASE_JOBS  ?= 3
+
+.PHONY: ir-phases
+
+ir-phases: $(foreach phase,$(TOP_PHASES),ir-phase-$(firstword $(subst :, ,$(phase))))
+	for phase in $(TOP_PHASES); do name=$${phase%%:*}; \
+	  echo "phase $$name: $$(grep -h -E '^(PASS|FAIL) +ir' $(TOP_PHASE_DIR)/$$name/run.log)"; \
+	  grep -h -E "drop/(VDD|VSS)" $(TOP_PHASE_DIR)/$$name/run.log; done
+
+ir-phase-%:
+	offset=$(patsubst $*:%,%,$(filter $*:%,$(TOP_PHASES))); dir=$(TOP_PHASE_DIR)/$*; \
+	test -n "$$offset" || { echo "no phase $*"; exit 1; }; \
+	mkdir -p $$dir && \
+	python3 scripts/bump_sites.py --def $(HANDOFF_BUILD)/top/6_final.def \
+	  --macro-lef $(HANDOFF_BUILD)/slice/views/oba_slice.lef \
+	  --phase-x $${offset%%:*} --phase-y $${offset#*:} --out $$dir/bumps.toml && \
+	sed -e "s|signoff/oba_top_bumps.toml|$$dir/bumps.toml|" signoff/oba_top.toml > $$dir/oba_top.toml && \
+	signoff run $$dir/oba_top.toml -j $(TOP_PHASE_JOBS) --only ir --out $$dir/run > $$dir/run.log 2>&1; \
+	status=$$?; grep -h -E "^(PASS|FAIL) +ir|drop/(VDD|VSS)" $$dir/run.log; exit $$status
+
 # A run folder whose report gives another worst drop than its voltage
 # file must fail.
 IR_BAD := tests/cases/ir_maps_bad
