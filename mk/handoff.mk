@@ -43,12 +43,23 @@ TOP_PHASES      ?= x25:25:0 y25:0:25 xy25:25:25 y12:0:12.5
 TOP_PHASE_DIR   := $(HANDOFF_OUT)/ir_phases
 TOP_PHASE_JOBS  ?= 3
 
-.PHONY: ir-phases
+.PHONY: ir-phases ir-phases-summary
 
 ir-phases: $(foreach phase,$(TOP_PHASES),ir-phase-$(firstword $(subst :, ,$(phase))))
+	$(MAKE) --no-print-directory ir-phases-summary
+
+# Each phase's verdict and drops, from its run's report; a phase without
+# a passed ir check fails the summary.
+ir-phases-summary:
+	status=0; \
 	for phase in $(TOP_PHASES); do name=$${phase%%:*}; \
-	  echo "phase $$name: $$(grep -h -E '^(PASS|FAIL) +ir' $(TOP_PHASE_DIR)/$$name/run.log)"; \
-	  grep -h -E "drop/(VDD|VSS)" $(TOP_PHASE_DIR)/$$name/run.log; done
+	  line=$$(grep -h -E '^(PASS|FAIL) +ir' $(TOP_PHASE_DIR)/$$name/run.log 2>/dev/null); \
+	  echo "phase $$name: $${line:-no verdict}"; \
+	  case "$$line" in PASS*) ;; *) status=1 ;; esac; \
+	  /usr/bin/python3 -c "import json, sys; [print('  ' + i['name'] + ': ' + i['text']) \
+	    for i in json.load(open(sys.argv[1]))['checks']['ir']['items']]" \
+	    $(TOP_PHASE_DIR)/$$name/run/report.json || status=1; \
+	done; exit $$status
 
 ir-phase-%:
 	offset=$(patsubst $*:%,%,$(filter $*:%,$(TOP_PHASES))); dir=$(TOP_PHASE_DIR)/$*; \
@@ -59,7 +70,7 @@ ir-phase-%:
 	  --phase-x $${offset%%:*} --phase-y $${offset#*:} --out $$dir/bumps.toml && \
 	sed -e "s|signoff/oba_top_bumps.toml|$$dir/bumps.toml|" signoff/oba_top.toml > $$dir/oba_top.toml && \
 	signoff run $$dir/oba_top.toml -j $(TOP_PHASE_JOBS) --only ir --out $$dir/run > $$dir/run.log 2>&1; \
-	status=$$?; grep -h -E "^(PASS|FAIL) +ir|drop/(VDD|VSS)" $$dir/run.log; exit $$status
+	status=$$?; grep -h -E "^(PASS|FAIL) +ir" $$dir/run.log; exit $$status
 
 # A run folder whose report gives another worst drop than its voltage
 # file must fail.
