@@ -586,4 +586,5 @@ of release 1.2 agree with flat timing within 0.5 ps in the functional and
 BIST modes, and shift-mode paths out of the slices read up to 9.1 ps
 pessimistic on the views, as in releases 1.0 and 1.1 (R18). Release 1.2 is
 signed off by R18 (release notes, section 6.3), and the figures in this
-section are those of R18.
+section are those of R18. At every bump phase of section 5.3 the release
+1.2 top stays within its 1.4% (worst 0.950% on VDD, half a pitch in y).

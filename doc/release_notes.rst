@@ -284,7 +284,9 @@ runs of its own, for figures that the change moved: the endpoints under
 timing exceptions (R17b), which fell from 38,205 to 32,359 because the
 core no longer holds synchronizers of the APB and TAP resets, and the
 top's cell area and wire length (R18a), which the hold cells raised by
-1.8% and 2.1%.
+1.8% and 2.1%. With the bump grid moved by half a pitch in x, in y and in
+both, and by a quarter pitch in y (``make ir-phases``), the top's drop
+stays within its 1.4%, the worst being VDD moved 25 um in y, 0.950%.
 
 The main figures of R18 are listed below.
 
@@ -312,8 +314,6 @@ Mutants, all and control          26 of 30, 14 of 20        29, 16
   Its steps ran one by one in the project's build folder, and the slice
   was not laid out again after R17, whose slice equals release 1.1's byte
   for byte.
-- The drop at other bump phases was not run on release 1.2's layout,
-  whose grid and bump sites equal release 1.1's.
 - A beat with depth_tuser that cuts a frame short is taken at once and
   waits inside for its frame start, as before; only a first beat that
   follows a frame's last row waits at the port.

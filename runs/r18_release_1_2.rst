@@ -20,7 +20,8 @@ clean clone:
   at commit 4d10d48, committed as 7e85ef3;
 - the top's sign-off at the release bars, at commit 7e85ef3;
 - the own checks, at commits 4d10d48 (check-physical-slice, check-bumps)
-  and 7e85ef3 (the others).
+  and 7e85ef3 (the others);
+- the drop at other bump phases (section 7), at commit 0b17207.
 
 1 Verdicts
 ==========
@@ -175,15 +176,40 @@ before the release run: a count of the routed segments in the DEFs gave
 sign-off's 292,201.6 um for R17's layout and 292,813.2 um for the trial
 layout, which the new one equals.
 
-7 Not run or open
+7 Drop at other bump phases
+===========================
+
+``make -j2 ir-phases`` ran the sign-off command's drop check of the top
+alone, once for each bump grid moved from the assumed sites, two phases at
+a time on three jobs each, after the top's sign-off (05:41 to 06:43, about
+42 minutes a phase). Excerpts are in excerpts/r18_ir_phases.txt.
+
+================================  ==========  ==========  ==========
+Bump grid                         VDD         VSS         Verdict
+================================  ==========  ==========  ==========
+As assumed (sign-off)             0.923%      0.642%      PASS
+Moved 25 um in x                  0.809%      0.641%      PASS
+Moved 25 um in y                  0.950%      0.624%      PASS
+Moved 25 um in x and y            0.833%      0.639%      PASS
+Moved 12.5 um in y                0.699%      0.807%      PASS
+================================  ==========  ==========  ==========
+
+Every phase stays within the top's 1.4%. The worst is VDD moved in y by
+half a pitch, 0.950%, as for release 1.1 (0.950%); VSS moves by at most
+0.006 points from release 1.1's figures.
+
+The target's first summary, at commit 0b17207, failed after all four
+phases had passed, since its last search for drop lines in a log found
+none. The summary is now a step of its own, ``make ir-phases-summary``,
+which reads each phase's report; it ran on the same files and passed, and
+it fails when a phase has no verdict.
+
+8 Not run or open
 =================
 
 - Release 1.2 was not built by one ``make signoff`` from a clean clone. Its
   steps ran one by one in the project's build folder, partly side by side,
   and the slice was not laid out again (its layout equals R16's).
-- The drop at other bump phases was not run on release 1.2's layout. Grid,
-  bump sites and outline are those of release 1.1, whose phases passed
-  (worst 0.950% on VDD).
 - A beat with depth_tuser that cuts a frame short is taken without waiting
   for the bitmap; it then waits inside, as before, for its frame start.
 - The ID register and IDCODE are release 1.1's.
