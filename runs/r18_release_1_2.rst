@@ -78,8 +78,8 @@ times::
     check-bumps               22 s    sim-sweep               210 s
     check-physical-slice     229 s    sim-sweep-bad            24 s
     check-physical-top      1066 s    sim-directed             30 s
-    flat-timing               86 s    ir-maps                34 s
-    flat-timing-bad            6 s    ir-maps-bad             1 s
+    flat-timing               86 s    ir-maps                  34 s
+    flat-timing-bad            6 s    ir-maps-bad               1 s
     sim-netlist               79 s    views                   371 s
     check-physical-bad        24 s    views-check             211 s
     picture-block             42 s    views-check-bad         187 s
