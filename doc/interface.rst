@@ -33,7 +33,7 @@ Port           Dir   Bits  Clock    Meaning
 =============  ====  ====  =======  ==================================
 core_clk       in    1     none     core clock, 864 MHz
 core_rst_n     in    1     async    core reset
-apb_pclk       in    1     none     APB clock, 200 MHz
+apb_pclk       in    1     none     APB clock, up to 200 MHz
 apb_presetn    in    1     async    APB reset
 tck            in    1     none     TAP clock, 25 MHz
 trst_n         in    1     async    TAP reset

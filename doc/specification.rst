@@ -605,9 +605,11 @@ has closed, and frames therefore do not overlap at the output.
 
 A parity's bitmap is cleared, one word a cycle, only after its frame has
 closed. A frame may start on a bitmap only after that clear has finished, and
-the depth input stalls at the frame's first beat until then. Frames that end
-early or late, and configuration changes at frame starts, are specified in
-the interface specification, sections 5 and 9.
+the depth input stalls until then, before the frame's first beat, or right
+after it where that beat cuts the frame before it short (interface
+specification, section 5.2). Frames that end early or late, and
+configuration changes at frame starts, are specified in the interface
+specification, sections 5 and 9.
 
 9 Eviction
 ==========
