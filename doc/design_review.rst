@@ -449,7 +449,7 @@ one bit apart into adjacent cycles of bank 2; none of twelve other seeds
 caught it, and the waiter frames reach only 7 of the 256 bank, bit and
 polarity faults of prior_row. The top's figures are now 29 of 30 and 16 of
 20 (run R14). Release 1.2's top gives the same figures with the same
-survivors, two of them renumbered by the draw (runs R17 and R18).
+survivors, two of them renumbered by the draw (runs R17 to R19).
 
 The mutants check simulates the RTL without its assertions, so the
 design's own assertions kill none. The survivors left and their reasons

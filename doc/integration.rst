@@ -558,7 +558,7 @@ order, outline, the slices' places and the supply grid are those of release
 1.0 and 1.1. What the chip sees differently is listed below.
 
 ===========================  ======================  ======================
-Item                         Release 1.1 (R16)       Release 1.2 (R18)
+Item                         Release 1.1 (R16)       Release 1.2 (R19)
 ===========================  ======================  ======================
 A frame's first beat         taken, and waits        waits at the port after
                              inside for the bitmap   a frame's last row
@@ -584,7 +584,8 @@ a few APB cycles, and then completes without apb_pslverr while core_ready is
 high. depth_tready takes no input combinationally, as before. The views
 of release 1.2 agree with flat timing within 0.5 ps in the functional and
 BIST modes, and shift-mode paths out of the slices read up to 9.1 ps
-pessimistic on the views, as in releases 1.0 and 1.1 (R18). Release 1.2 is
-signed off by R18 (release notes, section 6.3), and the figures in this
-section are those of R18. At every bump phase of section 5.3 the release
-1.2 top stays within its 1.4% (worst 0.950% on VDD, half a pitch in y).
+pessimistic on the views, as in releases 1.0 and 1.1 (R19). Release 1.2 is
+signed off by R19, its release run (release notes, section 6.3), and the
+figures in this section are those of R19. At every bump phase of section
+5.3 the release 1.2 top stays within its 1.4% (worst 0.950% on VDD, half a
+pitch in y; R18, on the layout that R19 rebuilt byte for byte).

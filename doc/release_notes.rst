@@ -266,32 +266,33 @@ stays in the tree outside the build and CI; it runs at commit c23fa7e.
 6.3 Runs
 --------
 
-Release 1.2 is commit 7e85ef3, signed off by run R18
-(runs/r18_release_1_2.rst); later commits change only documents and run
-records. R18 ran the steps of ``make signoff`` one by
-one in the project's build folder, not as one ``make signoff`` from a clean
-clone. The sign-off command's verdicts, both at the release bars::
+Release 1.2 is commit 7e85ef3. Run R19, its release run, was one ``make
+signoff SIGNOFF_ARGS=--release`` from a clean clone of that commit into an
+empty build folder (runs/r19_release_1_2.rst), 223 minutes; later
+commits change only documents and run records. It rebuilt the slice and
+the top, ran the sign-off command on both at the release bars, and passed
+all 20 steps, every own check among them. The sign-off command's
+verdicts::
 
     SIGNOFF PASS oba_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS oba_top: 31 passed; not applicable: frozen, antenna, rebuilt
 
-Every own check passed. An earlier run, R17, laid the top out with the
-post-route ECO's hold aim at +10 ps: its flat hold at FF was +9.1 ps,
-0.9 ps short of the hand-off margin, on one scan-in hop. With the aim at
-+15 ps the ECO added 881 hold cells, and the worst hold path at FF is
-now inside the slices in flat timing. The record was renewed twice in
-runs of its own, for figures that the change moved: the endpoints under
-timing exceptions (R17b), which fell from 38,205 to 32,359 because the
-core no longer holds synchronizers of the APB and TAP resets, and the
-top's cell area and wire length (R18a), which the hold cells raised by
-1.8% and 2.1%. With the bump grid moved by half a pitch in x, in y and in
-both, and by a quarter pitch in y (``make ir-phases``), the top's drop
-stays within its 1.4%, the worst being VDD moved 25 um in y, 0.950%.
+The slice's layout equals release 1.1's byte for byte. The top's
+post-route ECO aims hold at +15 ps and adds 881 hold cells, and the worst
+hold path at FF lies inside the slices in flat timing. The record holds
+the figures that release 1.2 moved, each renewed in a run of its own: the
+endpoints under timing exceptions (R17b), fewer since the core holds no
+synchronizers of the APB and TAP resets, and the top's cell area and wire
+length (R18a), which the hold cells raised. With the bump grid moved by
+half a pitch in x, in y and in both, and by a quarter pitch in y (``make
+ir-phases``, run R18 on the layout that R19 rebuilt byte for byte), the
+top's drop stays within its 1.4%, the worst being VDD moved 25 um in y,
+0.950%.
 
-The main figures of R18 are listed below.
+The main figures of R19 are listed below.
 
 ================================  ========================  ======================
-Figure                            Target                    R18
+Figure                            Target                    R19
 ================================  ========================  ======================
 Top setup, SS                     +25 ps margin             +52.5 ps
 Top hold, FF                      +10 ps margin             +17.1 ps
@@ -310,10 +311,6 @@ Mutants, all and control          26 of 30, 14 of 20        29, 16
 6.4 Open items
 --------------
 
-- Release 1.2 was not built by one ``make signoff`` from a clean clone.
-  Its steps ran one by one in the project's build folder, and the slice
-  was not laid out again after R17, whose slice equals release 1.1's byte
-  for byte.
 - A beat with depth_tuser that cuts a frame short is taken at once and
   waits inside for its frame start, as before; only a first beat that
   follows a frame's last row waits at the port.

@@ -336,6 +336,28 @@ uncertainty. A record of each run is in the file named in the last column.
      - 0
      - 190,344 (die)
      - r18_release_1_2.rst
+   * - R19 slice
+     - 7e85ef3
+     - release 1.2 run: clean rebuild (equal to R16's), whole sign-off at
+       the release bars, own checks
+     - +55.8
+     - 0
+     - +16.6
+     - 0
+     - 0
+     - 22,557 (die)
+     - r19_release_1_2.rst
+   * - R19 top
+     - 7e85ef3
+     - release 1.2 run: clean rebuild (equal to R18's), whole sign-off at
+       the release bars, own checks
+     - +52.5
+     - 0
+     - +17.1
+     - 0
+     - 0
+     - 190,344 (die)
+     - r19_release_1_2.rst
 
 The RTL was frozen at commit 3892887, with the slice's liveness fix
 (6eeecfa) and the top's free-list timing fix as its last changes; R5 to
@@ -356,10 +378,13 @@ SIGNOFF_ARGS=--release`` from a clean checkout, with SIGNOFF PASS on the
 slice and both tops and every step passing. R17 is release 1.2, the top
 laid out from its mended RTL: SIGNOFF PASS on the slice, and on the top 30
 of 31 checks with the record failed on a figure that the change moved, and
-flat hold 0.9 ps short of its margin. R18 is release 1.2 signed off: the
-top laid out again with a higher hold aim in its post-route ECO, SIGNOFF
+flat hold 0.9 ps short of its margin. R18 is release 1.2 with the
+top laid out again with a higher hold aim in its post-route ECO: SIGNOFF
 PASS at the release bars on both levels and every own step passing, with
-the steps run one by one in the build folder.
+the steps run one by one in the build folder. R19 is release 1.2's
+release run: one ``make signoff SIGNOFF_ARGS=--release`` from a clean
+checkout, with SIGNOFF PASS on both levels and every step passing, and
+both layouts equal to R18's byte for byte.
 Pictures of the layouts are in pictures/ and short report excerpts in
 excerpts/. The routed pictures are the flow's own drawings, reduced by
 ``make pictures-routed`` (scripts/reduce_picture.py), and the picture of
@@ -368,6 +393,7 @@ the whole block is drawn from the merged GDS by ``make picture-block``.
 The drop maps in pictures/ (``LEVEL_ir_RAIL.png``) are written by
 ``make ir-maps`` (scripts/ir_maps.py) from the voltage files of the sign-off
 runs' ir check, so they hold the signed-off currents and bump sites. Those
-now committed were made from R18's files, and those of the release 1.1 top
+now committed were made from R18's files, which R19 wrote again byte
+for byte, and those of the release 1.1 top
 in pictures/release_1_1/ from R14b's. The worst point of each map is
 marked, and the script fails unless it equals the sign-off report's.
